@@ -1,0 +1,596 @@
+.. ==========================================================================
+.. specification.rst: eupheme-opn functional specification
+.. ==========================================================================
+
+==============================
+eupheme-opn specification
+==============================
+
+1 Design
+========
+
+eupheme-opn is the widening and narrowing operand network of a 512-bit RISC-V
+vector unit with eight 64-bit lanes. It takes two 512-bit source operands per
+cycle from the register file, moves elements between lanes so that registers
+stay in memory order, extends or converts them, and delivers two 512-bit
+destination-width operands per cycle to the FMA lanes. The clock is 893 ps
+(1.12 GHz) in ASAP7.
+
+The design has two levels. The partition ``opn_pair`` serves one lane pair and
+is hardened once and placed four times. The top ``opn_top`` holds the spine
+logic (shuffle station, sequencer, control ring, reset and test control) and
+the four partition instances listed in the table below.
+
+.. table:: Partition instances
+
+   ===================  =====  ===========  ==========  ==========  ==========
+   Instance             Slot   Orientation  Pair index  Outer lane  Inner lane
+   ===================  =====  ===========  ==========  ==========  ==========
+   ``u_pair_a``         A      R0           0           0           1
+   ``u_pair_b``         B      R0           1           2           3
+   ``u_pair_b_mirror``  B'     MY           2           5           4
+   ``u_pair_a_mirror``  A'     MY           3           7           6
+   ===================  =====  ===========  ==========  ==========  ==========
+
+Inside a partition the lane nearer the spine is the inner lane. Bits [63:0] of
+every 128-bit partition operand port belong to the outer lane and bits
+[127:64] to the inner lane, so the partition needs no position input. Bit 64k
+of a 512-bit top-level port is bit 0 of lane k.
+
+2 Parameters
+============
+
+The fixed parameters of the design are given in the table below. They are
+defined once, in ``rtl/opn_pkg.sv``.
+
+.. table:: Design parameters
+
+   ======================  =====  ==================================================
+   Name                    Value  Meaning
+   ======================  =====  ==================================================
+   ``SRC_OFFSET`` (O)      4      Cycles from acceptance to the first source beat
+   ``PATH_CYCLES``         12     North port to south port, no bank conflict
+   ``FMA_CREDITS``         27     FMA credits after reset (range 8 to 63)
+   ``FMA_WRITE_DELAY`` (W) 6      Credit to register-file write, at most
+   ``SCHED_QUEUE_DEPTH``   16     Read queue entries per partition (8 to 24)
+   ``PAIR_CHAINS``         24     Scan chains per partition
+   ``SPINE_CHAINS``        18     Scan chains of the spine (16 core, 2 ring)
+   ``SCAN_CHAINS``         114    Top-level scan ports (4 x 24 + 18)
+   ======================  =====  ==================================================
+
+3 Operation
+===========
+
+3.1 Element movement
+--------------------
+
+A widening operation sends the low 32-bit half of source lane k to
+destination lane 2k mod 8 and the high half to lane 2k+1 mod 8. Destination
+lane d of the even destination register takes its halves from source lane
+d/2 (rounded down), and of the odd register from source lane d/2+4. One source
+register therefore yields two destination registers, whatever the element
+width.
+
+A narrowing operation is the reverse move. Destination lane d takes the wide
+lanes 2d mod 8 and 2d+1 mod 8 of wide register 2r when d < 4, and of wide
+register 2r+1 when d >= 4. The wide lane 2d mod 8 gives bits [31:0] of the
+destination lane and the wide lane 2d+1 mod 8 gives bits [63:32].
+
+A narrow second operand (the shift amounts of a vector narrowing shift) is
+already in its lane and passes the spine unpermuted in a beat of its own.
+
+3.2 Operation classes
+---------------------
+
+The conversion function of an operation selects its class, as listed in the
+table below. Reserved function codes are executed as ``PASS``.
+
+.. table:: Conversion functions (``op_data[3:0]``)
+
+   ====  ===================  ===========  ==========================================
+   Code  Name                 Class        Function
+   ====  ===================  ===========  ==========================================
+   0     ``PASS``             same width   Both operands unchanged
+   1     ``WIDEN_SEXT``       widening     Sign extension, SEW to 2 x SEW
+   2     ``WIDEN_ZEXT``       widening     Zero extension, SEW to 2 x SEW
+   3     ``WIDEN_FP16``       widening     FP16 to FP32
+   4     ``WIDEN_BF16``       widening     BF16 to FP32
+   5     ``WIDEN_FP32``       widening     FP32 to FP64
+   6     ``NARROW_SRL``       narrowing    Logical right shift, 2 x SEW to SEW, truncated
+   7     ``NARROW_SRA``       narrowing    Arithmetic right shift, 2 x SEW to SEW, truncated
+   8     ``NARROW_CLIPU``     narrowing    Unsigned shift, rounding, unsigned saturation
+   9     ``NARROW_CLIP``      narrowing    Signed shift, rounding, signed saturation
+   10    ``NARROW_FP16``      narrowing    FP32 to FP16, rounded
+   11    ``NARROW_BF16``      narrowing    FP32 to BF16, rounded
+   12    ``NARROW_FP32``      narrowing    FP64 to FP32, rounded
+   ====  ===================  ===========  ==========================================
+
+An integer narrowing operation (codes 6 to 9) with ``op_data[9]`` set takes
+its shift amounts from a narrow second operand, and belongs to the class
+*narrowing pair*. Every other narrowing operation belongs to the class
+*narrowing single*, with the scalar shift amount of ``op_data[15:10]`` for
+codes 6 to 9.
+
+3.3 Decoded operation format
+----------------------------
+
+The fields of ``op_data`` are listed in the table below. Bits that the table
+does not name are ignored.
+
+.. table:: Operation format
+
+   ========  =============  =============================================================
+   Bits      Field          Meaning
+   ========  =============  =============================================================
+   [3:0]     ``func``       Conversion function (section 3.2)
+   [5:4]     ``sew``        Narrow element width of integer functions: 0 = 8, 1 = 16,
+                            2 = 32; 3 is taken as 32
+   [8:6]     ``rm``         Rounding mode; 7 (and 6) select the ring's default
+   [9]       ``shift_vec``  Integer narrowing: shift amounts from ``vs1``
+   [15:10]   ``shift``      Integer narrowing: scalar shift amount
+   [17:16]   ``size``       Destination registers: 1 << size (1, 2, 4, 8)
+   [22:18]   ``vd``         First register written by the FMA lanes for this operation
+   [27:23]   ``vs1``        First register of the narrow second operand or of operand b
+   [32:28]   ``vs2``        First register of operand a (the wide pair when narrowing)
+   [33]      ``vs1_used``   ``vs1`` is read; otherwise operand b is not read
+   ========  =============  =============================================================
+
+A widening operation with ``size`` 0 is executed with two destination
+registers, and a narrowing operation with ``size`` 3 with four. Register
+numbers wrap modulo 32.
+
+For FP functions ``rm`` holds the rounding mode of the RISC-V ``frm`` encoding
+(0 RNE, 1 RTZ, 2 RDN, 3 RUP, 4 RMM) or 5 for round-to-odd. For fixed-point
+functions ``rm`` holds the ``vxrm`` encoding (0 rnu, 1 rne, 2 rdn, 3 rod). The
+mode is resolved at acceptance: 6 and 7 take the default from the
+``ROUND_MODE`` register, and the resolved mode travels with every beat of
+the operation, so a later ring write never changes an accepted operation.
+
+3.4 Source beats and destination beats
+--------------------------------------
+
+The register file presents the source beats of an accepted operation in the
+fixed pattern of its class. The first source beat is on the north port exactly
+``SRC_OFFSET`` (4) cycles after the cycle in which the operation is accepted,
+and ``src_valid`` is high in exactly the cycles that carry a beat. A
+destination beat leaves 12 cycles after the last source beat that it needs, or
+one cycle later where the operation's previous destination beat holds that
+cycle, plus the bank-conflict cycles of section 4.3. The patterns are given in
+the table below, with cycles counted from the first source beat and n
+destination registers.
+
+.. table:: Beat patterns
+
+   ================  ==============================  ========================  ==================
+   Class             Source beat k (cycle)           Destination beat (cycle)  Element latency
+   ================  ==============================  ========================  ==================
+   Widening          k = 0..n/2-1 at 2k: a = vs2+k,  2k+12 (register vd+2k),   12 and 13
+                     b = vs1+k; cycle 2k+1 is kept   2k+13 (register vd+2k+1)
+                     free
+   Same width        k = 0..n-1 at k: a = vs2+k,     k+12 (register vd+k)      12
+                     b = vs1+k
+   Narrowing single  k = 0..n-1 at k: a = vs2+2k,    k+12 (register vd+k)      12
+                     b = vs2+2k+1
+   Narrowing pair    wide pair of register r at 2r   2r+13 (register vd+r)     13 (wide) and
+                     (a = vs2+2r, b = vs2+2r+1);                               12 (narrow)
+                     narrow at 2r+1 (a = vs1+r)
+   ================  ==============================  ========================  ==================
+
+A widening multiply-accumulate on a four-register group (n = 8) takes four
+source beats over eight cycles and delivers its eight destination registers in
+eight consecutive cycles. Operand b of a widening or same-width beat is
+carried and converted whether or not ``vs1_used`` is set.
+
+The destination data of each class is given in the table below. A and B name
+the 64-bit words of the lane pair as the shuffle delivers them (section 5.1).
+
+.. table:: Destination data
+
+   ================  ===============================================================
+   Class             Destination lane contents
+   ================  ===============================================================
+   Widening          a: widened low or high 32-bit half of operand a's source lane;
+                     b: the same for operand b
+   Same width        a and b unchanged
+   Narrowing         a: narrowed wide lanes as in section 3.1; b: zero
+   ================  ===============================================================
+
+3.5 Conversions
+---------------
+
+Integer widening extends each SEW-bit element of a 32-bit half to 2 x SEW
+bits, by sign or zero. The elements keep their order.
+
+Integer narrowing takes each 2 x SEW-bit element v of a wide lane and a shift
+amount s. The shift amount is the low log2(2 x SEW) bits of the scalar
+``shift`` field, or of the element at the same position in the narrow second
+operand (an SEW-bit element). ``NARROW_SRL`` and ``NARROW_SRA`` return the low
+SEW bits of v shifted right by s, logically or arithmetically, without
+rounding. ``NARROW_CLIPU`` and ``NARROW_CLIP`` shift v (unsigned or signed)
+right by s, add the rounding increment r of the ``vxrm`` mode given below, and
+saturate the result to the unsigned or signed SEW-bit range. For s = 0 the
+increment is 0.
+
+.. table:: Fixed-point rounding increment r for a shift by s > 0
+
+   ====  =====  ==================================================
+   vxrm  Name   r
+   ====  =====  ==================================================
+   0     rnu    v[s-1]
+   1     rne    v[s-1] and (v[s-2:0] != 0 or v[s])
+   2     rdn    0
+   3     rod    not v[s] and (v[s-1:0] != 0)
+   ====  =====  ==================================================
+
+FP up-conversion (FP16, BF16 to FP32, FP32 to FP64) is exact. Subnormal inputs
+become normal results. Infinities and zeros keep their sign. Every NaN input
+gives the canonical NaN of the result format (FP32 0x7FC00000, FP64
+0x7FF8000000000000).
+
+FP down-conversion (FP32 to FP16, FP32 to BF16, FP64 to FP32) rounds the exact
+value by the operation's mode. Round-to-odd truncates toward zero and sets the
+least significant bit of the result when the result is inexact. A finite
+value too large for the result format gives infinity under RNE and RMM, the
+largest finite magnitude under RTZ and round-to-odd, and under RDN and RUP
+infinity in the direction of rounding and the largest finite magnitude in the
+other. Results below the normal range are rounded to subnormals or zero by
+the same mode (no flush). Infinities keep their sign, and every NaN input
+gives the canonical NaN (FP16 0x7E00, BF16 0x7FC0, FP32 0x7FC00000). The
+network raises no exception flags.
+
+4 Partition
+===========
+
+4.1 Pipeline
+------------
+
+Every element follows the same 12-stage path, listed in the table below with
+cycles counted from the source beat's cycle T on the north port. Each stage
+is a register that captures at the end of the cycle named.
+
+.. table:: Pipeline stages
+
+   =====  ====================================================  ==========================
+   Cycle  Register                                              Place
+   =====  ====================================================  ==========================
+   T      Intake register, clock gated by ``src_valid``         partition, north band
+   T+1    Exchange send register, drives ``exchange_out_data``  partition, spine edge
+   T+2    Shuffle input register                                spine
+   T+3    Shuffle output register, drives ``exchange_in_data``  spine
+   T+4    Exchange receive register, clock gated by the beat    partition, spine edge
+   T+5    Staging write registers (first write)                 partition, beside the SRAMs
+   T+6    SRAM write of first words; second words registered    SRAM
+   T+7    SRAM write of second words; read address sampled      SRAM
+   T+8    Read data registers, straight from the SRAM outputs   partition, beside the SRAMs
+   T+9    Conversion stage 1 (slot select and first half)       partition, southern part
+   T+10   Conversion stage 2                                    partition, southern part
+   T+11   Output register, drives the south port in T+12        partition, south band
+   =====  ====================================================  ==========================
+
+Cycles T+1 to T+4 keep every path between a partition pin and a spine
+register free of logic. A destination beat whose last read address is
+sampled at the end of cycle R appears on the south port in cycle R+5.
+
+4.2 Beat commands
+-----------------
+
+The sequencer sends every partition the same command for each source beat.
+``seq_valid`` and ``seq_command`` are on the partition pins in cycle T+3, one
+cycle ahead of the beat's data on ``exchange_in_data``. The command fields
+are listed in the table below.
+
+.. table:: Beat command (``seq_command[22:0]``)
+
+   ========  ==========  ================================================================
+   Bits      Field       Meaning
+   ========  ==========  ================================================================
+   [2:0]     ``kind``    1 widening, 2 same width, 3 narrowing single, 4 narrowing pair
+                         wide beat, 5 narrowing pair narrow beat; 0 and 6, 7 unused
+   [3]       ``group``   Staging group of the operation
+   [6:4]     ``beat``    Index of the beat within the operation (source beat k)
+   [10:7]    ``func``    Conversion function (section 3.2)
+   [12:11]   ``sew``     Integer element width code
+   [15:13]   ``rm``      Resolved rounding mode
+   [21:16]   ``shift``   Scalar shift amount
+   [22]      ``shift_vec`` Shift amounts from the narrow beat
+   ========  ==========  ================================================================
+
+4.3 Staging buffer and bank map
+-------------------------------
+
+The staging buffer holds four 64 x 64 two-clock SRAM banks, both clocks on
+``clk``. A beat carries four 64-bit word slots (slot s is bits [64s+63:64s] of
+``exchange_in_data``). Word slot s of source beat k of staging group g is
+stored at address {g, k[2:0], s[1:0]} of its bank. The bank of slot s is
+``bank_map[2s+1:2s]`` for widening beats and s for every other beat. The bank
+map is set over the ring (section 7) and only changes while no operation is
+in flight.
+
+Each bank takes one write and one read per cycle. Where the map places two
+slots of a widening beat in one bank, the lower slot is written in cycle T+6
+and the higher in cycle T+7; the cycle after each widening beat carries no
+beat, so the exchange receive register still holds it. A map that names one
+bank for three or four slots is refused by the ring (section 7.3).
+
+A destination beat reads the slots listed in the table below, in slot order.
+Each read cycle reads at most one word from each bank; a word whose bank is
+already read in the current cycle starts the next read cycle. Every extra read
+cycle forced this way is a bank conflict. It delays the destination beat and
+all later ones by one cycle, and the partition reports it on
+``status_conflict`` in the cycle in which the extra read is scheduled.
+
+.. table:: Read plan of a destination beat
+
+   ======================  ==============================  =====================
+   Destination beat        Words read                      Read cycles
+   ======================  ==============================  =====================
+   Widening, even          slots 0, 1 of beat k            1, or 2 when
+                                                           map[0] = map[1]
+   Widening, odd           slots 2, 3 of beat k            1, or 2 when
+                                                           map[2] = map[3]
+   Same width              slots 0 to 3 of beat k          1
+   Narrowing single        slots 0 to 3 of beat r          1
+   Narrowing pair          slots 0 to 3 of beat 2r, then   2 (planned, no
+                           slots 0 and 2 of beat 2r+1      conflict)
+   ======================  ==============================  =====================
+
+The first read of a beat's destination is at T+7 at the earliest, and reads
+are issued in order from a queue of ``SCHED_QUEUE_DEPTH`` entries. A word is
+never read in the cycle in which it is written, and an assertion checks it.
+Each bank has two read data registers: the first word read from a bank for a
+destination beat goes to the first register, a second word (a conflict, or the
+narrow words of a narrowing pair) to the second.
+
+For a widening operation with e = (map[0] = map[1]) and o = (map[2] = map[3]),
+every source beat costs c = 2 + e + o read cycles. Counted from the
+operation's first source beat, the reads of beat k start at 7 + k c, the even
+destination leaves at 12 + k c + e, the odd one at 13 + k c + e + o, and the
+operation's last read is at 6 + c n/2. With the reset map (0xE4) c is 2 and
+the timing of section 3.4 holds.
+
+4.4 Output
+----------
+
+``fma_valid`` is high in each cycle that carries a destination beat. In every
+other cycle ``fma_a_data`` and ``fma_b_data`` are zero. The four partitions
+receive identical commands and configuration through pipelines of equal
+depth, so their ``fma_valid`` outputs are equal in every cycle.
+
+5 Spine
+=======
+
+5.1 Shuffle station
+-------------------
+
+The shuffle input register captures the four partitions' ``exchange_out_data``
+(slots: 0 operand a outer lane, 1 operand b outer lane, 2 operand a inner lane,
+3 operand b inner lane). The shuffle output register of partition p selects,
+for each slot, one 64-bit word by the beat's kind, as given in the table
+below. For widening beats the 32-bit halves of each word are swapped for the
+mirrored partitions (pair index 2 and 3), so that bits [31:0] of every
+delivered word always belong to the partition's outer lane.
+
+.. table:: Shuffle per beat kind, for partition with pair index p, outer lane o and inner lane i
+
+   ==================  ===================  ===================  ===================  ===================
+   Beat kind           Slot 0               Slot 1               Slot 2               Slot 3
+   ==================  ===================  ===================  ===================  ===================
+   Widening            a lane p             b lane p             a lane p+4           b lane p+4
+   Same width,         a lane o             b lane o             a lane i             b lane i
+   narrow beat
+   Narrowing single,   X lane 2o mod 8      X lane 2o+1 mod 8    Y lane 2i mod 8      Y lane 2i+1 mod 8
+   wide beat
+   ==================  ===================  ===================  ===================  ===================
+
+In the narrowing row X is operand a when o < 4 and operand b otherwise, and Y
+is chosen the same way by i.
+
+5.2 Sequencer
+-------------
+
+The decoded-operation port follows the valid and ready rule: once
+``op_valid`` is high it stays high, with ``op_data`` unchanged, until the cycle
+in which ``op_ready`` is also high. ``op_ready`` is a register output. An
+operation on the port in cycle c is registered at the end of c, checked in
+c+1, and ``op_ready`` can be high in c+2 at the earliest. ``op_ready`` is high
+only in a cycle whose operation was also on the port in the two cycles
+before, so after each acceptance the next one is three cycles later at the
+earliest.
+
+An operation accepted in cycle a is accepted only when all of these hold,
+with times counted in absolute cycles:
+
+- its first source beat (a+4) follows the last source cycle of every earlier
+  operation, including the free cycle after each widening beat;
+- its first read (a+11) follows the last read of every earlier operation;
+- the staging group it takes (the groups alternate) has had its last read
+  before the operation's first write (a+10);
+- at least as many FMA credits are free as it has destination beats;
+- no register that it reads has a pending FMA write (section 5.3);
+- no bank-map change is pending, the configuration has been received since
+  the last core reset, and the partitions have left reset.
+
+Destination beats of successive operations therefore never share a cycle, and
+a bank conflict never delays a later operation beyond its plan.
+
+The sequencer knows the conflict cycles of each operation from its class and
+the bank map. It adds them to a balance for each partition at acceptance and
+subtracts each reported stall. A negative balance, a non-zero balance when no
+read is outstanding, or partitions that report differently in one cycle set
+the sticky ``PLAN_MISMATCH`` status bit, and an assertion in the RTL fires.
+
+5.3 FMA credits and register hazards
+------------------------------------
+
+The sequencer holds ``FMA_CREDITS`` credits after reset. It reserves one
+credit for each destination beat at acceptance, and gets one back for each
+cycle in which ``fma_credit`` is high. Credits returned while the core is in
+reset are ignored. ``FMA_CREDITS`` must be at least 8, the largest number of
+destination beats of one operation; the RTL checks this at elaboration.
+
+Destination beat k of an operation is written by the FMA lanes to register
+vd+k. The FMA lanes return credits in the order of the destination beats, and
+write the result of a beat into the register file at most ``FMA_WRITE_DELAY``
+(6) cycles after the cycle in which its credit is on ``fma_credit``. The
+register file presents a value written in cycle w from cycle w+1. A register
+is pending from the acceptance of an operation that writes it until W+1 cycles
+after the credit of the beat that writes it, and an operation whose first
+source beat would come before that is not accepted. An operation's reads
+always precede the FMA writes of later operations, so only read-after-write
+hazards need checking.
+
+The credit count that sustains back-to-back widening operations follows from
+the timing. An operation accepted at a has its destination beats at a+16 to
+a+23 and its credits back at a+16+R to a+23+R, where R is the FMA lanes'
+return delay, and they can be used from the next cycle. At the acceptance of
+each operation, 8 cycles after the previous one, the two previous operations
+hold all their 16 credits and the third holds 3 (R = 2), so 8 + 16 + 3 = 27
+credits sustain the rate. In general the count is O + R + 21, and the workload
+runs with R = 2 and 27 credits. With fewer credits (at least 8) every
+operation completes correctly at a lower rate.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The clocks are listed in the table below. They are asynchronous to each other.
+
+.. table:: Clocks
+
+   ============  ============  ====================  ====================  ===========================
+   Clock         Port          ``func`` period       ``shift`` period      Domain
+   ============  ============  ====================  ====================  ===========================
+   ``clk``       ``clk``       0.893 ns              10 ns                 everything but the ring
+   ``ring_clk``  ``ring_clk``  5 ns                  10 ns                 ring stations
+   ============  ============  ====================  ====================  ===========================
+
+6.2 Resets
+----------
+
+Each domain has its own reset port, ``rst_n`` and ``ring_rst_n``. Both are
+asynchronous, active low, and pass through a two-stage synchronizer of their
+own clock. Every register that has a reset uses a synchronous one. The core
+reset reaches the four partitions through a pipeline of equal depth, so they
+leave reset in the same cycle. Each domain sees the other's reset through a
+two-stage synchronizer.
+
+A core reset clears the sequencer (the operation register, credits, plans,
+scoreboard and balances), the partitions' valid bits and queues, the conflict
+counters and the core's copy of the configuration. ``op_ready`` stays low
+during the reset and afterwards until the partitions have left reset and the
+configuration has arrived. The core raises a configuration request when its
+reset ends and holds it until the ring has answered it through the
+handshake, so a core reset of any length that the core recognizes leads to a
+new transfer. While the core is in reset the ring keeps working: register
+reads and writes complete normally, and a counter snapshot request is
+answered at once with the not-ready bit.
+
+A ring reset clears the ring registers to their reset values and holds
+``ring_out`` at zero; frames that arrive during it are lost. The core keeps
+its configuration and keeps working. When the ring reset ends, the ring sends
+its whole configuration to the core again, so the core takes the reset
+values. A transfer in flight at a ring reset delivers either the old complete
+value or none, because the transfer register holds its value until the core
+has copied it.
+
+An operation presented in the first cycle after the core reset ends is not
+accepted before the configuration is in place, and is accepted normally then.
+A frame that enters ``ring_in`` in the first cycle after the ring reset ends
+is handled normally.
+
+6.3 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 100 MHz. ``test_mode`` bypasses the
+reset synchronizers and opens every clock gate through its test pin. Scan is
+full scan with clock gating. A chain holds at most 250 flip-flops and stays
+inside one partition or the spine, and no chain mixes the two clocks. In the
+RTL the scan outputs are tied low; the chains are inserted after placement.
+
+7 Control ring
+==============
+
+7.1 Frames
+----------
+
+The ring carries one byte a ``ring_clk`` cycle from ``ring_in`` through two
+stations to ``ring_out``, one cycle per station. An idle byte has bit 7 low. A
+frame is two bytes, a command byte followed by a data byte, as given in the
+table below.
+
+.. table:: Command byte
+
+   =====  ==============  ==========================================================
+   Bits   Field           Meaning
+   =====  ==============  ==========================================================
+   [7]    start           1 for a command byte
+   [6]    write           1 for a write, 0 for a read
+   [5]    done            set by the station that owns the address
+   [4]    not_ready       set with done where the access could not be carried out
+   [3:0]  address         register address
+   =====  ==============  ==========================================================
+
+A station answers a frame whose done bit is clear and whose address it owns.
+For a read it replaces the data byte with the register value; for a write it
+takes the data byte. Frames with done set, and frames for addresses that no
+station owns, pass unchanged.
+
+7.2 Register map
+----------------
+
+The registers are listed in the table below.
+
+.. table:: Ring registers
+
+   =======  ==================  ======  ===========  ===========================================
+   Address  Name                Access  Reset        Contents
+   =======  ==================  ======  ===========  ===========================================
+   0x0      ``BANK_MAP``        rw      0xE4         Bank of widening slot s in bits [2s+1:2s]
+   0x1      ``ROUND_MODE``      rw      0x00         [2:0] default ``frm``, [4:3] default ``vxrm``
+   0x2      ``STATUS``          r       0x00         Status bits, table below
+   0x3      ``SNAPSHOT``        w       n/a          Any write requests a counter snapshot
+   0x4-0x7  ``CONFLICTS_0..3``  r       0x00         Conflict stall cycles of pair index 0 to 3
+                                                     at the last snapshot (saturating at 255)
+   =======  ==================  ======  ===========  ===========================================
+
+.. table:: ``STATUS`` bits
+
+   ===  ================  ==============================================================
+   Bit  Name              Meaning
+   ===  ================  ==============================================================
+   0    ``CORE_READY``    The core is out of reset and holds the configuration
+   1    ``CONFIG_BUSY``   A configuration transfer is pending or in flight
+   2    ``SNAP_BUSY``     A snapshot is in flight
+   3    ``SNAP_DONE``     The last snapshot completed
+   4    ``MAP_REFUSED``   The last ``BANK_MAP`` write was refused
+   5    ``PLAN_MISMATCH`` Stall reports differed from the plan (at the last snapshot)
+   6    ``SNAP_FAILED``   The last snapshot request met a core in reset
+   ===  ================  ==============================================================
+
+7.3 Configuration transfer
+--------------------------
+
+A write to ``BANK_MAP`` or ``ROUND_MODE`` updates the ring register and starts
+a transfer of both registers to the core. A ``BANK_MAP`` value that names one
+bank for three or four slots is refused: the register keeps its value and
+``MAP_REFUSED`` is set until the next legal write.
+
+The transfer is a four-phase request and acknowledge handshake with two-stage
+synchronizers. The transfer register is loaded only while no transfer is in
+flight and holds its value until the acknowledge returns. The core copies the
+data into its own register on the first synchronized request and
+acknowledges at once. A write that arrives during a transfer is sent by the
+next one.
+
+The core applies a new default rounding mode at once; it affects operations
+accepted later. A changed bank map is held pending: ``op_ready`` stays low
+until every accepted operation has finished its reads, and the new map then
+applies in all four partitions in the same cycle.
+
+A write to ``SNAPSHOT`` requests, by the same kind of handshake, a copy of the
+four conflict counters and the mismatch bit, which the core takes on the
+first synchronized request. Reads of ``CONFLICTS_0..3`` return the values of
+the last completed snapshot.
