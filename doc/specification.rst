@@ -316,8 +316,9 @@ A destination beat reads the slots listed in the table below, in slot order.
 Each read cycle reads at most one word from each bank; a word whose bank is
 already read in the current cycle starts the next read cycle. Every extra read
 cycle forced this way is a bank conflict. It delays the destination beat and
-all later ones by one cycle, and the partition reports it on
-``status_conflict`` in the cycle in which the extra read is scheduled.
+all later ones by one cycle. ``status_conflict`` is a register output, high
+during each extra read cycle (the cycle at whose end the SRAM samples the extra
+read address).
 
 .. table:: Read plan of a destination beat
 
@@ -594,3 +595,127 @@ A write to ``SNAPSHOT`` requests, by the same kind of handshake, a copy of the
 four conflict counters and the mismatch bit, which the core takes on the
 first synchronized request. Reads of ``CONFLICTS_0..3`` return the values of
 the last completed snapshot.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The layout is one row, A B, spine, B' A', and each partition spans the full
+core height. The first outline follows from the planned sizes and is given in
+the table below. A partition holds 22,000 cells of about 0.14 um2 and four
+SRAMs of 234 um2 at 54% utilization, which gives about 7,440 um2. The
+measured outline replaces these figures at RTL freeze.
+
+.. table:: First outline
+
+   ===============================  ==========================
+   Item                             Figure
+   ===============================  ==========================
+   Partition                        59.6 um by 125.3 um
+   Spine                            about 38 um wide
+   Channel between neighbours       about 4 um, at most 12 um
+   Die                              about 292 um by 127 um
+   ===============================  ==========================
+
+The partition's width is a multiple of 0.432 um and its height a multiple of
+2.16 um, so that a mirrored copy keeps its cells on sites and its pins on the
+M1, M3 and M5 tracks.
+
+8.2 Partition
+-------------
+
+The four SRAMs stand in one column along the outer edge, flipped so that
+their pins face the spine. The staging write and read data registers sit in a
+band along the SRAM pins. The intake registers lie in the north band under
+their lanes' pins, the exchange registers along the spine edge, the
+conversion units across the whole free width of the southern two thirds, and
+the output registers in the south band. Conversion is more than half of the
+partition's cells, and the outer lane's half beside the SRAM column cannot
+hold its share at the target density, so the placement spreads both lanes'
+conversion over the whole width and keeps each region's density near 60%.
+
+Source and FMA pins are on M5 on the north and south edges, each lane's bits
+above or below its lane. Every other pin is on M4 on the spine edge, with the
+clock and reset in the middle. The partition routes M1 to M5. Its grid is M1
+and M2 rails under M5 straps, which also strap the SRAMs' M4 supply stripes,
+and its supply pins are the M5 straps.
+
+8.3 Top
+-------
+
+The spine holds the sequencer and the ring at its north end beside their
+ports, the shuffle station along its full height facing the partitions'
+exchange pins, and the credit counter at its south end. The exchange wires of
+A and A' cross B and B' on M6 and turn down on M7. Nothing is placed over a
+partition, so those wires carry no repeaters, and the top's buffers stand in
+the channels. The top routes signals up to M7, and M8 and M9 carry a power
+mesh that reaches the partitions' M5 straps and the spine's rails through via
+stacks on a coarse pitch.
+
+9 Budgets
+=========
+
+9.1 Paths between the levels
+----------------------------
+
+Cycles T+1 to T+4 of the pipeline cross between a partition pin and a spine
+register with no logic on the way. Such a path has 718 ps after the 30 ps
+setup uncertainty, 100 ps of skew and 45 ps (5% of the period) of on-chip
+variation. It is split 251 ps inside the partition, 215 ps on the top-level
+wire and 251 ps inside the spine. The partition's own constraints therefore
+give its spine-side ports an input and output delay of 893 - 30 - 251 =
+612 ps. Setup binds in A and A', whose exchange wires are the longest, and
+hold binds in B and B', whose wires to the spine are a few microns long. The
+one set of partition budgets carries a minimum delay that covers B's hold and
+a maximum that covers A's setup, and flat timing with each instance's
+parasitics confirms both.
+
+9.2 Clock, power and cell budgets
+---------------------------------
+
+The remaining budgets are shared between the levels as given in the table
+below.
+
+.. table:: Budget split
+
+   ==========================  ========  ============  ============  =========================
+   Item                        Limit     Top           Partition     Note
+   ==========================  ========  ============  ============  =========================
+   Clock insertion             600 ps    300 ps        300 ps        Root to every flop and
+                                                                     SRAM clock pin; the four
+                                                                     partition clock pins
+                                                                     within 10 ps
+   Skew                        100 ps    30 ps         50 ps         20 ps margin
+   Static IR drop per rail     2%        1.5%          0.5%          The drops add
+   Hold buffers                10%       10%           10%           Of cell area, each level
+   SLVT share                  35%       35%           35%           Of cells, each level
+   ==========================  ========  ============  ============  =========================
+
+The SRAM macro needs 50 ps of hold at every corner and its clock pin is reached
+by a different part of the tree than the registers beside it. Its inputs are
+driven straight from registers, so hold padding only spends setup slack. An
+earlier clock tap for the SRAMs is used only within the partition's 50 ps
+share of the skew.
+
+The SRAM Liberty view is typical only, so it carries a 10% derate, and every
+figure that rests on it is an estimate.
+
+10 Verification
+===============
+
+The reference model (``model/``) gives the expected destination beats and
+their cycles for every class and rounding mode. Its FP conversions are
+checked against an independent exact implementation. The self-checking
+top-level testbench (``tb/``) checks every lane and beat against the model,
+and every element's latency against the value of section 3.4. Its runs are
+listed in ``doc/verification.rst`` with what each covers. The workload run
+prints ``FIGURE latency_cycles`` and ``FIGURE widen_group_cycles`` and gives
+the activity for power.
+
+Each partition is tested where it stands by the top's bench. The project's
+own scripts cover a scan shift simulation through every chain, a four-state
+reset simulation, flat timing across both levels, clock insertion and skew
+over every flop and SRAM clock pin, the Vt share, the hold-buffer share, and
+the floorplan and scan rules.

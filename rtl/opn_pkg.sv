@@ -18,7 +18,7 @@ package opn_pkg;
   localparam int SPINE_CHAINS      = SPINE_CORE_CHAINS + SPINE_RING_CHAINS;
   localparam int SCAN_CHAINS       = 4 * PAIR_CHAINS + SPINE_CHAINS;
   localparam int COMMAND_BITS      = 23;
-  localparam int RESET_BANK_MAP    = 8'hE4;
+  localparam logic [7:0] RESET_BANK_MAP = 8'hE4;
 
   // ------------------------------------------------------------------------
   // Conversion functions (op_data[3:0])

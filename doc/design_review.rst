@@ -1,0 +1,87 @@
+.. ==========================================================================
+.. design_review.rst: review findings on the plan and their cover
+.. ==========================================================================
+
+======================
+Design review findings
+======================
+
+1 Method
+========
+
+The plan was reviewed against the requirements by readers who had no part in
+it. Each finding below was shown with a concrete failing case. The table gives
+the case, its severity, the fix now in the specification, and the bench run,
+assertion or timing check that covers it. Bench runs are named by their
+plusargs (``test=NAME``).
+
+2 Findings on the plan
+======================
+
+The findings of the first review are listed in the table below.
+
+.. table:: First review
+
+   ===  ==========================================  ========  ==============================================  ==================================
+   No.  Failing case                                Severity  Fix                                             Cover
+   ===  ==========================================  ========  ==============================================  ==================================
+   1    Back-to-back widening on a 13-cycle path    serious   12-cycle path with two conversion stages and    ``test=workload`` (FIGURE
+        delivers an odd register 17 cycles after              fixed source patterns per class, so every       latency_cycles); per-element
+        its data arrived; a narrow second operand             element takes 12 or 13 cycles                   latency check in every run
+        in the next beat needs a read at its write
+   2    ``op_ready`` computed from ``op_data``      serious   ``op_ready`` registered from a registered copy  ``test=op_port``; ``func`` timing
+        leaves -37 ps before any logic                        of the port                                     of the op ports
+   3    Group release on acceptance or on a late    serious   Conflicts follow from class and bank map; the   ``test=workload`` (south port
+        stall report throttles the workload to                sequencer plans reads and group release         busy every cycle);
+        8.5 cycles an operation                                                                               ``test=conflicts``; staging
+                                                                                                              read/write assertion
+   4    A bank-map change never applies under       serious   A pending change holds ``op_ready`` low until   ``test=ring``
+        sustained traffic                                     the reads drain, then applies everywhere at
+                                                              once
+   5    Ring handshake fails across a reset of      serious   Core copies on the first synchronized request;  ``test=core_reset``,
+        one domain                                            each domain sees the other's reset; snapshot    ``test=ring_reset``
+                                                              during core reset answered not-ready
+   6    Configuration copies diverge after a        serious   The whole configuration is sent again after     ``test=core_reset``,
+        reset of one domain                                   either reset; ``op_ready`` waits for it         ``test=ring_reset``
+   7    The crossing budget leaves nothing for      serious   718 ps split 251, 215 and 251 ps                Flat timing script across both
+        skew and OCV                                                                                          levels (not yet run)
+   8    The outer lane's conversion logic beside    serious   Conversion spread over the whole southern       Placement density map and the
+        the SRAMs reaches 76% density                         width; regions held near 60%                    floorplan check
+   9    An operation accepted just after a core     minor     ``op_ready`` waits until the partitions have    ``test=core_reset``
+        reset loses its beats                                 left reset
+   10   A rounding-mode write splits an operation   minor     Mode resolved at acceptance and carried in      ``test=ring``
+                                                              the beat commands
+   11   The credit count is unstated                minor     O + R + 21 = 27 derived (specification 5.3)     ``test=workload``,
+                                                                                                              ``test=credits``
+   12   Narrowing with a narrow second operand      serious   The narrow operand takes a beat of its own      Staging assertions,
+        needs six writes on four write ports                                                                  ``test=classes``
+   13   An early SRAM clock tap spends the skew     serious   SRAM inputs padded from registers beside the    Insertion and skew script,
+        budget                                                pins; early tap only within 50 ps               hold-buffer share (not yet run)
+   ===  ==========================================  ========  ==============================================  ==================================
+
+3 Findings of the second review
+===============================
+
+A second review of the plan gave the cases in the table below. Each was
+settled in the specification before the RTL was written.
+
+.. table:: Second review
+
+   ===  ==========================================  ========  ==============================================  ==================================
+   No.  Failing case                                Severity  Fix                                             Cover
+   ===  ==========================================  ========  ==============================================  ==================================
+   14   A core reset shorter than one ring clock    serious   The core holds a configuration request from     ``test=core_reset`` (short reset)
+        passes unseen by the ring, and                        its reset until a transfer answers it
+        ``op_ready`` stays low for good                       (specification 6.2, 7.3)
+   15   Two operations need the same source         serious   An operation's first source beat must follow    Source-beat assertion in the
+        cycle, because only output slots are                  every earlier operation's source cycles         sequencer; ``test=classes``
+        reserved                                              (specification 5.2)
+   16   No event ends a register-group hazard       serious   FMA writes at most ``FMA_WRITE_DELAY`` cycles   ``test=hazards`` (bench flags a
+                                                              after the credit; the scoreboard waits for it   read before its write)
+                                                              (specification 5.3)
+   17   With fewer than eight credits a widening    serious   At least 8 credits required and checked at      ``test=credits`` (8 credits in
+        group is never accepted                               elaboration (specification 5.3)                 circulation)
+   18   A registered ``op_ready`` checks the        serious   ``op_ready`` only for an operation that was on  ``test=op_port``
+        previous operation                                    the port for the two cycles before; three
+                                                              cycles between acceptances (specification 5.2)
+   ===  ==========================================  ========  ==============================================  ==================================
