@@ -1,0 +1,78 @@
+# ==========================================================================
+# tools.mk: commands of the synthesis, layout and picture steps
+# ==========================================================================
+
+THREADS    := 4
+SYNTHESIS  := gatesyn
+ROUTER     := laypnr
+VIEWER     := openroad
+
+# A new tool version reruns every stage.
+TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>&1; $(ROUTER) --version 2>&1; $(VIEWER) -version 2>&1)
+
+# Wall time of a step, in seconds, into the reports
+timed = ( start=$$(date +%s); $(1); status=$$?; \
+  echo "$$(( $$(date +%s) - start ))" > $(2); exit $$status )
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+# $(1) level, $(2) sources, $(3) constraints, $(4) views of macros
+define run_synthesis
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@rm -rf $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/stages
+	@echo "synthesis: $(1)"
+	@$(call timed,SYNTH_TOP=$(1) \
+	  SYNTH_NETLIST=$(BUILD)/$(1)/synth.v \
+	  SYNTH_REPORTS=$(BUILD)/$(1)/reports \
+	  SYNTH_STAGES=$(BUILD)/$(1)/stages \
+	  SYNTH_SDC=$(3) \
+	  SYNTH_THREADS=$(THREADS) \
+	  SYNTH_LIBS="$(SLOW_LIBS)" \
+	  SYNTH_MACRO_LIBS="$(4)" \
+	  SYNTH_LEFS="$(LEFS)" \
+	  SYNTH_DONT_USE="$(DONT_USE)" \
+	  SYNTH_RTL="$(2)" \
+	  $(SYNTHESIS) tools/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1,$(BUILD)/$(1)/reports/synth_runtime.txt) \
+	  || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
+endef
+
+# --------------------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------------------
+
+# $(1) level, $(2) stage script, $(3) LEF files, $(4) Liberty files, $(5) SDC
+define run_layout
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "layout: $(1) $(2)"
+	@$(call timed,FLOW_LEVEL=$(1) \
+	  FLOW_BUILD=$(BUILD)/$(1) \
+	  FLOW_PLATFORM=$(PLATFORM) \
+	  FLOW_THREADS=$(THREADS) \
+	  FLOW_SDC=$(5) \
+	  FLOW_LEFS="$(3)" \
+	  FLOW_LIBS="$(4)" \
+	  FLOW_DONT_USE="$(DONT_USE)" \
+	  $(ROUTER) -threads $(THREADS) -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1,$(BUILD)/$(1)/reports/$(2)_runtime.txt) \
+	  || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+endef
+
+# $(1) level, $(2) stages, $(3) LEF files, $(4) um per pixel
+define run_pictures
+	@for stage in $(2); do \
+	  QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(3)" \
+	  PICTURE_DEF=$(BUILD)/$(1)/$$stage.def \
+	  PICTURE_PNG=$(BUILD)/$(1)/$$stage.png \
+	  PICTURE_RESOLUTION=$(4) \
+	  $(VIEWER) -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$(1)/logs/$${stage}_picture.log 2>&1 \
+	  && test -s $(BUILD)/$(1)/$$stage.png \
+	  || { tail -20 $(BUILD)/$(1)/logs/$${stage}_picture.log; exit 1; }; \
+	done
+endef
+
+# --------------------------------------------------------------------------
+# Equivalence and CI steps
+# --------------------------------------------------------------------------
+
+-include tools/eqcheck.mk tools/ci.mk
