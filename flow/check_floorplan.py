@@ -1,0 +1,642 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# check_floorplan.py: placed design against the floorplan and scan rules
+# ==========================================================================
+
+import argparse
+import re
+import sys
+import tomllib
+from collections import defaultdict
+
+# --------------------------------------------------------------------------
+# Limits of the plan
+# --------------------------------------------------------------------------
+
+SYNTH_UTILIZATION = (52.0, 56.0)   # percent, cells and macros over the core
+PLACED_UTILIZATION = 66.0          # percent, after scan, buffers and repair
+REGION_DENSITY = 0.65              # about 60% in every region of the plan
+WIDTH_STEP = 0.432                 # um, keeps mirrored sites and pins in step
+HEIGHT_STEP = 2.16                 # um
+CHANNEL_LIMIT = 12.0               # um between neighbours at the top
+DIE_ASPECT = (2.2, 2.4)            # die width over height at the top
+SPINE_WIDTH = 38.0                 # um, least span between B and B'
+CHAIN_LIMIT = 250
+PAIR_CHAINS = 24
+SPINE_CHAINS = {"clk": range(96, 112), "ring_clk": range(112, 114)}
+
+
+class Design:
+    """The parts of a DEF and its LEF files that the checks read."""
+
+    def __init__(self):
+        self.dbu = 1000
+        self.die = None
+        self.macros = {}             # master: [width, height, class, pins]
+        self.components = {}         # name: (master, x, y, orientation, status)
+        self.pins = {}               # name: (direction, layer, x, y, net)
+        self.supply_pins = defaultdict(set)
+        self.nets = {}               # name: [(instance or PIN, pin)]
+        self.tracks = defaultdict(list)
+        self.blockages = []
+        self.unplaced = []
+        self.core = None
+
+
+def read_lef(design, path):
+    macro = None
+    pin = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                design.macros[macro] = [0.0, 0.0, "", {}]
+            elif macro and words[0] == "SIZE":
+                design.macros[macro][0] = float(words[1])
+                design.macros[macro][1] = float(words[3])
+            elif macro and words[0] == "CLASS" and pin is None:
+                design.macros[macro][2] = " ".join(words[1:]).rstrip(" ;")
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[0] == "DIRECTION":
+                design.macros[macro][3][pin] = words[1]
+            elif macro and words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(design, path):
+    with open(path) as handle:
+        text = handle.read()
+    design.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    box = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design.die = [int(value) / design.dbu for value in box.groups()]
+
+    for direction, start, count, step, layer in re.findall(
+            r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\w+)", text, re.M):
+        design.tracks[(layer, direction)].append((int(start), int(step), int(count)))
+
+    section = re.search(r"^COMPONENTS.*?^END COMPONENTS", text, re.M | re.S).group(0)
+    for name, master, status, x, y, orientation in re.findall(
+            r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (PLACED|FIXED|FIRM|COVER) "
+            r"\( (-?\d+) (-?\d+) \) (\w+)", section, re.M):
+        design.components[unescape(name)] = (
+            master, int(x) / design.dbu, int(y) / design.dbu, orientation, status)
+    design.unplaced = re.findall(r"^\s*- (\S+) (\S+) ;", section, re.M)
+
+    section = re.search(r"^PINS.*?^END PINS", text, re.M | re.S).group(0)
+    for entry in section.split("\n    - ")[1:]:
+        name = entry.split()[0]
+        net = re.search(r"\+ NET (\S+)", entry).group(1)
+        if "+ SPECIAL" in entry:
+            for layer in re.findall(r"\+ LAYER (\w+)", entry):
+                design.supply_pins[net].add(layer)
+            continue
+        direction = re.search(r"\+ DIRECTION (\w+)", entry).group(1)
+        layer = re.search(r"\+ LAYER (\w+)", entry)
+        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", entry)
+        if layer and place:
+            design.pins[name] = (direction, layer.group(1), int(place.group(1)) / design.dbu,
+                                 int(place.group(2)) / design.dbu, net)
+        else:
+            design.pins[name] = (direction, None, None, None, net)
+
+    section = re.search(r"^NETS.*?^END NETS", text, re.M | re.S).group(0)
+    for entry in section.split("\n    - ")[1:]:
+        name = unescape(entry.split()[0])
+        head = entry.split(" + ")[0]
+        design.nets[name] = [(unescape(instance), unescape(pin))
+                             for instance, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+
+    blocks = re.search(r"^BLOCKAGES.*?^END BLOCKAGES", text, re.M | re.S)
+    if blocks:
+        for component, x1, y1, x2, y2 in re.findall(
+                r"PLACEMENT \+ COMPONENT (\S+) RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)",
+                blocks.group(0)):
+            design.blockages.append((component, [int(v) / design.dbu for v in (x1, y1, x2, y2)]))
+
+
+def read_settings(path):
+    """Plain `set name value` lines of a level's Tcl settings."""
+    settings = {}
+    with open(path) as tcl:
+        for line in tcl:
+            match = re.match(r"^set (\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+# --------------------------------------------------------------------------
+# Geometry
+# --------------------------------------------------------------------------
+
+def box_of(design, name):
+    master, x, y, orientation, _ = design.components[name]
+    width, height = design.macros[master][:2]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlap(first, second):
+    width = min(first[2], second[2]) - max(first[0], second[0])
+    height = min(first[3], second[3]) - max(first[1], second[1])
+    return max(width, 0.0) * max(height, 0.0)
+
+
+def on_track(design, layer, direction, value):
+    position = round(value * design.dbu)
+    for start, step, count in design.tracks.get((layer, direction), []):
+        if (position - start) % step == 0 and 0 <= (position - start) // step < count:
+            return True
+    return False
+
+
+def is_multiple(value, step):
+    return abs(value / step - round(value / step)) < 1e-6
+
+
+# --------------------------------------------------------------------------
+# Netlist
+# --------------------------------------------------------------------------
+
+class Netlist:
+    def __init__(self, design):
+        self.design = design
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.net_of = {}
+        for net, pins in design.nets.items():
+            for instance, pin in pins:
+                self.net_of[(instance, pin)] = net
+                if instance == "PIN":
+                    direction = design.pins.get(pin, ("INPUT",))[0]
+                    if direction == "INPUT":
+                        self.driver[net] = (instance, pin)
+                    else:
+                        self.loads[net].append((instance, pin))
+                    continue
+                master = design.components.get(instance, ("",))[0]
+                direction = design.macros.get(master, [0, 0, "", {}])[3].get(pin, "INPUT")
+                if direction == "OUTPUT":
+                    self.driver[net] = (instance, pin)
+                else:
+                    self.loads[net].append((instance, pin))
+
+    def master(self, instance):
+        return self.design.components[instance][0]
+
+    def is_repeater(self, instance):
+        return re.match(r"(BUF|INV|HB)", self.master(instance)) is not None
+
+    def clock_root(self, instance):
+        net = self.net_of.get((instance, "CLK"))
+        for _ in range(64):
+            if net is None or net not in self.driver:
+                return None
+            source, pin = self.driver[net]
+            if source == "PIN":
+                return pin
+            if self.master(source).startswith("ICG"):
+                net = self.net_of.get((source, "CLK"))
+            elif self.is_repeater(source):
+                net = self.net_of.get((source, "A"))
+            else:
+                return None
+        return None
+
+    def follow(self, net, pin_name):
+        """Scan loads on a net, through repeaters: (flop) or (port)."""
+        found = []
+        pending = [net]
+        for _ in range(64):
+            if not pending:
+                break
+            current = pending.pop()
+            for instance, pin in self.loads[current]:
+                if instance == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append(("PIN", pin))
+                elif pin == pin_name and self.master(instance).startswith("SDF"):
+                    found.append((instance, pin))
+                elif self.is_repeater(instance):
+                    output = [p for p, d in self.design.macros[self.master(instance)][3].items()
+                              if d == "OUTPUT"]
+                    if output and (instance, output[0]) in self.net_of:
+                        pending.append(self.net_of[(instance, output[0])])
+        return found
+
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+        self.passes = 0
+
+    def check(self, ok, name, detail):
+        status = "pass" if ok else "FAIL"
+        print(f"{status:4}  {name:28} {detail}")
+        if ok:
+            self.passes += 1
+        else:
+            self.failures += 1
+
+
+def check_outline(report, design, settings, summary):
+    width = design.die[2] - design.die[0]
+    height = design.die[3] - design.die[1]
+    report.check(is_multiple(width, WIDTH_STEP) and is_multiple(height, HEIGHT_STEP),
+                 "outline steps", f"{width:.3f} x {height:.3f} um")
+    as_set = (float(settings["die_width"]), float(settings["die_height"]))
+    report.check(abs(width - as_set[0]) < 1e-6 and abs(height - as_set[1]) < 1e-6,
+                 "outline as set", f"settings {as_set[0]:.3f} x {as_set[1]:.3f} um")
+    floorplan = summary["floorplan"]
+    synth = 100.0 * (float(floorplan["cell_area"]) + float(floorplan["macro_area"])) \
+        / float(floorplan["core_area"])
+    report.check(SYNTH_UTILIZATION[0] <= synth <= SYNTH_UTILIZATION[1],
+                 "utilization at synthesis", f"{synth:.1f}% (plan 54%, taps left out)")
+
+
+def std_cells(design):
+    for name, (master, x, y, orientation, status) in design.components.items():
+        kind = design.macros[master][2]
+        if kind.startswith("CORE") or kind == "":
+            yield name, master
+
+
+def check_utilization(report, design, core, macros_count=True):
+    """Cells and macros over the core, or cells over the core that the
+    macros leave free, where the macros are partitions."""
+    cell_area = 0.0
+    macro_area = 0.0
+    for name, (master, *_rest) in design.components.items():
+        width, height, kind, _ = design.macros[master]
+        if kind.startswith("BLOCK"):
+            macro_area += width * height
+        else:
+            cell_area += width * height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    if macros_count:
+        utilization = 100.0 * (cell_area + macro_area) / core_area
+        where = "of the core"
+    else:
+        utilization = 100.0 * cell_area / (core_area - macro_area)
+        where = "of the core beside the partitions"
+    report.check(utilization <= PLACED_UTILIZATION, "utilization placed",
+                 f"{utilization:.1f}% {where} (at most {PLACED_UTILIZATION}%)")
+    report.check(not design.unplaced, "every cell placed", f"{len(design.unplaced)} unplaced")
+
+
+def region_density(design, region, blocked):
+    cells = 0.0
+    for name, master in std_cells(design):
+        cells += overlap(box_of(design, name), region)
+    free = (region[2] - region[0]) * (region[3] - region[1])
+    for box in blocked:
+        free -= overlap(box, region)
+    return cells / free if free > 0 else 0.0
+
+
+def check_keepouts(report, design, blocked, what):
+    hits = []
+    for name, master in std_cells(design):
+        kind = design.macros[master][2]
+        if "WELLTAP" in kind or "ENDCAP" in kind:
+            continue
+        cell = box_of(design, name)
+        for box in blocked:
+            if overlap(cell, box) > 1e-6:
+                hits.append(name)
+                break
+    report.check(not hits, "keep-outs", f"{len(hits)} cells over {what}"
+                 + (f", such as {hits[0]}" if hits else ""))
+
+
+def pin_edge(design, pin):
+    _, _, x, y, _ = design.pins[pin]
+    x0, y0, x1, y1 = design.die
+    distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+    return min(distances, key=distances.get)
+
+
+def check_pin_rules(report, design, rules):
+    """rules: list of (pattern, edge, layer, span test or None, label)."""
+    misplaced = []
+    off_track = []
+    for name, (direction, layer, x, y, net) in design.pins.items():
+        if layer is None:
+            misplaced.append(f"{name} unplaced")
+            continue
+        for pattern, edge, want_layer, span in rules:
+            if re.fullmatch(pattern, name):
+                if pin_edge(design, name) != edge or layer != want_layer:
+                    misplaced.append(f"{name} on {pin_edge(design, name)} {layer}")
+                elif span and not span(name, x, y):
+                    misplaced.append(f"{name} at {x:.3f} {y:.3f}")
+                break
+        else:
+            misplaced.append(f"{name} has no rule")
+        along = "X" if pin_edge(design, name) in ("north", "south") else "Y"
+        if not on_track(design, layer, along, x if along == "X" else y):
+            off_track.append(name)
+    report.check(not misplaced, "pin sides and layers",
+                 f"{len(design.pins) - len(misplaced)} of {len(design.pins)} as planned"
+                 + (f"; {misplaced[:3]}" if misplaced else ""))
+    report.check(not off_track, "pins on tracks",
+                 f"{len(off_track)} off track" + (f", such as {off_track[0]}" if off_track else ""))
+
+
+def check_chains(report, design, netlist, chains, sync_pattern):
+    """chains: {index: expected clock}. Chains are traced from scan_in."""
+    flops = {name for name, (master, *_rest) in design.components.items()
+             if master.startswith("SDF")}
+    plain = [name for name, (master, *_rest) in design.components.items()
+             if re.match(r"DFF|DHL|DLL", master)]
+    report.check(not plain, "every flip-flop scanned",
+                 f"{len(flops)} scan flip-flops, {len(plain)} plain")
+
+    seen = set()
+    problems = []
+    lengths = []
+    for index, clock in sorted(chains.items()):
+        pin = f"scan_in[{index}]"
+        if pin not in design.pins:
+            problems.append(f"no port {pin}")
+            continue
+        net = design.pins[pin][4]
+        members = []
+        end = None
+        for _ in range(CHAIN_LIMIT * 4):
+            found = netlist.follow(net, "SI")
+            flops_found = [f for f in found if f[0] != "PIN"]
+            ports = [f[1] for f in found if f[0] == "PIN"]
+            if len(flops_found) + len(ports) != 1:
+                problems.append(f"chain {index} forks or breaks after {len(members)} flops")
+                break
+            if ports:
+                end = ports[0]
+                break
+            flop = flops_found[0][0]
+            if flop in seen:
+                problems.append(f"chain {index} meets {flop} twice")
+                break
+            seen.add(flop)
+            members.append(flop)
+            net = netlist.net_of.get((flop, "QN"))
+        if end is None:
+            continue
+        lengths.append(len(members))
+        if end != f"scan_out[{index}]":
+            problems.append(f"chain {index} ends at {end}")
+        if len(members) > CHAIN_LIMIT:
+            problems.append(f"chain {index} holds {len(members)} flops")
+        clocks = {netlist.clock_root(flop) for flop in members}
+        if clocks != {clock}:
+            problems.append(f"chain {index} on clocks {sorted(map(str, clocks))}")
+        if members and re.fullmatch(sync_pattern, members[-1]):
+            problems.append(f"chain {index} ends on {members[-1]}")
+
+    missing = flops - seen
+    report.check(not problems and not missing, "scan chains",
+                 f"{len(lengths)} chains of {min(lengths, default=0)} to "
+                 f"{max(lengths, default=0)} flops, {len(missing)} flops in none"
+                 + (f"; {problems[:3]}" if problems else ""))
+
+
+def check_layers(report, settings, limits, design):
+    top = settings["signal_layers"].split("-")[-1]
+    want = limits["routing"]["top_layer"]
+    report.check(top == want, "routing layers", f"signals up to {top} (limit {want})")
+    supply = limits["routing"]["top_supply_layer"]
+    layers = set().union(*design.supply_pins.values()) if design.supply_pins else set()
+    report.check(layers == {supply}, "supply pins", f"on {sorted(layers)} (limit {supply})")
+
+
+# --------------------------------------------------------------------------
+# Levels
+# --------------------------------------------------------------------------
+
+def check_pair(report, design, settings, limits, summary):
+    core = design.core
+    check_outline(report, design, settings, summary)
+    check_utilization(report, design, core)
+
+    srams = sorted(name for name, (master, *_rest) in design.components.items()
+                   if master == settings["sram_master"])
+    boxes = [box_of(design, name) for name in srams]
+    column = len({box[0] for box in boxes}) == 1 and boxes and \
+        abs(boxes[0][0] - core[0]) < 1e-6
+    orientations = {design.components[name][3] for name in srams}
+    report.check(len(srams) == 4 and column and orientations == {"FN"},
+                 "SRAM column", f"{len(srams)} macros, west edge {column}, "
+                 f"orientation {sorted(orientations)} (MY is FN)")
+
+    halo_x = float(settings["macro_halo_x"])
+    halo_y = float(settings["macro_halo_y"])
+    blocked = [(b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y) for b in boxes]
+    check_keepouts(report, design, blocked, "the SRAMs and their halos")
+
+    # Regions of the plan, each held to about 60%
+    column_east = max(box[2] for box in boxes) + halo_x
+    band = 8.0
+    regions = {
+        "north band": (core[0], core[3] - band, core[2], core[3]),
+        "south band": (core[0], core[1], core[2], core[1] + band),
+        "staging band": (column_east, core[1], column_east + band, core[3]),
+        "spine band": (core[2] - band, core[1], core[2], core[3]),
+        "southern two thirds": (core[0], core[1], core[2],
+                                core[1] + 2 * (core[3] - core[1]) / 3),
+        "northern third": (core[0], core[1] + 2 * (core[3] - core[1]) / 3,
+                           core[2], core[3]),
+    }
+    for label, region in regions.items():
+        density = region_density(design, region, blocked)
+        report.check(density <= REGION_DENSITY, f"density {label}",
+                     f"{100 * density:.1f}% (at most {100 * REGION_DENSITY:.0f}%)")
+
+    # Registers on the SRAM pins, directly or behind one repeater, stand in
+    # the band along the pins.
+    netlist = Netlist(design)
+    staging = set()
+    for sram in srams:
+        for (instance, pin), net in netlist.net_of.items():
+            if instance != sram or pin in ("wclk", "rclk") or len(design.nets[net]) > 4:
+                continue
+            for other, _ in design.nets[net]:
+                if other in ("PIN", sram):
+                    continue
+                if netlist.master(other).startswith("SDF"):
+                    staging.add(other)
+                elif netlist.is_repeater(other):
+                    source = netlist.driver.get(netlist.net_of.get((other, "A")))
+                    if source and netlist.master(source[0]).startswith("SDF"):
+                        staging.add(source[0])
+    outside = [flop for flop in staging if box_of(design, flop)[2] > column_east + band]
+    report.check(staging and not outside, "staging registers",
+                 f"{len(staging) - len(outside)} of {len(staging)} within {band} um of the "
+                 f"SRAM column" + (f", not {outside[0]}" if outside else ""))
+
+    middle = (design.die[0] + design.die[2]) / 2
+    height = design.die[3] - design.die[1]
+
+    def lane_half(name, x, y):
+        bit = int(re.search(r"\[(\d+)\]", name).group(1))
+        return (x < middle) == (bit < 64)
+
+    def middle_third(name, x, y):
+        return height / 3 <= y <= 2 * height / 3
+
+    rules = [
+        (r"src_(a|b)_data\[\d+\]", "north", settings["edge_layer"], lane_half),
+        (r"src_valid", "north", settings["edge_layer"], lambda n, x, y: x > middle),
+        (r"fma_(a|b)_data\[\d+\]", "south", settings["edge_layer"], lane_half),
+        (r"fma_valid", "south", settings["edge_layer"], lambda n, x, y: x > middle),
+        (r"clk|rst_n", "east", settings["spine_layer"], middle_third),
+        (r".*", "east", settings["spine_layer"], None),
+    ]
+    check_pin_rules(report, design, rules)
+
+    check_chains(report, design, netlist, {index: "clk" for index in range(PAIR_CHAINS)},
+                 settings["sync_first_stage"].replace("*", ".*"))
+    check_layers(report, settings, limits, design)
+
+
+def check_top(report, design, settings, limits, summary):
+    core = design.core
+    width = design.die[2] - design.die[0]
+    height = design.die[3] - design.die[1]
+    aspect = width / height
+    report.check(DIE_ASPECT[0] <= aspect <= DIE_ASPECT[1], "die aspect",
+                 f"{width:.3f} x {height:.3f} um, {aspect:.2f} to 1")
+    check_utilization(report, design, core, macros_count=False)
+
+    pairs = sorted((box_of(design, name), name) for name, (master, *_rest)
+                   in design.components.items() if master == settings["pair_master"])
+    names = [name for _, name in pairs]
+    expected = ["u_pair_a", "u_pair_b", "u_pair_b_mirror", "u_pair_a_mirror"]
+    orientations = [design.components[name][3] for name in names]
+    report.check(names == expected and orientations == ["N", "N", "FN", "FN"],
+                 "partition row", f"{names} in {orientations}")
+
+    full_height = all(abs(box[1] - core[1]) < 1e-6 and abs(box[3] - core[3]) < 1e-6
+                      for box, _ in pairs)
+    report.check(full_height, "partitions span the core", f"core {core[1]:.3f} to {core[3]:.3f} um")
+
+    boxes = [box for box, _ in pairs]
+    gaps = [boxes[1][0] - boxes[0][2], boxes[3][0] - boxes[2][2]]
+    spine = boxes[2][0] - boxes[1][2]
+    report.check(all(0 <= gap <= CHANNEL_LIMIT for gap in gaps), "channels",
+                 f"{gaps[0]:.3f} and {gaps[1]:.3f} um (at most {CHANNEL_LIMIT})")
+    report.check(spine >= SPINE_WIDTH, "spine span", f"{spine:.3f} um between B and B'")
+
+    covered = {component for component, _ in design.blockages}
+    report.check(covered == set(names), "blockages over partitions",
+                 f"{len(covered)} of {len(names)}")
+    check_keepouts(report, design, boxes, "the partitions")
+
+    spine_box = (boxes[1][2], core[1], boxes[2][0], core[3])
+    density = region_density(design, spine_box, [])
+    report.check(density <= REGION_DENSITY, "density spine",
+                 f"{100 * density:.1f}% (at most {100 * REGION_DENSITY:.0f}%)")
+
+    halves = []
+    for box in boxes:
+        middle = (box[0] + box[2]) / 2
+        halves += [(box[0], middle), (middle, box[2])]
+
+    def over_lane(name, x, y):
+        lane = int(re.search(r"\[(\d+)\]", name).group(1)) // 64
+        return halves[lane][0] <= x <= halves[lane][1]
+
+    def over_pair(name, x, y):
+        pair = int(re.search(r"\[(\d+)\]", name).group(1))
+        return boxes[pair][0] <= x <= boxes[pair][2]
+
+    def in_spine(name, x, y):
+        return spine_box[0] <= x <= spine_box[2]
+
+    layer = settings["edge_layer"]
+    rules = [
+        (r"src_(a|b)_data\[\d+\]", "north", layer, over_lane),
+        (r"fma_(a|b)_data\[\d+\]", "south", layer, over_lane),
+        (r"fma_valid\[\d+\]", "south", layer, over_pair),
+        (r"src_valid|op_.*|ring_.*|clk|rst_n", "north", layer, in_spine),
+        (r"fma_credit|scan_.*|test_mode", "south", layer, in_spine),
+    ]
+    check_pin_rules(report, design, rules)
+
+    netlist = Netlist(design)
+    chains = {index: clock for clock, indexes in SPINE_CHAINS.items() for index in indexes}
+    check_chains(report, design, netlist, chains,
+                 settings["sync_first_stage"].replace("*", ".*"))
+
+    # Chains of the partitions pass straight to their pins.
+    wrong = []
+    for index in range(4 * PAIR_CHAINS):
+        pair, chain = divmod(index, PAIR_CHAINS)
+        for port, pin in ((f"scan_in[{index}]", f"scan_in[{chain}]"),
+                          (f"scan_out[{index}]", f"scan_out[{chain}]")):
+            net = design.pins[port][4]
+            if (expected[pair], pin) not in design.nets.get(net, []):
+                wrong.append(port)
+    report.check(not wrong, "partition chains", f"{4 * PAIR_CHAINS - len(wrong) // 2} of "
+                 f"{4 * PAIR_CHAINS} reach their partition" + (f"; {wrong[:2]}" if wrong else ""))
+    check_layers(report, settings, limits, design)
+
+
+# --------------------------------------------------------------------------
+# Main
+# --------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Checks a placed level against the floorplan and scan rules.")
+    parser.add_argument("--level", required=True, choices=["opn_pair", "opn_top"])
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("lefs", nargs="+")
+    arguments = parser.parse_args()
+
+    design = Design()
+    for lef in arguments.lefs:
+        read_lef(design, lef)
+    read_def(design, arguments.def_file or f"{arguments.build}/place.def")
+    settings = read_settings(f"flow/{arguments.level}.tcl")
+    with open(f"signoff/{arguments.level}.limits.toml", "rb") as limits_file:
+        limits = tomllib.load(limits_file)
+    summary = {}
+    for stage in ("floorplan", "place"):
+        with open(f"{arguments.build}/reports/{stage}_summary.txt") as lines:
+            summary[stage] = dict(line.split(None, 1) for line in lines if line.strip())
+            summary[stage] = {key: value.strip() for key, value in summary[stage].items()}
+
+    margin_x = float(settings["core_margin_x"])
+    margin_y = float(settings["core_margin_y"])
+    design.core = (design.die[0] + margin_x, design.die[1] + margin_y,
+                   design.die[2] - margin_x, design.die[3] - margin_y)
+
+    report = Report()
+    print(f"floorplan check of {arguments.level}")
+    if arguments.level == "opn_pair":
+        check_pair(report, design, settings, limits, summary)
+    else:
+        check_top(report, design, settings, limits, summary)
+    print(f"{report.passes} passed, {report.failures} failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
