@@ -1,0 +1,324 @@
+.. ==========================================================================
+.. constraints.rst: timing constraints and the derivation of their budgets
+.. ==========================================================================
+
+==============================
+eupheme-opn timing constraints
+==============================
+
+1 Design
+========
+
+The design is timed at two levels and in two modes. The partition
+``opn_pair`` is timed alone, with one set of port budgets that serves all four
+instances. The top ``opn_top`` is timed with the partitions as hardened
+blocks. Each level has a constraint file for each mode, listed in the table
+below. All times are in ps and all loads in fF, the units of the ASAP7
+Liberty files.
+
+.. table:: Constraint files
+
+   ===================================  ========  =====  ======================================
+   File                                 Level     Mode   Read by
+   ===================================  ========  =====  ======================================
+   ``constraints/opn_pair.func.sdc``    opn_pair  func   synthesis, layout, sign-off
+   ``constraints/opn_pair.shift.sdc``   opn_pair  shift  sign-off
+   ``constraints/opn_top.func.sdc``     opn_top   func   synthesis, layout, sign-off
+   ``constraints/opn_top.shift.sdc``    opn_top   shift  sign-off
+   ===================================  ========  =====  ======================================
+
+Every file is arranged by clock and then by interface. Port budgets count from
+the mean clock arrival at the registers of the level, as the interface
+document requires (*eupheme-opn interface*, section 1). The files take that
+arrival from the sign-off command's procedure ``at_mean_arrival``, which gives
+the clock alone before the clock tree is built and adds the register nearest
+the mean as reference pin after it.
+
+2 Clocks and variation
+======================
+
+The clocks of each mode are given in the table below. The ring clock takes
+the core clock's uncertainty.
+
+.. table:: Clocks
+
+   ============  =======  ==========  ====================  ===================
+   Clock         Mode     Period      Setup uncertainty     Hold uncertainty
+   ============  =======  ==========  ====================  ===================
+   ``clk``       func     893         30                    8
+   ``ring_clk``  func     5000        30                    8
+   ``clk``       shift    10000       30                    8
+   ``ring_clk``  shift    10000       30                    8
+   ============  =======  ==========  ====================  ===================
+
+On-chip variation is a derate of 5% on every cell and net, early and late. The
+staging SRAM ``fakeregfile_64x64`` has a typical timing view only, so its cell
+delays carry 10% each way. The derate is set in the partition's files alone,
+because the top sees the SRAMs only inside the partition's own timing views.
+Figures that rest on the SRAM's view are estimates.
+
+3 Modes
+=======
+
+In ``func`` the inputs ``scan_en`` and ``test_mode`` are held at 0 by case
+analysis. In ``shift`` both are held at 1, so every scan flip-flop takes its
+scan input, every clock gate is open through its test pin and the reset ports
+reach the registers past their synchronizers.
+
+The layout flow reads the ``func`` files. It sets the Tcl variable
+``scan_free`` to 1 before it reads them, which leaves both inputs free, so
+that placement and timing repair also see the shift paths. Sign-off never sets
+it.
+
+4 Top-level ports
+=================
+
+The budgets of the top-level ports are those of the interface document
+(*eupheme-opn interface*, section 1), with ``-min 0`` on every one. The ring
+ports count from ``ring_clk`` and all others from ``clk``. The ports that the
+interface document leaves without a budget are constrained as given in the
+table below.
+
+.. table:: Further top-level budgets
+
+   ============================  =====  ================  ================  ====================================
+   Ports                         Clock  ``func``          ``shift``         Reason
+   ============================  =====  ================  ================  ====================================
+   ``scan_in[111:0]``            clk    450 in            4000 in           Idle in ``func``; the tester in
+                                                                            ``shift``
+   ``scan_out[111:0]``           clk    450 out           4000 out          As above
+   ``scan_in[113:112]``          ring   2000 in           4000 in           Ring-domain chains
+   ``scan_out[113:112]``         ring   2000 out          4000 out          Ring-domain chains
+   ``rst_n``, ``ring_rst_n``     none   asynchronous      asynchronous      Section 7
+   ``scan_en``, ``test_mode``    none   case analysis 0   case analysis 1   Section 3
+   ============================  =====  ================  ================  ====================================
+
+In ``func`` the scan ports carry nothing, but they still reach the scan
+inputs of flip-flops. Left without delays they fail the sign-off check for
+unconstrained ports (an early run on the placed partition named all 24 of its
+scan inputs and outputs), so they get a budget of the decoded-operation port's
+size. In ``shift`` the tester drives and strobes them at 100 MHz, and
+4000 ps each way leaves the chains' own wires 6000 ps. The functional ports
+keep their ``func`` budgets in ``shift``, since their wires are the same.
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` (drive 4, within the limit of
+8), clocks included. Every output drives 4 fF, an estimate of the wire and
+input pin of the neighbouring row's first cell.
+
+5 Partition ports
+=================
+
+5.1 Setup budgets
+-----------------
+
+The partition's budgets must hold in all four instances. Setup binds in A and
+A', whose spine wires cross B and B', and hold binds in B and B', whose spine
+wires are a few microns long.
+
+The north and south ports sit under and over their lanes' top-level pins, so
+the top adds only its port buffer and a short wire, taken as 20 ps. The top's
+budget of 360 ps therefore becomes 380 ps at the partition pin, in for the
+source operands and out for the FMA operands.
+
+A path between a partition pin and a spine register has the budget given in
+the table below, from the specification's period, uncertainty, skew limit and
+5% OCV.
+
+.. table:: Register-to-register path across the spine edge
+
+   ==========================================  ======
+   Item                                        ps
+   ==========================================  ======
+   Period                                      893
+   Setup uncertainty                           -30
+   Skew across both levels                     -100
+   OCV, 5% of the path                         -45
+   Left for logic and wire                     718
+   Inside the partition                        251
+   Top-level wire                              215
+   Inside the spine                            251
+   ==========================================  ======
+
+The partition keeps its 251 ps, and everything outside it counts as port
+delay: 893 - 30 - 251 = 612 ps, in for ``exchange_in_data``, ``seq_valid``,
+``seq_command``, ``config_bank_map`` and ``rst_n``, and out for
+``exchange_out_data`` and ``status_conflict``. The spine's registers and the
+top wire then share the other 466 ps with the skew and OCV terms, as the table
+shows.
+
+``src_valid`` gets 450 ps in, and the other north ports 380 ps. It enters the
+top at the north end of the spine, not above a lane, and one buffered net
+takes it to all four partitions, up to about 150 um away for A and A'. That
+route is allowed 90 ps at the slow corner, so the signal reaches the
+partition pin 90 ps after the top's budget of 360 ps. Inside the partition it
+drives the enable of the intake clock gate, whose setup check is made at the
+gate's clock pin. That pin is ahead of the registers' mean arrival by the
+gated subtree, so the 893 - 30 - 450 = 413 ps left inside also pays the gate's
+setup (39 ps for ``ICGx1_ASAP7_75t_L`` at the slow corner) and that early
+clock.
+
+5.2 Hold budgets
+----------------
+
+The minimum delays cover hold in instance B, whose spine wires are taken as
+zero. The partition times its own registers against its mean clock arrival,
+so the budget only has to cover how far a spine register's clock may stand
+from that mean. That is the top's share of the skew limit (30 ps) and the
+margin (20 ps), 50 ps in all, because the partition's own share (50 ps) is
+timed inside the partition. The figures of the kit's flip-flop were read by
+OpenSTA from the LVT Liberty of ``SDFHx1_ASAP7_75t_L``, the scan flip-flop of
+every register after the swap, with an ideal clock and a 2 fF load.
+
+.. table:: Scan flip-flop figures
+
+   ======  ==================  ===============
+   Corner  Clock to QN (min)   Hold time (max)
+   ======  ==================  ===============
+   FF      32                  1
+   SS      64                  7
+   ======  ==================  ===============
+
+An input launched by a spine register can arrive as early as the fastest
+clock to output less how early the spine register's clock may be:
+32 - 50 = -18 ps, rounded to a minimum input delay of -20 ps.
+
+An output must not change before the capturing spine register's hold time
+plus how late that register's clock may be: 7 + 50 = 57 ps, rounded to a
+minimum output delay of -60 ps. The exchange send register gives about 32 ps
+of clock to output at the fast corner, so the layout pads these outputs.
+
+Flat timing of all four instances with their parasitics, across both levels,
+is the check of both minima. It has not been run yet.
+
+5.3 Budgets of the partition
+----------------------------
+
+The budgets that the partition's sign-off configuration holds its constraints
+to are given in the table below, in both modes unless a mode is named.
+
+.. table:: Partition port budgets
+
+   ========================================  =====  ======  ======  =======================
+   Ports                                     Dir    Min     Max     Reason
+   ========================================  =====  ======  ======  =======================
+   ``src_a_data``, ``src_b_data``            in     0       380     Section 5.1
+   ``src_valid``                             in     0       450     Section 5.1
+   ``fma_valid``, ``fma_a_data``,            out    0       380     Section 5.1
+   ``fma_b_data``
+   ``exchange_in_data``, ``seq_valid``,      in     -20     612     Sections 5.1 and 5.2
+   ``seq_command``, ``config_bank_map``,
+   ``rst_n``
+   ``exchange_out_data``,                    out    -60     612     Sections 5.1 and 5.2
+   ``status_conflict``
+   ``scan_in`` (``func``)                    in     0       612     Spine edge, idle
+   ``scan_out`` (``func``)                   out    0       612     Spine edge, idle
+   ``scan_in`` (``shift``)                   in     0       4500    Top's 4000 and route
+   ``scan_out`` (``shift``)                  out    0       4500    Top's 4000 and route
+   ========================================  =====  ======  ======  =======================
+
+Every input is driven by ``BUFx4_ASAP7_75t_L``, and every output drives 3 fF,
+an estimate of the input pin of a buffer in the channel beside the partition
+and the wire to it. The top places that buffer, so that the long wire of A
+across B is the top's and counts in its 215 ps.
+
+6 Case analysis and derates
+===========================
+
+The exceptions other than crossings are listed in the table below.
+
+.. table:: Case analysis and derates
+
+   ==========================================  =======  ======================================================
+   Exception                                   Modes    Reason
+   ==========================================  =======  ======================================================
+   ``scan_en`` = 0, ``test_mode`` = 0          func     Scan shift, reset bypass and clock-gate test
+                                                        enables are off in functional use
+   ``scan_en`` = 1, ``test_mode`` = 1          shift    Every flip-flop shifts, every clock gate is open and
+                                                        the resets bypass their synchronizers
+   10% derate on ``fakeregfile_64x64``         both     Typical timing view only
+   ==========================================  =======  ======================================================
+
+7 Asynchronous inputs and crossings
+===================================
+
+The core and ring clocks are asynchronous. No clock group is set. Each
+crossing is bounded instead by ``set_max_delay -ignore_clock_latency`` from
+its sending registers to the first synchronizer stage or the capturing
+register, with ``set_false_path -hold`` on the same paths, so that every
+crossing keeps a bound and nothing else is cut. The crossings are listed in
+the table below.
+
+.. table:: Crossings of the spine
+
+   ==============================================  ======================================================  ============
+   From                                            To                                                      Scheme
+   ==============================================  ======================================================  ============
+   ``rst_n`` port                                  ``u_reset.u_core_sync``, first stage                    synchronizer
+   ``ring_rst_n`` port                             ``u_reset.u_ring_sync``, first stage                    synchronizer
+   ``u_reset.u_core_sync`` (core reset)            ``u_ring.u_core_reset_sync``                            synchronizer
+   ``u_reset.u_ring_sync`` (ring reset)            ``u_ring.u_config.u_ring_reset_sync``                   synchronizer
+   ``u_ring.core_ready_q``                         ``u_ring.u_core_ready_sync``                            synchronizer
+   ``u_ring.u_config.ring_request``                ``u_ring.u_config.u_request_sync``                      synchronizer
+   ``u_ring.u_config.core_acknowledge``            ``u_ring.u_config.u_acknowledge_sync``                  synchronizer
+   ``u_ring.u_config.core_request``                ``u_ring.u_config.u_core_request_sync``                 synchronizer
+   ``u_ring.u_snapshot.ring_request``              ``u_ring.u_snapshot.u_request_sync``                    synchronizer
+   ``u_ring.u_snapshot.core_acknowledge``          ``u_ring.u_snapshot.u_acknowledge_sync``                synchronizer
+   ``u_ring.u_config.transfer_bank_map``,          ``u_ring.u_config.config_bank_map``,                    qualified
+   ``transfer_round_mode``                         ``config_round_mode``
+   ``u_ring.u_snapshot.hold_counts``,              ``u_ring.u_snapshot.conflicts``, ``mismatch``           qualified
+   ``hold_mismatch``
+   ==============================================  ======================================================  ============
+
+In ``func`` each bound is one core clock period, 893 ps. A qualified word is
+loaded at least one ring cycle before its request rises, and is taken only
+after the request has passed two stages of the receiving clock, so a bound of
+one core period keeps every bit of the word settled well before it is taken.
+The synchronizer bounds keep the wire into each first stage short, so that the
+stage has nearly a whole period to resolve.
+
+In ``shift`` ``test_mode`` takes both reset ports past their synchronizers to
+the registers of their domains. The tester holds the resets inactive through
+the shift, so each port is bounded to one shift period (10000 ps) from the
+port to every register it reaches, with no hold check. The crossings between
+the two clocks keep their structure in ``shift`` and are bounded to one shift
+period.
+
+The sign-off configuration of the top lists the same crossings, with the
+reset ports as synchronizer inputs in ``func`` and as a listed test-mode
+bypass in ``shift``.
+
+8 Checks
+========
+
+CI holds the constraints to the limits at every landing with the sign-off
+command's early run, on the placed partition and on the synthesized top. The
+early run finds constraints easier than the limits, unconstrained endpoints,
+unbounded crossings and exceptions that match nothing or carry no reason. The
+whole sign-off run adds the crossing search and the timing of the routed
+layout. The checks made on the constraints so far are listed in the table
+below.
+
+.. table:: Checks of the constraints
+
+   ===========================================  ==========================================  ==========================================
+   Check                                        Input                                       Result
+   ===========================================  ==========================================  ==========================================
+   Early run, partition                         placed partition (``make pair-place``)      sdc 20 of 20, constrained 19 of 19,
+                                                                                            exceptions 3 of 3 passed
+   Early run, top, partition as a black box     synthesized top (``make top-synth``)        sdc 21 of 21, constrained 12 of 12,
+                                                                                            exceptions 3 of 3 passed
+   Early run, top, partition views              synthesized top                             not run: the partition has a slow
+                                                                                            view only
+   Crossing search, partition                   placed partition                            2 of 2 passed
+   Crossing search, top                         synthesized top                             11 of 12 passed; ``rst_n`` failed
+   Early run, partition, spine inputs at        placed partition                            sdc failed on the spine inputs, as it
+   500 ps (a deliberate fault)                                                              should
+   Flat timing of both levels                   none yet                                    not run
+   ===========================================  ==========================================  ==========================================
+
+The crossing search of the top fails on ``rst_n`` because synthesis builds
+the ``test_mode`` bypass of each reset synchronizer as a glitch-free OA222
+cell. Its consensus term keeps a timing arc from ``rst_n`` to the core reset
+while ``test_mode`` is held at 0, so the search finds ``rst_n`` at every core
+register. The bypass needs a structure that case analysis cuts. The miss
+stands in ``signoff/pending`` until then.

@@ -1,0 +1,171 @@
+# ==========================================================================
+# opn_top.toml: top-level sign-off configuration
+# ==========================================================================
+
+include = "signoff/opn_top.limits.toml"
+design  = "designs/opn_top.json"
+
+[files]
+synth = "build/opn_top/synth.v"
+def   = "build/opn_top/place.def"
+gds   = "build/opn_top/final.gds"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/opn_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/opn_top.shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Clocks
+# --------------------------------------------------------------------------
+
+# The ring clock takes the core clock's uncertainty
+[[timing.clock]]
+name           = "ring_clk"
+uncertainty_ns = [0.008, 0.030]
+
+# --------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# --------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Functional ports keep their functional budgets in shift
+[[timing.port]]
+name      = "src_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.360]
+
+[[timing.port]]
+name      = "fma_credit*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = "fma_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name      = "op_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = "ring_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = "ring_out*"
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "opn_pair"
+lef  = "build/opn_pair/opn_pair.lef"
+gds  = "build/opn_pair/final.gds"
+lib  = { slow = "build/opn_pair/opn_pair_slow.lib", typical = "build/opn_pair/opn_pair_typical.lib", fast = "build/opn_pair/opn_pair_fast.lib" }
+
+# --------------------------------------------------------------------------
+# Clock-domain crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset ports, each into a two-stage synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets inactive through the shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.u_core_sync.stage2", "u_reset.u_ring_sync.stage2"]
+reason = "each domain sees the other's synchronized reset through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_config.ring_request", "u_ring.u_config.core_acknowledge", "u_ring.u_config.core_request"]
+reason = "four-phase request and acknowledge of the configuration transfer, and the core's request for a new transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_snapshot.ring_request", "u_ring.u_snapshot.core_acknowledge"]
+reason = "four-phase request and acknowledge of the counter snapshot"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.core_ready_q"]
+reason = "core ready level for the STATUS register"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_config.transfer_bank_map", "u_ring.u_config.transfer_round_mode"]
+reason = "transfer register held from its load until the acknowledge returns; the core copies it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_snapshot.hold_counts", "u_ring.u_snapshot.hold_mismatch"]
+reason = "snapshot hold register loaded once on the synchronized request; the ring captures it on the synchronized acknowledge"
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement; the RTL ties the spine's scan outputs low"
+
+# --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
