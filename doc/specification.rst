@@ -43,6 +43,23 @@ of a 512-bit top-level port is bit 0 of lane k.
 The fixed parameters of the design are given in the table below. They are
 defined once, in ``rtl/opn_pkg.sv``.
 
+``SCHED_QUEUE_DEPTH`` is the sizing parameter of the partition. The plan put
+the partition at 22,000 cells. The first synthesis gave 15,888 cells with 16
+entries and 16,202 with 24, so the depth is set to 24, the value nearest the
+plan, and the planned sizes are corrected to the measured ones in the table
+below (runs r01 and r08 in ``runs/``). No logic was added or removed to reach
+a figure.
+
+.. table:: Planned and measured size
+
+   ==========  ===========  ========================================
+   Level       Plan         Measured at first synthesis
+   ==========  ===========  ========================================
+   Partition   22,000       16,202 cells (24 queue entries)
+   Spine       16,500       9,460 cells (top netlist without the
+                            partitions)
+   ==========  ===========  ========================================
+
 .. table:: Design parameters
 
    ======================  =====  ==================================================
@@ -52,7 +69,7 @@ defined once, in ``rtl/opn_pkg.sv``.
    ``PATH_CYCLES``         12     North port to south port, no bank conflict
    ``FMA_CREDITS``         27     FMA credits after reset (range 8 to 63)
    ``FMA_WRITE_DELAY`` (W) 6      Credit to register-file write, at most
-   ``SCHED_QUEUE_DEPTH``   16     Read queue entries per partition (8 to 24)
+   ``SCHED_QUEUE_DEPTH``   24     Read queue entries per partition (8 to 24)
    ``PAIR_CHAINS``         24     Scan chains per partition
    ``SPINE_CHAINS``        18     Scan chains of the spine (16 core, 2 ring)
    ``SCAN_CHAINS``         114    Top-level scan ports (4 x 24 + 18)
@@ -137,13 +154,26 @@ does not name are ignored.
 
 A widening operation with ``size`` 0 is executed with two destination
 registers, and a narrowing operation with ``size`` 3 with four. Register
-numbers wrap modulo 32.
+numbers wrap modulo 32. The registers that an operation reads are given in
+the table below, for n destination registers.
+
+.. table:: Registers read
+
+   ================  ========================  =================================
+   Class             Operand a                 Operand b or narrow operand
+   ================  ========================  =================================
+   Widening          vs2 to vs2+n/2-1          vs1 to vs1+n/2-1 if ``vs1_used``
+   Same width        vs2 to vs2+n-1            vs1 to vs1+n-1 if ``vs1_used``
+   Narrowing single  vs2 to vs2+2n-1           none
+   Narrowing pair    vs2 to vs2+2n-1           vs1 to vs1+n-1 (always)
+   ================  ========================  =================================
 
 For FP functions ``rm`` holds the rounding mode of the RISC-V ``frm`` encoding
 (0 RNE, 1 RTZ, 2 RDN, 3 RUP, 4 RMM) or 5 for round-to-odd. For fixed-point
 functions ``rm`` holds the ``vxrm`` encoding (0 rnu, 1 rne, 2 rdn, 3 rod). The
 mode is resolved at acceptance: 6 and 7 take the default from the
-``ROUND_MODE`` register, and the resolved mode travels with every beat of
+``ROUND_MODE`` register (``frm`` for functions 3 to 5 and 10 to 12, ``vxrm``
+for functions 6 to 9; other functions carry ``rm`` unchanged), and the resolved mode travels with every beat of
 the operation, so a later ring write never changes an accepted operation.
 
 3.4 Source beats and destination beats
@@ -222,8 +252,9 @@ increment is 0.
    3     rod    not v[s] and (v[s-1:0] != 0)
    ====  =====  ==================================================
 
-FP up-conversion (FP16, BF16 to FP32, FP32 to FP64) is exact. Subnormal inputs
-become normal results. Infinities and zeros keep their sign. Every NaN input
+FP up-conversion (FP16, BF16 to FP32, FP32 to FP64) is exact. Subnormal FP16
+and FP32 inputs become normal results, and subnormal BF16 inputs stay
+subnormal FP32 values. Infinities and zeros keep their sign. Every NaN input
 gives the canonical NaN of the result format (FP32 0x7FC00000, FP64
 0x7FF8000000000000).
 
@@ -294,6 +325,10 @@ are listed in the table below.
    [21:16]   ``shift``   Scalar shift amount
    [22]      ``shift_vec`` Shift amounts from the narrow beat
    ========  ==========  ================================================================
+
+Reserved function codes are sent as ``PASS`` and ``sew`` 3 as 2. ``shift_vec``
+is set only for a narrowing pair, whose beat index counts both its wide and
+narrow beats (0 to 2n-1).
 
 4.3 Staging buffer and bank map
 -------------------------------
@@ -477,13 +512,16 @@ reset reaches the four partitions through a pipeline of equal depth, so they
 leave reset in the same cycle. Each domain sees the other's reset through a
 two-stage synchronizer.
 
-A core reset clears the sequencer (the operation register, credits, plans,
+A core reset cancels every accepted operation. The register file stops
+presenting their source beats in the cycle in which ``rst_n`` falls, and the
+FMA lanes discard their beats. A core reset clears the sequencer (the operation register, credits, plans,
 scoreboard and balances), the partitions' valid bits and queues, the conflict
-counters and the core's copy of the configuration. ``op_ready`` stays low
+counters, and the core's copy of the configuration, which returns to the
+reset values of the ring registers. ``op_ready`` stays low
 during the reset and afterwards until the partitions have left reset and the
-configuration has arrived. The core raises a configuration request when its
-reset ends and holds it until the ring has answered it through the
-handshake, so a core reset of any length that the core recognizes leads to a
+configuration has arrived. The core raises a configuration request at its reset
+and holds it until the ring has answered it through the handshake after the
+reset has ended, so a core reset of any length that the core recognizes leads to a
 new transfer. While the core is in reset the ring keeps working: register
 reads and writes complete normally, and a counter snapshot request is
 answered at once with the not-ready bit.
@@ -518,9 +556,11 @@ RTL the scan outputs are tied low; the chains are inserted after placement.
 ----------
 
 The ring carries one byte a ``ring_clk`` cycle from ``ring_in`` through two
-stations to ``ring_out``, one cycle per station. An idle byte has bit 7 low. A
-frame is two bytes, a command byte followed by a data byte, as given in the
-table below.
+stations to ``ring_out``, one cycle per station, so a byte leaves two
+``ring_clk`` cycles after it enters. An idle byte has bit 7 low. A frame is
+two bytes, a command byte followed by a data byte, as given in the table
+below. Bytes are told apart by position: the byte after a command byte is
+always its data byte, whatever its bit 7.
 
 .. table:: Command byte
 
@@ -536,8 +576,12 @@ table below.
 
 A station answers a frame whose done bit is clear and whose address it owns.
 For a read it replaces the data byte with the register value; for a write it
-takes the data byte. Frames with done set, and frames for addresses that no
-station owns, pass unchanged.
+takes the data byte and passes it on unchanged. Frames with done set, and
+frames for addresses that no station owns, pass unchanged. A write to a
+read-only register is answered with done and has no effect, and a read of
+``SNAPSHOT`` returns zero. A ``SNAPSHOT`` write while a snapshot is in flight
+is answered with not_ready and ignored; one while the core is in reset is
+answered with not_ready and sets ``SNAP_FAILED``.
 
 7.2 Register map
 ----------------
@@ -569,7 +613,11 @@ The registers are listed in the table below.
    4    ``MAP_REFUSED``   The last ``BANK_MAP`` write was refused
    5    ``PLAN_MISMATCH`` Stall reports differed from the plan (at the last snapshot)
    6    ``SNAP_FAILED``   The last snapshot request met a core in reset
+   7                      Reads as zero
    ===  ================  ==============================================================
+
+``CORE_READY`` and ``CONFIG_BUSY`` show the live state; the other bits are
+stored. ``ROUND_MODE`` bits [7:5] read as zero.
 
 7.3 Configuration transfer
 --------------------------
@@ -577,7 +625,8 @@ The registers are listed in the table below.
 A write to ``BANK_MAP`` or ``ROUND_MODE`` updates the ring register and starts
 a transfer of both registers to the core. A ``BANK_MAP`` value that names one
 bank for three or four slots is refused: the register keeps its value and
-``MAP_REFUSED`` is set until the next legal write.
+``MAP_REFUSED`` is set until the next legal write. A refused write starts no
+transfer.
 
 The transfer is a four-phase request and acknowledge handshake with two-stage
 synchronizers. The transfer register is loaded only while no transfer is in
@@ -586,10 +635,22 @@ data into its own register on the first synchronized request and
 acknowledges at once. A write that arrives during a transfer is sent by the
 next one.
 
+While the ring sees the core in reset, no transfer starts, and a request
+already raised is dropped with its transfer kept pending. The core copies
+only a request that it sees rise after its own reset has ended; a request
+that was already high then is acknowledged without a copy. Once the ring sees
+the core running, it loads the transfer register with the current ring
+registers and sends them, and only that copy answers the core's request and
+makes the configuration valid. Dropping a request is safe because two core
+clock periods (1.8 ns) are shorter than one ring clock period (5 ns); the
+handshake requires that ratio in ``func``. ``CONFIG_BUSY`` reads 1 while the
+ring sees the core in reset.
+
 The core applies a new default rounding mode at once; it affects operations
 accepted later. A changed bank map is held pending: ``op_ready`` stays low
-until every accepted operation has finished its reads, and the new map then
-applies in all four partitions in the same cycle.
+until every accepted operation has finished its reads and their stall reports
+have arrived (four cycles after the last read), and the new map then applies
+in all four partitions in the same cycle.
 
 A write to ``SNAPSHOT`` requests, by the same kind of handshake, a copy of the
 four conflict counters and the mismatch bit, which the core takes on the

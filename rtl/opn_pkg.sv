@@ -11,7 +11,7 @@ package opn_pkg;
   localparam int PATH_CYCLES       = 12;
   localparam int FMA_CREDITS       = 27;
   localparam int FMA_WRITE_DELAY   = 6;
-  localparam int SCHED_QUEUE_DEPTH = 16;
+  localparam int SCHED_QUEUE_DEPTH = 24;
   localparam int PAIR_CHAINS       = 24;
   localparam int SPINE_CORE_CHAINS = 16;
   localparam int SPINE_RING_CHAINS = 2;

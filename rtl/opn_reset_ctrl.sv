@@ -35,8 +35,19 @@ module opn_reset_ctrl (
   );
 
   // Test mode takes the reset ports straight
-  assign core_rst_n   = test_mode ? rst_n : core_reset_sync;
-  assign ring_reset_n = test_mode ? ring_rst_n : ring_reset_sync;
+  opn_reset_bypass u_core_bypass (
+    .synchronized_n (core_reset_sync),
+    .port_n         (rst_n),
+    .test_mode      (test_mode),
+    .reset_n        (core_rst_n)
+  );
+
+  opn_reset_bypass u_ring_bypass (
+    .synchronized_n (ring_reset_sync),
+    .port_n         (ring_rst_n),
+    .test_mode      (test_mode),
+    .reset_n        (ring_reset_n)
+  );
 
   // ------------------------------------------------------------------------
   // Partition resets

@@ -19,6 +19,7 @@ rtl/opn_fp_narrow.sv
 rtl/opn_lane_convert.sv
 rtl/opn_output.sv
 rtl/opn_pair.sv
+rtl/opn_reset_bypass.sv
 rtl/opn_reset_ctrl.sv
 rtl/opn_ring_station.sv
 rtl/opn_ring_config.sv
@@ -36,6 +37,8 @@ rtl/opn_sequencer.sv
 rtl/opn_shuffle.sv
 rtl/opn_top.sv
 sim/ICGx1_ASAP7_75t_L.sv
+sim/INVx1_ASAP7_75t_L.sv
+sim/AO22x1_ASAP7_75t_L.sv
 sim/fakeregfile_64x64.sv
 model/opn_model_pkg.sv
 tb/opn_tb_core.sv

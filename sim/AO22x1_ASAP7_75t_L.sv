@@ -1,0 +1,15 @@
+// ==========================================================================
+// AO22x1_ASAP7_75t_L.sv: simulation model of the kit AND-OR gate
+// ==========================================================================
+
+module AO22x1_ASAP7_75t_L (
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
