@@ -7,3 +7,5 @@ r03_top_after,2026-12-20,7c0793f,opn_top,place,-63.0,-177.5,18.4,,,2323.3,17493
 r04_top_after,2026-12-20,7c0793f,opn_top,place,-46.1,-46.1,18.2,,,2255.8,16958
 r07_pair,2026-12-20,3db53e6,opn_pair,place,45.1,0.0,-2.1,0.0970,,2550.0,17877
 r07_top,2026-12-20,3db53e6,opn_top,place,96.3,0.0,4.5,0.1993,,2166.9,14001
+r08_pair,2026-12-20,a861a20,opn_pair,place,36.5,0.0,-2.3,,,2646.6,18212
+r08_top,2026-12-20,a861a20,opn_top,place,93.4,0.0,4.0,,,2191.0,13673
