@@ -72,7 +72,7 @@ settled in the specification before the RTL was written.
    ===  ==========================================  ========  ==============================================  ==================================
    14   A core reset shorter than one ring clock    serious   The core holds a configuration request from     ``test=core_reset`` (short reset)
         passes unseen by the ring, and                        its reset until a transfer answers it
-        ``op_ready`` stays low for good                       (specification 6.2, 7.3)
+        ``op_ready`` stays low for good                       (specification 6.2, 7.2)
    15   Two operations need the same source         serious   An operation's first source beat must follow    Source-beat assertion in the
         cycle, because only output slots are                  every earlier operation's source cycles         sequencer; ``test=classes``
         reserved                                              (specification 5.2)

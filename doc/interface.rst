@@ -75,3 +75,129 @@ The ports of ``opn_pair`` are listed in the table below.
 
 The rounding mode of an operation travels in its beat commands, so the
 partition has no rounding-mode configuration port.
+
+3 Control ring
+==============
+
+3.1 Frames
+----------
+
+The ring carries one byte a ``ring_clk`` cycle from ``ring_in`` through two
+stations to ``ring_out``, one cycle per station, so a byte leaves two
+``ring_clk`` cycles after it enters. An idle byte has bit 7 low. A frame is
+two bytes, a command byte followed by a data byte, as given in the table
+below. Bytes are told apart by position: the byte after a command byte is
+always its data byte, whatever its bit 7.
+
+.. table:: Command byte
+
+   =====  ==============  ==========================================================
+   Bits   Field           Meaning
+   =====  ==============  ==========================================================
+   [7]    start           1 for a command byte
+   [6]    write           1 for a write, 0 for a read
+   [5]    done            set by the station that owns the address
+   [4]    not_ready       set with done where the access could not be carried out
+   [3:0]  address         register address
+   =====  ==============  ==========================================================
+
+A station answers a frame whose done bit is clear and whose address it owns.
+For a read it replaces the data byte with the register value; for a write it
+takes the data byte and passes it on unchanged. Frames with done set, and
+frames for addresses that no station owns, pass unchanged. A write to a
+read-only register is answered with done and has no effect, and a read of
+``SNAPSHOT`` returns zero. A ``SNAPSHOT`` write while a snapshot is in flight
+is answered with not_ready and ignored; one while the core is in reset is
+answered with not_ready and sets ``SNAP_FAILED``.
+
+3.2 Register map
+----------------
+
+The registers are listed in the table below.
+
+.. table:: Ring registers
+
+   =======  ==================  ======  ===========  ===========================================
+   Address  Name                Access  Reset        Contents
+   =======  ==================  ======  ===========  ===========================================
+   0x0      ``BANK_MAP``        rw      0xE4         Bank of widening slot s in bits [2s+1:2s]
+   0x1      ``ROUND_MODE``      rw      0x00         [2:0] default ``frm``, [4:3] default ``vxrm``
+   0x2      ``STATUS``          r       0x00         Status bits, table below
+   0x3      ``SNAPSHOT``        w       n/a          Any write requests a counter snapshot
+   0x4-0x7  ``CONFLICTS_0..3``  r       0x00         Conflict stall cycles of pair index 0 to 3
+                                                     at the last snapshot (saturating at 255)
+   =======  ==================  ======  ===========  ===========================================
+
+.. table:: ``STATUS`` bits
+
+   ===  =================  ==============================================================
+   Bit  Name               Meaning
+   ===  =================  ==============================================================
+   0    ``CORE_READY``     The core is out of reset and holds the configuration
+   1    ``CONFIG_BUSY``    A configuration transfer is pending or in flight
+   2    ``SNAP_BUSY``      A snapshot is in flight
+   3    ``SNAP_DONE``      The last snapshot completed
+   4    ``MAP_REFUSED``    The last ``BANK_MAP`` write was refused
+   5    ``PLAN_MISMATCH``  Stall reports differed from the plan (at the last snapshot)
+   6    ``SNAP_FAILED``    The last snapshot request met a core in reset
+   7                       Reads as zero
+   ===  =================  ==============================================================
+
+``CORE_READY`` and ``CONFIG_BUSY`` show the live state; the other bits are
+stored. ``ROUND_MODE`` bits [7:5] read as zero.
+
+4 Requests that meet
+====================
+
+The outcome wherever two requests meet on one address or resource is given
+in the table below. Where the table says the order is free, the bench
+accepts either outcome and checks that the result is consistent.
+
+.. table:: Collisions and ordering
+
+   ================================  ==========================================================
+   Case                              Outcome
+   ================================  ==========================================================
+   Two reads on one staging bank     The lower slot is read first and the higher in the next
+   in one cycle (widening beat,      cycle. That destination beat and every later one leave one
+   map[0] = map[1] or map[2] =       cycle later, ``status_conflict`` is high during the extra
+   map[3])                           cycle, and the partition's conflict counter counts it. The
+                                     sequencer's plan includes the cycle (specification 4.3).
+   Two writes to one bank from one   The lower slot is written at T+6 and the higher at T+7.
+   widening beat                     A map that puts three or four slots in one bank is refused.
+   Read and write of one staging     Never in one cycle: a word is read at least one cycle after
+   word                              it is written, and a group is written again only after its
+                                     last read (specification 5.2). An assertion checks it.
+   Operation offered while credits,  ``op_ready`` stays low and the operation stays on the port.
+   a staging group, source cycles    Conditions are checked every cycle on the registered copy,
+   or read cycles are short, or a    and ``op_ready`` rises in the cycle after the first check
+   register it reads has a pending   in which all hold.
+   FMA write
+   ``op_valid`` withdrawn before     The operation is not accepted; ``op_ready`` rises only for
+   acceptance                        an operation that was on the port in the two cycles before.
+   ``BANK_MAP`` write during         The change is pending from the cycle the core copies it.
+   traffic                           Operations accepted before then use the old map, later ones
+                                     the new. ``op_ready`` stays low until four cycles after the
+                                     last planned read, and the map applies in all partitions in
+                                     one cycle. Which operation is the last on the old map
+                                     depends on the crossing, so that order is free.
+   ``ROUND_MODE`` write during       Operations accepted after the core copies the transfer use
+   traffic                           the new default; an accepted operation keeps its mode.
+                                     Which operation is the first on the new default is free.
+   Counter snapshot during traffic   The core copies the four counters in the cycle in which it
+                                     sees the synchronized request; the counters go on counting.
+   Ring access during a core reset   Register reads and writes complete normally. A
+                                     ``SNAPSHOT`` write is answered with not_ready and sets
+                                     ``SNAP_FAILED``. Written values reach the core after its
+                                     reset (specification 7.2).
+   Ring access during a ring reset   The frame is lost and ``ring_out`` is zero. The core keeps
+                                     its configuration and its traffic.
+   ``fma_credit`` during a core      Ignored; the count restarts at ``FMA_CREDITS``.
+   reset
+   First cycle after a core reset    ``op_ready`` is low; an operation offered then is accepted
+                                     once the partitions have left reset and the configuration
+                                     has arrived. ``fma_credit`` counts from this cycle.
+   First ring cycle after a ring     A frame entering ``ring_in`` at the first ``ring_clk`` edge
+   reset                             after the synchronized reset has released is answered
+                                     normally.
+   ================================  ==========================================================

@@ -43,11 +43,26 @@ of a 512-bit top-level port is bit 0 of lane k.
 The fixed parameters of the design are given in the table below. They are
 defined once, in ``rtl/opn_pkg.sv``.
 
+.. table:: Design parameters
+
+   ========================  =====  ==================================================
+   Name                      Value  Meaning
+   ========================  =====  ==================================================
+   ``SRC_OFFSET`` (O)        4      Cycles from acceptance to the first source beat
+   ``PATH_CYCLES``           12     North port to south port, no bank conflict
+   ``FMA_CREDITS``           27     FMA credits after reset (range 8 to 63)
+   ``FMA_WRITE_DELAY`` (W)   6      Credit to register-file write, at most
+   ``SCHED_QUEUE_DEPTH``     24     Read queue entries per partition (8 to 24)
+   ``PAIR_CHAINS``           24     Scan chains per partition
+   ``SPINE_CHAINS``          18     Scan chains of the spine (16 core, 2 ring)
+   ``SCAN_CHAINS``           114    Top-level scan ports (4 x 24 + 18)
+   ========================  =====  ==================================================
+
 ``SCHED_QUEUE_DEPTH`` is the sizing parameter of the partition. The plan put
 the partition at 22,000 cells. The first synthesis gave 15,888 cells with 16
 entries and 16,202 with 24, so the depth is set to 24, the value nearest the
 plan, and the planned sizes are corrected to the measured ones in the table
-below (runs r01 and r08 in ``runs/``). No logic was added or removed to reach
+below (runs r07 and r08 in ``runs/``). No logic was added or removed to reach
 a figure.
 
 .. table:: Planned and measured size
@@ -56,24 +71,9 @@ a figure.
    Level       Plan         Measured at first synthesis
    ==========  ===========  ========================================
    Partition   22,000       16,202 cells (24 queue entries)
-   Spine       16,500       9,460 cells (top netlist without the
+   Spine       16,500       9,400 cells (top netlist without the
                             partitions)
    ==========  ===========  ========================================
-
-.. table:: Design parameters
-
-   ======================  =====  ==================================================
-   Name                    Value  Meaning
-   ======================  =====  ==================================================
-   ``SRC_OFFSET`` (O)      4      Cycles from acceptance to the first source beat
-   ``PATH_CYCLES``         12     North port to south port, no bank conflict
-   ``FMA_CREDITS``         27     FMA credits after reset (range 8 to 63)
-   ``FMA_WRITE_DELAY`` (W) 6      Credit to register-file write, at most
-   ``SCHED_QUEUE_DEPTH``   24     Read queue entries per partition (8 to 24)
-   ``PAIR_CHAINS``         24     Scan chains per partition
-   ``SPINE_CHAINS``        18     Scan chains of the spine (16 core, 2 ring)
-   ``SCAN_CHAINS``         114    Top-level scan ports (4 x 24 + 18)
-   ======================  =====  ==================================================
 
 3 Operation
 ===========
@@ -312,19 +312,19 @@ are listed in the table below.
 
 .. table:: Beat command (``seq_command[22:0]``)
 
-   ========  ==========  ================================================================
-   Bits      Field       Meaning
-   ========  ==========  ================================================================
-   [2:0]     ``kind``    1 widening, 2 same width, 3 narrowing single, 4 narrowing pair
-                         wide beat, 5 narrowing pair narrow beat; 0 and 6, 7 unused
-   [3]       ``group``   Staging group of the operation
-   [6:4]     ``beat``    Index of the beat within the operation (source beat k)
-   [10:7]    ``func``    Conversion function (section 3.2)
-   [12:11]   ``sew``     Integer element width code
-   [15:13]   ``rm``      Resolved rounding mode
-   [21:16]   ``shift``   Scalar shift amount
-   [22]      ``shift_vec`` Shift amounts from the narrow beat
-   ========  ==========  ================================================================
+   ========  =============  ================================================================
+   Bits      Field          Meaning
+   ========  =============  ================================================================
+   [2:0]     ``kind``       1 widening, 2 same width, 3 narrowing single, 4 narrowing pair
+                            wide beat, 5 narrowing pair narrow beat; 0 and 6, 7 unused
+   [3]       ``group``      Staging group of the operation
+   [6:4]     ``beat``       Index of the beat within the operation (source beat k)
+   [10:7]    ``func``       Conversion function (section 3.2)
+   [12:11]   ``sew``        Integer element width code
+   [15:13]   ``rm``         Resolved rounding mode
+   [21:16]   ``shift``      Scalar shift amount
+   [22]      ``shift_vec``  Shift amounts from the narrow beat
+   ========  =============  ================================================================
 
 Reserved function codes are sent as ``PASS`` and ``sew`` 3 as 2. ``shift_vec``
 is set only for a narrowing pair, whose beat index counts both its wide and
@@ -345,7 +345,7 @@ Each bank takes one write and one read per cycle. Where the map places two
 slots of a widening beat in one bank, the lower slot is written in cycle T+6
 and the higher in cycle T+7; the cycle after each widening beat carries no
 beat, so the exchange receive register still holds it. A map that names one
-bank for three or four slots is refused by the ring (section 7.3).
+bank for three or four slots is refused by the ring (section 7.2).
 
 A destination beat reads the slots listed in the table below, in slot order.
 Each read cycle reads at most one word from each bank; a word whose bank is
@@ -552,74 +552,15 @@ RTL the scan outputs are tied low; the chains are inserted after placement.
 7 Control ring
 ==============
 
-7.1 Frames
-----------
+7.1 Frames and registers
+------------------------
 
-The ring carries one byte a ``ring_clk`` cycle from ``ring_in`` through two
-stations to ``ring_out``, one cycle per station, so a byte leaves two
-``ring_clk`` cycles after it enters. An idle byte has bit 7 low. A frame is
-two bytes, a command byte followed by a data byte, as given in the table
-below. Bytes are told apart by position: the byte after a command byte is
-always its data byte, whatever its bit 7.
+The ring's frames, stations and registers are defined in
+``doc/interface.rst`` (section 3). The ring domain owns the configuration
+(``BANK_MAP`` and ``ROUND_MODE``); the core holds a copy, and the conflict
+counters live in the core domain.
 
-.. table:: Command byte
-
-   =====  ==============  ==========================================================
-   Bits   Field           Meaning
-   =====  ==============  ==========================================================
-   [7]    start           1 for a command byte
-   [6]    write           1 for a write, 0 for a read
-   [5]    done            set by the station that owns the address
-   [4]    not_ready       set with done where the access could not be carried out
-   [3:0]  address         register address
-   =====  ==============  ==========================================================
-
-A station answers a frame whose done bit is clear and whose address it owns.
-For a read it replaces the data byte with the register value; for a write it
-takes the data byte and passes it on unchanged. Frames with done set, and
-frames for addresses that no station owns, pass unchanged. A write to a
-read-only register is answered with done and has no effect, and a read of
-``SNAPSHOT`` returns zero. A ``SNAPSHOT`` write while a snapshot is in flight
-is answered with not_ready and ignored; one while the core is in reset is
-answered with not_ready and sets ``SNAP_FAILED``.
-
-7.2 Register map
-----------------
-
-The registers are listed in the table below.
-
-.. table:: Ring registers
-
-   =======  ==================  ======  ===========  ===========================================
-   Address  Name                Access  Reset        Contents
-   =======  ==================  ======  ===========  ===========================================
-   0x0      ``BANK_MAP``        rw      0xE4         Bank of widening slot s in bits [2s+1:2s]
-   0x1      ``ROUND_MODE``      rw      0x00         [2:0] default ``frm``, [4:3] default ``vxrm``
-   0x2      ``STATUS``          r       0x00         Status bits, table below
-   0x3      ``SNAPSHOT``        w       n/a          Any write requests a counter snapshot
-   0x4-0x7  ``CONFLICTS_0..3``  r       0x00         Conflict stall cycles of pair index 0 to 3
-                                                     at the last snapshot (saturating at 255)
-   =======  ==================  ======  ===========  ===========================================
-
-.. table:: ``STATUS`` bits
-
-   ===  ================  ==============================================================
-   Bit  Name              Meaning
-   ===  ================  ==============================================================
-   0    ``CORE_READY``    The core is out of reset and holds the configuration
-   1    ``CONFIG_BUSY``   A configuration transfer is pending or in flight
-   2    ``SNAP_BUSY``     A snapshot is in flight
-   3    ``SNAP_DONE``     The last snapshot completed
-   4    ``MAP_REFUSED``   The last ``BANK_MAP`` write was refused
-   5    ``PLAN_MISMATCH`` Stall reports differed from the plan (at the last snapshot)
-   6    ``SNAP_FAILED``   The last snapshot request met a core in reset
-   7                      Reads as zero
-   ===  ================  ==============================================================
-
-``CORE_READY`` and ``CONFIG_BUSY`` show the live state; the other bits are
-stored. ``ROUND_MODE`` bits [7:5] read as zero.
-
-7.3 Configuration transfer
+7.2 Configuration transfer
 --------------------------
 
 A write to ``BANK_MAP`` or ``ROUND_MODE`` updates the ring register and starts
