@@ -1,0 +1,299 @@
+.. ==========================================================================
+.. checks.rst: the project's own checks and their last results
+.. ==========================================================================
+
+==========================
+eupheme-opn project checks
+==========================
+
+1 Checks
+========
+
+The sign-off command judges most of the design. Six checks that the project
+writes itself cover what the command does not measure: the scan chains in shift, unknown control
+outputs after reset, timing across both levels with all four partition
+instances, clock insertion and skew from the top's clock port to every
+register and SRAM, and the threshold-voltage and hold-buffer shares of each
+level. The floorplan rules (utilization, channel widths, keep-outs, pin sides,
+chains by domain) are held by ``flow/check_floorplan.py`` (``make pair-check``,
+``make top-check``) and are not repeated here.
+
+The checks are listed in the table below. Each runs from the project's root,
+writes its results into ``build/checks/``, prints one line for each item it
+judges and ends with the line ``N passed, N failed``. It exits non-zero when
+any item fails, and also when it cannot run: a missing database, netlist,
+parasitics or constraint file, a result file without its closing count, a
+line that its reader does not know, a crash or a run beyond the time-out
+(``CHECK_TIMEOUT``, 1800 s) are failures. The tool commands stand in
+``tools/checks.mk``, and the scripts in ``checks/``.
+
+.. table:: Project checks
+
+   =================  =====================================  =======================================  =========
+   Target             Checks                                 Limit                                    Wall time
+   =================  =====================================  =======================================  =========
+   ``pair-scan-sim``  Shift through every partition chain    Every chain shows its pattern            5 s
+   ``top-scan-sim``   Shift through every top-level chain    Every chain shows its pattern            9 s
+   ``reset-xcheck``   Control outputs after reset            No unknown sample                        3 s
+   ``flat-timing``    Setup, hold and partition budgets      Slack >= 0, budgets of the partition     15 s
+   ``clock-check``    Clock insertion and skew               600 ps and 100 ps, shares of section 5   10 s
+   ``cell-shares``    SLVT and hold-buffer shares            35% of cells, 10% of cell area           1 s
+   =================  =====================================  =======================================  =========
+
+``make checks`` runs all six and counts them. The variable ``CHECK_STAGE``
+(default ``place``) names the stage whose databases the checks read, so that
+the same targets serve the placed, clock-tree and routed databases. From
+``CHECK_STAGE=cts`` on, clocks are propagated. With ``CHECK_STAGE=final`` the
+flat timing and clock checks read the sign-off run's netlists and extracted
+parasitics (``build/signoff/LEVEL/layout/final.v``,
+``build/signoff/LEVEL/parasitics/SS.spef`` and ``FF.spef``). Earlier stages use
+a netlist written from the stage's database and parasitics estimated from the
+placement, and every result file says which it used.
+
+2 Scan shift simulation
+=======================
+
+The netlist is written from the stage's database. A trace follows every chain
+from its ``scan_in`` port through buffers, inverters and the ``SI`` to ``QN``
+path of each scan flip-flop to the ``scan_out`` port it reaches. At the top,
+a chain that enters a partition instance continues with the traced chain of
+the partition's netlist and leaves at the instance's ``scan_out`` pin. The
+kit's scan flip-flop has only ``QN``, so each flip-flop inverts: the trace
+gives each chain its length and whether it inverts, from the netlist alone.
+It also requires that every scan flip-flop lies on exactly one chain, that
+every scan enable is driven by ``scan_en`` without inversion, and that the
+chain counts are the specification's (24 and 114).
+
+A testbench generated from the trace then runs in the simulator with the
+kit's cell models, without timing, and the SRAM model of ``sim/``. Both
+clocks run at 10 ns with ``scan_en`` and ``test_mode`` at 1 and both resets
+held inactive. Every other input is unknown. All chains shift at once. Each
+``scan_out`` must show 128 bits of its chain's own pattern, inverted where the
+chain inverts, exactly its length after they entered. A chain passes only
+when the trace and the simulation both pass.
+
+The kit ships functional models for its regular-threshold cells alone.
+``checks/kit_models.py`` writes a copy for each threshold suffix into
+``build/checks/models/`` at run time.
+
+The results of the run on the placed databases of run r08 (commit a861a20)
+are given in the table below.
+
+.. table:: Scan shift, stage place
+
+   ========  ======  ==========  ==========================  ==========  ====================
+   Level     Chains  Flip-flops  Chain lengths               Bit errors  Result
+   ========  ======  ==========  ==========================  ==========  ====================
+   opn_pair  24      3,244       4 x 136, 20 x 135           0           28 passed, 0 failed
+   opn_top   114     16,081      96 partition chains as      0           118 passed, 0 failed
+                                 above, 5 x 188 and 11 x
+                                 187 (core), 2 x 54 (ring)
+   ========  ======  ==========  ==========================  ==========  ====================
+
+Chains of even length do not invert and those of odd length do, since no
+inverter lies on any chain.
+
+3 Four-state reset simulation
+=============================
+
+Two simulations start from an all-unknown state. The first runs the RTL of
+``opn_top`` with the models of ``sim/``. Both reset ports fall 0.3 ns after
+the start, asynchronous to either clock, stay low for 80 ns (16 ring clock
+cycles) and rise together, and 200 ns of idle follow. The second runs the
+partition's netlist with the kit's cell models: its synchronous ``rst_n`` is
+low for 40 clock cycles from just after a rising edge, and 200 idle cycles
+follow. In both, ``scan_en``, ``test_mode`` and the valid and credit inputs
+are 0, ``ring_in`` carries idle bytes, the partition's bank map is the reset
+value ``0xE4``, and every data input is unknown.
+
+The reset has acted 40 ns after the reset ports fall at the top (8 ring clock
+cycles, about 45 core clock cycles) and 8 clock cycles after ``rst_n`` falls
+at the partition. From then to the end, every sample of the outputs in the
+table below, taken at the falling edge of the output's clock, must be known. The partition has no
+valid output on its exchange port, whose validity travels in ``seq_valid``
+from the spine. The FMA data outputs are included because the specification
+holds them at zero in every cycle without a destination beat
+(*eupheme-opn specification*, section 4.4).
+
+.. table:: Reset simulation, stage place
+
+   ========  ===================  =============  ========  ========  ======
+   Design    Output               Known from     Samples   Unknown   Result
+   ========  ===================  =============  ========  ========  ======
+   opn_top   ``op_ready``         0.594 ns       268       0         pass
+   opn_top   ``fma_valid``        3.276 ns       268       0         pass
+   opn_top   ``fma_a_data``       4.170 ns       268       0         pass
+   opn_top   ``fma_b_data``       4.170 ns       268       0         pass
+   opn_top   ``ring_out``         9.700 ns       48        0         pass
+   opn_pair  ``fma_valid``        1.800 ns       232       0         pass
+   opn_pair  ``status_conflict``  1.800 ns       232       0         pass
+   opn_pair  ``fma_a_data``       2.700 ns       232       0         pass
+   opn_pair  ``fma_b_data``       2.700 ns       232       0         pass
+   ========  ===================  =============  ========  ========  ======
+
+Times count from the fall of the reset. Note that the RTL simulation takes
+the ``else`` branch of a register whose reset condition is unknown, so
+``op_ready`` is known before the reset reaches it. The netlist simulation has
+no such optimism.
+
+4 Flat timing
+=============
+
+Both netlists are linked into one hierarchical design without LEF, so the
+partition's pins remain as points that paths pass. The top's parasitics are
+read for the top, and the partition's parasitics once for each instance with
+its path. The top's ``func`` constraints are read as sign-off reads them
+(``scan_en`` and ``test_mode`` at 0), and the SRAM cells carry their 10%
+derate. The slow corner (SS libraries, maximum RC) and the fast corner (FF
+libraries, minimum RC) run in sessions of their own. The ASAP7 kit has one
+set of extraction rules, so before routing both corners use the same
+estimates.
+
+Each session judges setup and hold WNS and TNS of the whole design, and of
+the paths through each instance's spine-side pins, inputs and outputs apart.
+It then holds each instance to the partition's budgets, which it reads from
+``constraints/opn_pair.func.sdc`` (the spine-side ports, 612 ps maximum, the
+minimum delays of -20 ps in and -60 ps out, and the uncertainties). Times
+count from the mean clock arrival at the instance's registers. The latest and
+earliest arrivals at the partition's first cell behind each input must lie
+within the input delays. For the outputs, the outside share is what the flat
+required time at the partition's last cell leaves: the period plus the mean
+clock arrival, less the setup uncertainty and the required time, for the
+maximum, and the mean clock arrival plus the hold uncertainty less the hold
+required time for the minimum. The short wire between those cells and the pin
+therefore counts against the budget.
+
+The results of the run on the placed databases of run r08 (commit a861a20),
+with ideal clocks and estimated parasitics, are given in the table below.
+
+.. table:: Flat timing, stage place
+
+   =======================================  =========  =========  ============
+   Figure                                   Slow       Fast       Limit
+   =======================================  =========  =========  ============
+   Design setup WNS                         +36.5 ps   +250.7 ps  >= 0
+   Design hold WNS                          +4.0 ps    -11.9 ps   >= 0
+   Design hold TNS                          0          -7,495.6   >= 0
+   Spine paths, setup WNS, worst instance   +418.8 ps  +623.7 ps  >= 0
+   Spine paths, hold WNS, worst instance    +84.4 ps   +37.1 ps   >= 0
+   Input arrival, latest (A')               332.6 ps   165.4 ps   <= 612 ps
+   Input arrival, earliest (B')             68.1 ps    35.0 ps    >= -20 ps
+   Output outside delay, max (A')           239.7 ps   121.7 ps   <= 612 ps
+   Output outside delay, min (B, B')        -1.1 ps    -2.4 ps    >= -60 ps
+   Result                                   56 passed  54 passed
+                                            0 failed   2 failed
+   =======================================  =========  =========  ============
+
+The fast-corner hold misses are the SRAM write data against the 50 ps hold of
+the macro (``u_staging.g_bank[3].data_register[34]`` to ``wdata_in[34]``,
+-11.9 ps, in every instance). Hold is repaired only with the clock tree, so
+these misses stand until then.
+
+5 Clock insertion and skew
+==========================
+
+The clock check runs in the flat design of section 4, at each corner, with
+propagated clocks and without the on-chip variation derates, which the timing
+budgets carry on their own. Its sinks are every flip-flop clock pin and every
+SRAM clock pin (``rclk`` and ``wclk``) on ``clk``, in the spine and in the four
+instances; the ring-domain registers run on ``ring_clk`` and are not sinks.
+A partition's clock pin is timed at the cells that its clock port drives
+inside. Before a clock tree stands the check fails with "no clock tree": it
+reads the stage, and the root net of any level that still drives more than 16
+cells itself marks that level as without a tree.
+
+The limits, from the specification's budget split (*eupheme-opn
+specification*, section 9.2), are given in the table below.
+
+.. table:: Clock limits
+
+   ==============================================  =======
+   Figure                                          Limit
+   ==============================================  =======
+   Insertion, ``clk`` port to any sink             600 ps
+   Skew over all sinks                             100 ps
+   Insertion to each partition clock pin           300 ps
+   Spread of the four partition clock pins         10 ps
+   Skew over the spine's registers                 30 ps
+   Insertion inside each partition, from its pin   300 ps
+   Skew inside each partition                      50 ps
+   ==============================================  =======
+
+The placed databases of run r08 have no clock tree, and the check fails on
+them at both corners (0 passed, 2 failed).
+
+6 Cell shares
+=============
+
+Each level is read from the stage's database. Its cells leave out macros
+(SRAMs and partition instances) and cells without function (taps, fillers,
+decaps). The SLVT share counts cells with the kit's ``_SL`` suffix and is held
+to 35% of the cells. Hold buffers are the cells that hold repair adds: the flow
+renames each of them with the prefix ``hold_`` after the repair (the repair's
+own names start with ``hold`` as well), and the check counts every cell whose
+name starts with ``hold``, tie cells that the repair splits off included. Their
+area is held to 10% of the level's cell area. Before the clock tree no cell
+carries such a name, and the check says so.
+
+The results of the run on the placed databases of run r08 are given in the
+table below.
+
+.. table:: Cell shares, stage place
+
+   ========  ======  ===================  ==============  ==========  =========
+   Level     Cells   SLVT cells           SLVT share      Hold area   Result
+   ========  ======  ===================  ==============  ==========  =========
+   opn_pair  18,212  603                  3.3%            0.0%        pass
+   opn_top   13,673  96                   0.7%            0.0%        pass
+   ========  ======  ===================  ==============  ==========  =========
+
+7 Checks on bad inputs
+======================
+
+Each check was seen to fail on an input with a known fault. ``make
+checks-faults`` repeats these runs from the placed databases. Each run passes
+only when the check fails on the item that the fault breaks. The inputs are
+made by the files of ``tests/cases/`` listed in the table below, with the
+results of the run of run r08's databases.
+
+.. table:: Bad inputs
+
+   =================  ======================================  ==========================================
+   Check              Fault (``tests/cases/``)                Failing items
+   =================  ======================================  ==========================================
+   ``pair-scan-sim``  ``scan_swap.py``: the ``SI`` nets of    Chains 8 and 20 reach each other's
+                      the 10th and 2000th scan flip-flops     ``scan_out`` (163 and 107 flip-flops),
+                      of the netlist swapped                  75 and 97 of 128 bits wrong (26 passed,
+                                                              2 failed)
+   ``reset-xcheck``   ``reset_xcheck_fault.patch``: the       ``fma_valid``, ``fma_a_data`` and
+                      read queue's ``count`` without its      ``fma_b_data`` of ``opn_top`` unknown in
+                      reset, in a copy of the RTL             215 of 268 samples, and the queue's
+                                                              assertions fire (7 passed, 4 failed)
+   ``flat-timing``    ``flat_budget_fault.patch``: spine      Latest and earliest input arrival in
+                      input delays of 120 ps max and          every instance at the slow corner
+                      200 ps min, in a copy of the
+                      partition's constraints
+   ``clock-check``    ``clock_stock_tree.tcl``: the tree      Partition clock pins 115.9 ps apart, skew
+                      builder's own tree at each level        226.4 ps, spine skew 44.4 ps at the slow
+                      alone                                   corner (6 failed over both corners)
+   ``cell-shares``    ``cell_shares_fault.tcl``: every        SLVT share 51.7%, hold-buffer share 12.0%
+                      second cell of the placed partition
+                      made SLVT, and cells renamed as hold
+                      buffers up to 12% of the area
+   =================  ======================================  ==========================================
+
+A trace that meets a loop (two scan inputs of one chain swapped) leaves flip-
+flops off every chain, which the rule of section 2 fails. That case was not
+run.
+
+8 Open items
+============
+
+The following checks cannot give their final figures yet:
+
+- Flat timing on the routed levels needs the sign-off runs' netlists and
+  extracted parasitics of both levels (``CHECK_STAGE=final``). Until then it
+  runs on the placed databases with estimates and ideal clocks.
+- The clock check needs clock trees at both levels. The stock trees of
+  section 7 are a bad input for the check and no design figure.
+- The hold-buffer shares are zero until hold repair runs with the clock tree.
