@@ -89,12 +89,22 @@ module opn_exchange
   // ------------------------------------------------------------------------
   // Command checks
   // ------------------------------------------------------------------------
+  // Checks are armed by the first reset, so that a power-up state is not
+  // judged before the reset has reached this module.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && command_valid) begin
+    if (checks_armed && rst_n && command_valid) begin
       assert (command.kind inside {KIND_WIDEN, KIND_SAME, KIND_NARROW, KIND_PAIR_WIDE, KIND_PAIR_NARROW})
         else $error("beat command with unused kind %0d", command.kind);
     end
-    if (rst_n && command_valid && command.kind == KIND_WIDEN) begin
+    if (checks_armed && rst_n && command_valid && command.kind == KIND_WIDEN) begin
       assert (!seq_valid)
         else $error("beat command in the cycle after a widening beat");
     end

@@ -107,8 +107,18 @@ module opn_read_queue #(
   // ------------------------------------------------------------------------
   // Queue checks
   // ------------------------------------------------------------------------
+  // Checks are armed by the first reset, so that a power-up state is not
+  // judged before the reset has reached this module.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (int'(count) + int'(push) + int'(push_double) - int'(pop) <= DEPTH)
         else $error("read queue overflow");
       assert (!pop || head_valid)

@@ -150,6 +150,16 @@ module opn_seq_accept
   // ------------------------------------------------------------------------
   // Bank map
   // ------------------------------------------------------------------------
+  // Checks are armed by the first reset, so that a power-up state is not
+  // judged before the reset has reached this module.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A received map that differs from the applied one is pending from the
   // cycle of its transfer, so no operation is accepted on the old map once
   // the new one is known. It applies once every accepted operation has
@@ -162,7 +172,7 @@ module opn_seq_accept
 
   // The ring clears its copy with the same reset, so the check starts a
   // cycle after the reset ends.
-  map_by_transfer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  map_by_transfer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     ($past(rst_n) && !$stable(config_bank_map)) |-> config_update)
     else $error("received bank map changed outside a configuration transfer");
 

@@ -38,6 +38,16 @@ module opn_seq_balance (
   // ------------------------------------------------------------------------
   // Balance for each partition
   // ------------------------------------------------------------------------
+  // Checks are armed by the first reset, so that a power-up state is not
+  // judged before the reset has reached this module.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Planned stalls join the balance a cycle after the plan update, long
   // before the first read of the operation.
   logic [5:0] balance [4];
@@ -83,7 +93,7 @@ module opn_seq_balance (
     end
   end
 
-  plan_against_report: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  plan_against_report: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !mismatch)
     else $error("bank conflict stalls differ from the plan");
 

@@ -152,7 +152,17 @@ module opn_seq_beats
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  expansion_overlap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks are armed by the first reset, so that a power-up state is not
+  // judged before the reset has reached this module.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  expansion_overlap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     accepted |-> !expanding || (step == last_step))
     else $error("operation loaded while the previous one is still expanding");
 

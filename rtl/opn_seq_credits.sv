@@ -75,11 +75,21 @@ module opn_seq_credits
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  credit_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks are armed by the first reset, so that a power-up state is not
+  // judged before the reset has reached this module.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  credit_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     credit_total <= (COUNT_BITS+1)'(FMA_CREDITS))
     else $error("more FMA credits returned than reserved");
 
-  credit_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credit_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     credit_total >= credit_reserved)
     else $error("operation accepted without its FMA credits");
 

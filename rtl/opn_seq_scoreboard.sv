@@ -128,6 +128,16 @@ module opn_seq_scoreboard
   // ------------------------------------------------------------------------
   // Hazard check
   // ------------------------------------------------------------------------
+  // Checks are armed by the first reset, so that a power-up state is not
+  // judged before the reset has reached this module.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // window[k][s] is set when any of the 2^k registers from s is pending, so
   // the check of a register group is a single read by its first register.
   logic [31:0] window      [4];
@@ -167,7 +177,7 @@ module opn_seq_scoreboard
 
   assign hazard_free = !a_windows[a_length] && !(b_read && b_windows[b_length]);
 
-  credit_without_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credit_without_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     credit_returned |-> (dest_live & read_select) != '0)
     else $error("FMA credit returned with no destination beat outstanding");
 

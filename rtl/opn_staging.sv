@@ -182,14 +182,24 @@ module opn_staging
   // ------------------------------------------------------------------------
   // Staging checks
   // ------------------------------------------------------------------------
+  // Checks are armed by the first reset, so that a power-up state is not
+  // judged before the reset has reached this module.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && command_valid && widen) begin
+    if (checks_armed && rst_n && command_valid && widen) begin
       for (int b = 0; b < BANKS; b++) begin
         assert ($countones(bank_hit[b]) <= 2)
           else $error("widening beat with three or more slots in bank %0d, map 0x%02h", b, bank_map);
       end
     end
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (!(write_enable[b] && read_enable[b] && write_address[b] == read_address[b]))
           else $error("bank %0d word 0x%02h read at the edge of its write", b, read_address[b]);

@@ -121,10 +121,20 @@ module opn_top
     .capture_kind      (capture_kind)
   );
 
+  // Checks are armed by the first reset, so that a power-up state is not
+  // judged before the reset has reached this module.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The register file drops the planned beats as soon as the reset port
   // falls, while the core runs on through the two synchronizer cycles, so
   // the check rests for those cycles.
-  source_beat_plan: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  source_beat_plan: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !checks_armed)
     (rst_n && $past(rst_n) && $past(rst_n, 2)) |-> (src_valid == source_planned))
     else $error("src_valid differs from the planned source beats");
 
