@@ -42,10 +42,15 @@ endef
 # Layout
 # --------------------------------------------------------------------------
 
-# $(1) level, $(2) stage script, $(3) LEF files, $(4) Liberty files, $(5) SDC
+# The router's tree builder spends skew on timing unless a limit bounds it:
+# 40 ps of the partition's 50, the rest for routing and the SRAMs' lead.
+CTS_ARGS_opn_pair := -max_skew 40
+
+# $(1) level, $(2) stage script, $(3) LEF files, $(4) Liberty files, $(5) SDC,
+# $(6) further environment, $(7) log name where it is not the script's
 define run_layout
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	@echo "layout: $(1) $(2)"
+	@echo "layout: $(1) $(or $(7),$(2))"
 	@$(call timed,FLOW_LEVEL=$(1) \
 	  FLOW_BUILD=$(BUILD)/$(1) \
 	  FLOW_PLATFORM=$(PLATFORM) \
@@ -54,8 +59,10 @@ define run_layout
 	  FLOW_LEFS="$(3)" \
 	  FLOW_LIBS="$(4)" \
 	  FLOW_DONT_USE="$(DONT_USE)" \
-	  $(ROUTER) -threads $(THREADS) -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1,$(BUILD)/$(1)/reports/$(2)_runtime.txt) \
-	  || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	  FLOW_CTS_ARGS="$(CTS_ARGS_$(1))" \
+	  $(6) \
+	  $(ROUTER) -threads $(THREADS) -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(or $(7),$(2)).log 2>&1,$(BUILD)/$(1)/reports/$(or $(7),$(2))_runtime.txt) \
+	  || { tail -20 $(BUILD)/$(1)/logs/$(or $(7),$(2)).log; exit 1; }
 endef
 
 # $(1) level, $(2) stages, $(3) LEF files, $(4) um per pixel
@@ -72,7 +79,29 @@ define run_pictures
 endef
 
 # --------------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------------
+
+STREAMER := klayout
+
+# $(1) level, $(2) DEF, $(3) LEF files, $(4) cells that may have no layout
+define run_stream
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "stream: $(1)"
+	@$(call timed,$(STREAMER) -zz -r flow/stream.py \
+	  -rd def_file=$(2) \
+	  -rd gds_file=$(BUILD)/$(1)/final.gds \
+	  -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files="$(3)" \
+	  -rd cell_files="$(CELL_GDS)" \
+	  -rd empty_cells="$(4)" \
+	  > $(BUILD)/$(1)/logs/stream.log 2>&1,$(BUILD)/$(1)/reports/stream_runtime.txt) \
+	  && test -s $(BUILD)/$(1)/final.gds \
+	  || { tail -20 $(BUILD)/$(1)/logs/stream.log; exit 1; }
+endef
+
+# --------------------------------------------------------------------------
 # Equivalence and CI steps
 # --------------------------------------------------------------------------
 
--include tools/eqcheck.mk tools/ci.mk
+-include tools/eqcheck.mk tools/ci.mk tools/checks.mk
