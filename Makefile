@@ -16,15 +16,23 @@ PLATFORM  := $(FLOW_HOME)/platforms/asap7
 LIB_DIR   := $(PLATFORM)/lib/NLDM
 LEF_DIR   := $(PLATFORM)/lef
 
-# Slow corner. Flip-flops and clock gates come from the LVT library alone,
-# logic from all three flavours.
-SLOW_LIBS := \
-  $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-SRAM_LIB  := $(LIB_DIR)/fakeregfile_64x64.lib
+# Flip-flops and clock gates come from the LVT library alone, logic from
+# all three flavours. $(1) is the corner's name in the files.
+corner_libs = \
+  $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib
+
+SLOW_LIBS    := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS    := $(call corner_libs,FF)
+SRAM_LIB     := $(LIB_DIR)/fakeregfile_64x64.lib
+
+# The kit has no layout of the SRAM: it stays a black box in the GDS.
+CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+EMPTY_CELLS  := fakeregfile_64x64
 
 LEFS := \
   $(LEF_DIR)/asap7_tech_1x_201209.lef \
@@ -51,7 +59,13 @@ TOP_SDC  ?= constraints/opn_top.func.sdc
 PAIR := $(BUILD)/opn_pair
 TOP  := $(BUILD)/opn_top
 
-PAIR_VIEWS := $(PAIR)/opn_pair.lef $(PAIR)/opn_pair_slow.lib
+# Views of the partition for the top: LEF, netlist and a timing view a
+# corner. They are written from the placed database unless
+# PAIR_VIEWS_FROM=final (make pair-views), so that CI can time the top
+# without routing the partition.
+PAIR_VIEWS_FROM ?= place
+PAIR_VIEWS := $(PAIR)/opn_pair.lef $(PAIR)/opn_pair.v \
+  $(foreach corner,slow typical fast,$(PAIR)/opn_pair_$(corner).lib)
 TOP_LEFS   := $(LEFS) $(PAIR)/opn_pair.lef
 TOP_LIBS   := $(SLOW_LIBS) $(SRAM_LIB) $(PAIR)/opn_pair_slow.lib
 
@@ -80,6 +94,7 @@ FORCE:
 # --------------------------------------------------------------------------
 
 .PHONY: pair-synth pair-floorplan pair-pdn pair-scan pair-place pair-check pair-abstract
+.PHONY: pair-cts pair-route pair-final pair-views pair-signoff
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-check
 
 pair-synth:     $(PAIR)/synth.v
@@ -87,7 +102,19 @@ pair-floorplan: $(PAIR)/floorplan.odb
 pair-pdn:       $(PAIR)/pdn.odb
 pair-scan:      $(PAIR)/scan_swap.odb
 pair-place:     $(PAIR)/place.odb
-pair-abstract:  $(PAIR_VIEWS)
+pair-cts:       $(PAIR)/cts.odb
+pair-route:     $(PAIR)/route.odb
+pair-final:     $(PAIR)/final.gds
+
+pair-abstract:
+	@$(MAKE) --no-print-directory PAIR_VIEWS_FROM=place $(PAIR_VIEWS)
+
+pair-views: $(PAIR)/final.gds
+	@$(MAKE) --no-print-directory PAIR_VIEWS_FROM=final $(PAIR_VIEWS)
+
+# One whole sign-off run at a time on the machine: it takes 8 threads.
+pair-signoff: $(PAIR)/final.gds
+	signoff run signoff/opn_pair.toml -j 8 --out $(BUILD)/signoff/opn_pair
 
 top-synth:      $(TOP)/synth.v
 top-floorplan:  $(TOP)/floorplan.odb
@@ -111,14 +138,18 @@ $(PAIR)/synth.sum: tools/synth.tcl $(RTL) $(PAIR_SDC) FORCE
 $(PAIR)/synth.v: $(PAIR)/synth.sum
 	$(call run_synthesis,opn_pair,$(RTL),$(PAIR_SDC),$(SRAM_LIB))
 
-# $(1) stage, $(2) database it starts from, $(3) further scripts, $(4) pictures
+# Stages from the clock tree on repair hold at the fast corner too.
+TWO_CORNERS := FLOW_FAST_LIBS="$(FAST_LIBS) $(SRAM_LIB)"
+
+# $(1) stage, $(2) database it starts from, $(3) further scripts, $(4) pictures,
+# $(5) further environment
 define pair_stage
 $(PAIR)/$(1).sum: $(2) $(PAIR_SDC) $(call LAYOUT_SCRIPTS,opn_pair) flow/$(1).tcl $(3) FORCE
-	$$(call update_sum,$$@,$(2) $(PAIR_SDC) $(call LAYOUT_SCRIPTS,opn_pair) flow/$(1).tcl $(3),$(SLOW_LIBS) $(SRAM_LIB) $(LEFS) $(DONT_USE))
+	$$(call update_sum,$$@,$(2) $(PAIR_SDC) $(call LAYOUT_SCRIPTS,opn_pair) flow/$(1).tcl $(3),$(SLOW_LIBS) $(FAST_LIBS) $(SRAM_LIB) $(LEFS) $(DONT_USE) $(CTS_ARGS_opn_pair))
 
 $(PAIR)/$(1).odb: $(PAIR)/$(1).sum
 	@rm -f $$@
-	$$(call run_layout,opn_pair,$(1),$(LEFS),$(SLOW_LIBS) $(SRAM_LIB),$(PAIR_SDC))
+	$$(call run_layout,opn_pair,$(1),$(LEFS),$(SLOW_LIBS) $(SRAM_LIB),$(PAIR_SDC),$(5))
 	$$(call run_pictures,opn_pair,$(4),$(LEFS),0.05)
 endef
 
@@ -126,14 +157,27 @@ $(eval $(call pair_stage,floorplan,$(PAIR)/synth.v,,floorplan))
 $(eval $(call pair_stage,pdn,$(PAIR)/floorplan.odb,,pdn))
 $(eval $(call pair_stage,scan_swap,$(PAIR)/pdn.odb,,scan_swap))
 $(eval $(call pair_stage,place,$(PAIR)/scan_swap.odb,flow/scan_stitch.tcl,gplace place))
+$(eval $(call pair_stage,cts,$(PAIR)/place.odb,,cts,$(TWO_CORNERS)))
+$(eval $(call pair_stage,route,$(PAIR)/cts.odb,,grt route,$(TWO_CORNERS)))
+$(eval $(call pair_stage,final,$(PAIR)/route.odb,,final,$(TWO_CORNERS)))
 
-# Views of the placed partition for the top
-$(PAIR)/abstract.sum: $(PAIR)/place.odb $(PAIR_SDC) $(call LAYOUT_SCRIPTS,opn_pair) flow/abstract.tcl FORCE
-	$(call update_sum,$@,$(PAIR)/place.odb $(PAIR_SDC) $(call LAYOUT_SCRIPTS,opn_pair) flow/abstract.tcl,$(SLOW_LIBS) $(SRAM_LIB) $(LEFS))
+# GDS of the final layout, with the kit's cells
+$(PAIR)/stream.sum: $(PAIR)/final.odb flow/stream.py FORCE
+	$(call update_sum,$@,$(PAIR)/final.def flow/stream.py,$(CELL_GDS) $(LEFS) $(EMPTY_CELLS))
 
-$(PAIR_VIEWS) &: $(PAIR)/abstract.sum
+$(PAIR)/final.gds: $(PAIR)/stream.sum
+	@rm -f $@
+	$(call run_stream,opn_pair,$(PAIR)/final.def,$(LEFS),$(EMPTY_CELLS))
+
+# Views, each corner in a session of its own
+$(PAIR)/views.sum: $(PAIR)/$(PAIR_VIEWS_FROM).odb $(PAIR_SDC) $(call LAYOUT_SCRIPTS,opn_pair) flow/views.tcl FORCE
+	$(call update_sum,$@,$(PAIR)/$(PAIR_VIEWS_FROM).odb $(PAIR_SDC) $(call LAYOUT_SCRIPTS,opn_pair) flow/views.tcl,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(SRAM_LIB) $(LEFS))
+
+$(PAIR_VIEWS) &: $(PAIR)/views.sum
 	@rm -f $(PAIR_VIEWS)
-	$(call run_layout,opn_pair,abstract,$(LEFS),$(SLOW_LIBS) $(SRAM_LIB),$(PAIR_SDC))
+	$(call run_layout,opn_pair,views,$(LEFS),$(SLOW_LIBS) $(SRAM_LIB),$(PAIR_SDC),FLOW_VIEW_STAGE=$(PAIR_VIEWS_FROM) FLOW_VIEW_CORNER=slow,views_slow)
+	$(call run_layout,opn_pair,views,$(LEFS),$(TYPICAL_LIBS) $(SRAM_LIB),$(PAIR_SDC),FLOW_VIEW_STAGE=$(PAIR_VIEWS_FROM) FLOW_VIEW_CORNER=typical,views_typical)
+	$(call run_layout,opn_pair,views,$(LEFS),$(FAST_LIBS) $(SRAM_LIB),$(PAIR_SDC),FLOW_VIEW_STAGE=$(PAIR_VIEWS_FROM) FLOW_VIEW_CORNER=fast,views_fast)
 
 # --------------------------------------------------------------------------
 # Top
@@ -161,3 +205,4 @@ $(eval $(call top_stage,floorplan,$(TOP)/synth.v,,floorplan))
 $(eval $(call top_stage,pdn,$(TOP)/floorplan.odb,,pdn))
 $(eval $(call top_stage,scan_swap,$(TOP)/pdn.odb,,scan_swap))
 $(eval $(call top_stage,place,$(TOP)/scan_swap.odb,flow/scan_stitch.tcl,gplace place))
+include flow/top_backend.mk

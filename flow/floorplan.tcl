@@ -25,6 +25,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # --------------------------------------------------------------------------
 
 place_macros
+check_macros
 place_ports
 
 # --------------------------------------------------------------------------

@@ -8,6 +8,7 @@ load_stage floorplan
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+check_supply_pins
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 build_grid

@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Global placement
 # --------------------------------------------------------------------------
 
+check_macros
 placement_guides
 global_placement -timing_driven -density $place_density
 save_stage gplace
@@ -31,5 +32,7 @@ repair_timing -setup
 join_regions
 detailed_placement
 check_placement -verbose
+global_connect
+check_supply_pins
 
 save_stage place

@@ -9,3 +9,24 @@ r07_pair,2026-12-20,3db53e6,opn_pair,place,45.1,0.0,-2.1,0.0970,,2550.0,17877
 r07_top,2026-12-20,3db53e6,opn_top,place,96.3,0.0,4.5,0.1993,,2166.9,14001
 r08_pair,2026-12-20,a861a20,opn_pair,place,36.5,0.0,-2.3,,,2646.6,18212
 r08_top,2026-12-20,a861a20,opn_top,place,93.4,0.0,4.0,,,2191.0,13673
+r09_pair_cts,2026-12-20,e9d7001,opn_pair,cts,-1.1,-1.7,2.7,,,2873.2,20820
+r11_pair_adjust_0.25,2026-12-20,e9d7001,opn_pair,grt,-11.7,-82.0,0.5,42,,2833.9,20468
+r11_pair_grt,2026-12-20,e9d7001,opn_pair,grt,-2.2,-8.1,7.9,0,,2918.3,21366
+r11_pair_route,2026-12-20,e9d7001,opn_pair,route,0.7,0.0,2.7,0,0,2918.3,21366
+r11_pair_final,2026-12-20,e9d7001,opn_pair,final,0.1,0.0,3.0,0,0,2918.3,21366
+r13_pair_signoff_first,2026-12-20,e9d7001,opn_pair,signoff,8.1,,5.0,,0,2918.3,21366
+r13_pair_cts,2026-12-20,4ff31bd,opn_pair,cts,8.6,0.0,4.3,,,2870.3,20644
+r13_pair_grt,2026-12-20,4ff31bd,opn_pair,grt,-0.9,-0.9,8.0,0,,2904.4,21173
+r13_pair_route,2026-12-20,4ff31bd,opn_pair,route,1.7,0.0,7.1,0,0,2904.4,21173
+r13_pair_final,2026-12-20,4ff31bd,opn_pair,final,1.7,0.0,7.1,0,0,2904.4,21173
+r13_pair_signoff,2026-12-20,4ff31bd,opn_pair,signoff,11.9,,7.7,,0,2904.4,21173
+r20_top_stock_tree,2026-12-20,e9d7001,opn_top,cts,,,,,,,
+r20_top_window_middle,2026-12-20,e9d7001,opn_top,cts,46.1,0.0,-8.1,,,2326.3,15122
+r20_top_port_wires,2026-12-20,e9d7001,opn_top,cts,45.8,0.0,8.1,,,2325.8,15122
+r21_top_adjust_0.25,2026-12-20,e9d7001,opn_top,grt,,,,43,,,
+r21_top_grt_repair,2026-12-20,e9d7001,opn_top,grt,,,,25,,,
+r21_top_route,2026-12-20,2c9a971,opn_top,route,42.5,0.0,6.3,0,0,2287.9,14565
+r22_top_cts,2026-12-20,2c9a971,opn_top,cts,64.7,0.0,5.5,,,2247.1,14168
+r22_top_grt,2026-12-20,2c9a971,opn_top,grt,65.8,0.0,3.7,0,,2259.3,14377
+r22_top_route,2026-12-20,2c9a971,opn_top,route,68.8,0.0,4.4,0,0,2259.3,14377
+r22_top_final,2026-12-20,2c9a971,opn_top,final,68.8,0.0,4.4,0,0,2259.3,14377

@@ -7,7 +7,7 @@ design  = "designs/opn_pair.json"
 
 [files]
 synth = "build/opn_pair/synth.v"
-def   = "build/opn_pair/place.def"
+def   = "build/opn_pair/final.def"
 gds   = "build/opn_pair/final.gds"
 
 # --------------------------------------------------------------------------

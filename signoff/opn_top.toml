@@ -7,7 +7,7 @@ design  = "designs/opn_top.json"
 
 [files]
 synth = "build/opn_top/synth.v"
-def   = "build/opn_top/place.def"
+def   = "build/opn_top/final.def"
 gds   = "build/opn_top/final.gds"
 
 # --------------------------------------------------------------------------

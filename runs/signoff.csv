@@ -1,0 +1,16 @@
+name,figure,value
+opn_pair,bench_cycles,2529
+opn_pair,bench_latency_cycles,13
+opn_pair,bench_widen_group_cycles,8
+opn_pair,cell_area_um2,2904.38
+opn_pair,core_area_um2,5895.45
+opn_pair,die_area_um2,6107.27
+opn_pair,excepted_endpoints,0
+opn_pair,exceptions,4
+opn_pair,hold_slack_ns,0.007656
+opn_pair,period_ns,0.893
+opn_pair,power_mw,42.42
+opn_pair,setup_slack_ns,0.011859
+opn_pair,synth_cells,16198
+opn_pair,timed_endpoints,14746
+opn_pair,wire_length_um,167514
