@@ -605,21 +605,27 @@ the last completed snapshot.
 -----------
 
 The layout is one row, A B, spine, B' A', and each partition spans the full
-core height. The first outline follows from the planned sizes and is given in
-the table below. A partition holds 22,000 cells of about 0.14 um2 and four
-SRAMs of 234 um2 at 54% utilization, which gives about 7,440 um2. The
-measured outline replaces these figures at RTL freeze.
+core height. The plan's first outline followed from 22,000 cells of about
+0.14 um2 and four SRAMs of 234 um2 at 54% utilization. The outline measured
+from the synthesized partition (16,202 cells and 3,170 um2 with its SRAMs,
+run r08) replaces it, as given in the table below.
 
-.. table:: First outline
+.. table:: Outline
 
-   ===============================  ==========================
-   Item                             Figure
-   ===============================  ==========================
-   Partition                        59.6 um by 125.3 um
-   Spine                            about 38 um wide
-   Channel between neighbours       about 4 um, at most 12 um
-   Die                              about 292 um by 127 um
-   ===============================  ==========================
+   ===============================  ======================  ==========================
+   Item                             First figure            Measured (run r08)
+   ===============================  ======================  ==========================
+   Partition                        59.6 um by 125.3 um     51.408 um by 118.800 um,
+                                                            54.1% at synthesis
+   Spine                            about 38 um wide        38.016 um
+   Channel between neighbours       about 4 um              9.696 um (at most 12 um)
+   Die                              about 292 um by 127 um  283.392 um by 123.120 um
+                                                            (34,891 um2, 2.30 to 1)
+   ===============================  ======================  ==========================
+
+The die keeps the 2.3 to 1 aspect that matches the lane pitch of the
+neighbouring rows, so the channels take the width that the smaller
+partitions leave.
 
 The partition's width is a multiple of 0.432 um and its height a multiple of
 2.16 um, so that a mirrored copy keeps its cells on sites and its pins on the
