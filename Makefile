@@ -205,4 +205,10 @@ $(eval $(call top_stage,floorplan,$(TOP)/synth.v,,floorplan))
 $(eval $(call top_stage,pdn,$(TOP)/floorplan.odb,,pdn))
 $(eval $(call top_stage,scan_swap,$(TOP)/pdn.odb,,scan_swap))
 $(eval $(call top_stage,place,$(TOP)/scan_swap.odb,flow/scan_stitch.tcl,gplace place))
+# Static drop at the top's own cells, from the sign-off run's voltages
+.PHONY: top-grid-drop
+top-grid-drop:
+	python3 checks/top_grid_drop.py $(BUILD)/signoff/opn_top/ir/VDD.voltage.csv \
+	  $(BUILD)/signoff/opn_top/ir/VSS.voltage.csv
+
 include flow/top_backend.mk

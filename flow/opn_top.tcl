@@ -115,6 +115,18 @@ set mesh_spacing   2.000
 set mesh_pitch     21.600
 set mesh_offset    5.000
 
+# The partition's own drop is judged with its M5 straps fed along their
+# whole length, but here they are fed only where an M8 strap crosses them.
+# At a 21.6 um pitch the drop along a strap between two feeds is estimated
+# at 1.3% of the supply for the partition's 42 mW, so M8 runs at half the
+# M9 pitch, which brings it to about 0.3%.
+set feed_pitch     10.800
+
+# Via stacks from M8 to M5 keep to a few rows: one over the whole width of
+# an M8 strap leaves M6 pads 1.5 um tall, over M6's largest width (0.64 um),
+# and its last V7 cuts without their M7 enclosure.
+set stack_rows     6
+
 proc strap_spans {} {
   set spans {}
   set reach [expr {$::strap_width / 2 + 0.048}]
@@ -136,17 +148,17 @@ proc build_grid {} {
   add_pdn_stripe -grid core -layer M5 -width $::strap_width \
     -spacing $::strap_spacing -pitch $::strap_pitch -offset $::strap_offset
   add_pdn_stripe -grid core -layer M8 -width $::mesh_width \
-    -spacing $::mesh_spacing -pitch $::mesh_pitch -offset $::mesh_offset
+    -spacing $::mesh_spacing -pitch $::feed_pitch -offset $::mesh_offset
   add_pdn_stripe -grid core -layer M9 -width $::mesh_width \
     -spacing $::mesh_spacing -pitch $::mesh_pitch -offset $::mesh_offset
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $::stack_rows
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
   # Via stacks from the mesh onto the partitions' M5 straps
   define_pdn_grid -name partition -macro -cells $::pair_master -voltage_domains CORE
-  add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch 0.078
+  add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch 0.078 -max_rows $::stack_rows
 }
 
 # --------------------------------------------------------------------------

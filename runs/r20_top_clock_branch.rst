@@ -89,4 +89,5 @@ end needs the views of the partition with its tree.
 The tree builder was run both with a skew bound of 20 ps and with none. With
 none it spent skew on the spine's paths (spread 18 ps at the slow corner,
 setup +90 ps at the tree against +46 ps), within the top's 30 ps share, and
-the flow now runs with whatever bound ``tools/tools.mk`` gives the top.
+the flow runs with whatever bound ``tools/tools.mk`` gives the top, at
+present none.

@@ -26,7 +26,10 @@ r20_top_port_wires,2026-12-20,e9d7001,opn_top,cts,45.8,0.0,8.1,,,2325.8,15122
 r21_top_adjust_0.25,2026-12-20,e9d7001,opn_top,grt,,,,43,,,
 r21_top_grt_repair,2026-12-20,e9d7001,opn_top,grt,,,,25,,,
 r21_top_route,2026-12-20,2c9a971,opn_top,route,42.5,0.0,6.3,0,0,2287.9,14565
-r22_top_cts,2026-12-20,2c9a971,opn_top,cts,64.7,0.0,5.5,,,2247.1,14168
-r22_top_grt,2026-12-20,2c9a971,opn_top,grt,65.8,0.0,3.7,0,,2259.3,14377
-r22_top_route,2026-12-20,2c9a971,opn_top,route,68.8,0.0,4.4,0,0,2259.3,14377
-r22_top_final,2026-12-20,2c9a971,opn_top,final,68.8,0.0,4.4,0,0,2259.3,14377
+r22_top_route_first,2026-12-20,2c9a971,opn_top,route,68.8,0.0,4.4,0,0,2259.3,14377
+r22_top_signoff_first,2026-12-20,2c9a971,opn_top,signoff,72.0,,5.4,,191,2259.3,14377
+r22_top_cts,2026-12-20,9166056,opn_top,cts,64.7,0.0,5.5,,,2247.1,14168
+r22_top_grt,2026-12-20,9166056,opn_top,grt,66.8,0.0,3.4,0,,2261.5,14414
+r22_top_route,2026-12-20,9166056,opn_top,route,68.4,0.0,3.5,0,0,2261.5,14414
+r22_top_final,2026-12-20,9166056,opn_top,final,68.4,0.0,3.5,0,0,2261.5,14414
+r22_top_signoff,2026-12-20,9166056,opn_top,signoff,70.1,,7.3,,0,2261.5,14414
