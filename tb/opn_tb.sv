@@ -16,6 +16,8 @@ module opn_tb;
   localparam real RING_PHASE    = 1.37;
   localparam int  DRAIN_BOUND   = 48;
   localparam int  STATUS_POLLS  = 40;
+  localparam int  STATUS_BURST  = 12;
+  localparam int  ACROSS_RESET  = 12;
   localparam real WATCHDOG_NS   = 20000.0;
 
   localparam int STATUS_CORE_READY    = 0;
@@ -280,6 +282,32 @@ module opn_tb;
     return count > 255 ? 255 : count;
   endfunction
 
+  // STATUS read in back-to-back frames while a snapshot completes. SNAP_DONE
+  // never shows beside SNAP_BUSY, and once set it stays. The lead of the
+  // burst alternates so that both phases of the frames are sampled.
+  int snapshots = 0;
+
+  task automatic watch_snapshot();
+    logic [7:0] values [STATUS_BURST];
+    bit         done_seen;
+
+    u_ring.read_burst(RING_STATUS, snapshots % 2, values);
+    snapshots++;
+    done_seen = 1'b0;
+    foreach (values[index]) begin
+      if (values[index][7] !== 1'b0 || values[index][STATUS_MAP_REFUSED] !== u_ring.map_refused) begin
+        fail($sformatf("STATUS %h in a snapshot", values[index]));
+      end
+      if (values[index][STATUS_SNAP_BUSY] && values[index][STATUS_SNAP_DONE]) begin
+        fail($sformatf("STATUS %h: SNAP_DONE while the snapshot is in flight", values[index]));
+      end
+      if (done_seen && (values[index][STATUS_SNAP_BUSY] || !values[index][STATUS_SNAP_DONE])) begin
+        fail($sformatf("STATUS %h after SNAP_DONE was seen", values[index]));
+      end
+      done_seen = done_seen || values[index][STATUS_SNAP_DONE];
+    end
+  endtask
+
   // Counter snapshot; the counters must lie between the two bounds
   task automatic snapshot(input int lower, input bit traffic);
     logic [7:0] status;
@@ -288,6 +316,7 @@ module opn_tb;
     int         upper;
 
     u_ring.write_register(RING_SNAPSHOT, 8'(u_core.random64()));
+    watch_snapshot();
     wait_status(8'(1 << STATUS_SNAP_BUSY) | 8'(1 << STATUS_SNAP_DONE), 8'(1 << STATUS_SNAP_DONE), status);
     upper = traffic ? u_core.conflict_accepted : lower;
     if (status[STATUS_SNAP_FAILED] !== 1'b0 || status[STATUS_PLAN_MISMATCH] !== 1'b0) begin
@@ -519,6 +548,79 @@ module opn_tb;
       end
       u_core.wait_idle(2000);
     end
+
+    sticky_sweep(FUNC_NARROW_FP32, 32 * STICKY_PLACES);
+    sticky_sweep(FUNC_NARROW_FP16, 32 * STICKY_PLACES_FP32);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Results below the normal range
+  // ------------------------------------------------------------------------
+  // Pattern p shifts by p / places and sets one fraction bit chosen by
+  // p % places: each kept bit, the round bit, none, or a bit below the round
+  // position. Round-to-odd makes every lost bit visible.
+  localparam int STICKY_PLACES      = 28;
+  localparam int STICKY_PLACES_FP32 = 14;
+
+  function automatic logic [31:0] sticky_fp32(input int pattern, input int distances);
+    logic [31:0] word;
+    int          distance;
+    int          place;
+
+    distance = (pattern / STICKY_PLACES_FP32) % distances;
+    place    = pattern % STICKY_PLACES_FP32;
+    word     = 32'(u_core.random64()) & 32'h8000_0000;
+    word[30:23] = 8'(distance == 0 ? 120 : 113 - distance);
+    if (place < 11) begin
+      word[12 + place] = 1'b1;
+    end else if (place > 11) begin
+      word[6 * (place - 12)] = 1'b1;
+    end
+    return word;
+  endfunction
+
+  function automatic logic [63:0] sticky_word(input int func, input int pattern);
+    logic [63:0] word;
+    int          distance;
+    int          place;
+
+    // FP32 to FP16: the low element takes the wide path (shifts to 31), the
+    // high one the narrow path (shifts to 15)
+    if (func != FUNC_NARROW_FP32) begin
+      return {sticky_fp32(pattern, 16), sticky_fp32(pattern, 32)};
+    end
+    distance = pattern / STICKY_PLACES;
+    place    = pattern % STICKY_PLACES;
+    word     = u_core.random64() & 64'h8000_0000_0000_0000;
+    word[62:52] = 11'(distance == 0 ? 900 : 897 - distance);
+    if (place < 24) begin
+      word[28 + place] = 1'b1;
+    end else if (place > 24) begin
+      word[9 * (place - 25)] = 1'b1;
+    end
+    return word;
+  endfunction
+
+  // Each pattern fills sixteen consecutive words, one in every lane of an
+  // even and an odd wide register, so it passes every lane and operand.
+  // Three operations read v0 to v23 and write v24 to v31.
+  task automatic sticky_sweep(input int func, input int patterns);
+    logic [511:0] value;
+    int           slot;
+
+    for (int first = 0; first < 16 * patterns; first += 192) begin
+      for (int register_index = 0; register_index < 24; register_index++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          slot = first + 8 * register_index + lane;
+          value[64*lane +: 64] = sticky_word(func, (slot / 16) % patterns);
+        end
+        u_core.set_register(register_index, value);
+      end
+      for (int op = 0; op < 3; op++) begin
+        u_core.push_op(make_op(func, 0, MODE_ROD, 1'b0, 0, 2, 24 + 4 * (op % 2), 0, 8 * op, 1'b1));
+      end
+      u_core.wait_idle(400);
+    end
   endtask
 
   // ------------------------------------------------------------------------
@@ -538,6 +640,7 @@ module opn_tb;
 
   task automatic run_conflicts();
     logic [7:0] maps [7];
+    logic [7:0] shared [7];
     logic [7:0] status;
     logic [7:0] value;
 
@@ -548,6 +651,15 @@ module opn_tb;
       snapshot(u_core.conflict_done, 1'b0);
       $display("bank map %h: conflict stall cycles %0d", maps[index], u_core.conflict_done);
     end
+
+    // Each bank shared by two slots, with each of slots 0, 1 and 2 as the
+    // lower one, so that a second write follows every first one
+    shared = '{8'h0F, 8'hA5, 8'hFA, 8'h11, 8'h66, 8'hBB, 8'hCC};
+    foreach (shared[index]) begin
+      write_config(RING_BANK_MAP, shared[index]);
+      conflict_traffic(6);
+    end
+    snapshot(u_core.conflict_done, 1'b0);
 
     // refused map keeps the old one
     write_config(RING_BANK_MAP, 8'h50);
@@ -623,6 +735,50 @@ module opn_tb;
     if (slow_cycles <= full_cycles) begin
       fail("eight credits gave no lower rate than the full count");
     end
+
+    // At the count limit: operations three cycles apart until the credits
+    // run out, each short of its beats by one
+    for (int size = 0; size < 4; size++) begin
+      credit_limit(size);
+    end
+
+    // One to three credits in circulation, returned at random delays
+    u_core.credit_delay_min = 1;
+    u_core.credit_delay_max = 3;
+    for (int held = FMA_CREDITS - 1; held >= FMA_CREDITS - 3; held--) begin
+      u_core.credit_withhold = held;
+      for (int index = 0; index < 10; index++) begin
+        u_core.push_op(make_op(FUNC_PASS, 0, 0, 1'b0, 0, u_core.random_below(2), 16 + 2 * (index % 8), 0,
+                               2 * (index % 8), 1'b1));
+      end
+      u_core.wait_idle(1500);
+      u_core.credit_withhold = 0;
+      u_core.wait_idle(200);
+    end
+  endtask
+
+  // No credit comes back until the last operation has been refused. Single
+  // registers bring the count to one below the beats of the last operation,
+  // which is offered in the cycle after that acceptance.
+  task automatic credit_limit(input int size);
+    int singles;
+    int accepted_before;
+
+    singles = FMA_CREDITS - (1 << size) + 1;
+    u_core.credit_withhold = FMA_CREDITS;
+    accepted_before = u_core.accepted;
+    for (int index = 0; index < singles; index++) begin
+      u_core.push_op(make_op(FUNC_PASS, 0, 0, 1'b0, 0, 0, 16 + index % 16, 0, index % 16, 1'b0));
+    end
+    u_core.push_op(make_op(FUNC_PASS, 0, 0, 1'b0, 0, size, 8, 0, 0, 1'b0));
+    u_core.wait_cycles(3 * singles + 40);
+    if (u_core.accepted - accepted_before > singles) begin
+      fail($sformatf("%0d operations accepted on %0d credits", u_core.accepted - accepted_before, FMA_CREDITS));
+    end
+    $display("credit limit: %0d single-register operations accepted, then %0d beats refused",
+             u_core.accepted - accepted_before, 1 << size);
+    u_core.credit_withhold = 0;
+    u_core.wait_idle(600);
   endtask
 
   // ------------------------------------------------------------------------
@@ -670,6 +826,28 @@ module opn_tb;
     end
     u_core.wait_idle(4000);
     $display("smallest hazard slack %0d cycles", u_core.hazard_slack_min);
+
+    // One pending register read in a group of two, four or eight from every
+    // start, once in the first half of the group through operand a and once
+    // in the second half through operand b
+    u_core.write_delay_early = 1'b0;
+    u_core.credit_delay_max  = 2;
+    for (int level = 1; level < 4; level++) begin
+      for (int start = 0; start < 32; start++) begin
+        for (int half = 0; half < 2; half++) begin
+          int written;
+          written = (start + half * (1 << (level - 1))) % 32;
+          u_core.push_op(make_op(FUNC_PASS, 0, 0, 1'b0, 0, 0, written, 0, (written + 16) % 32, 1'b0));
+          if (half == 0) begin
+            u_core.push_op(make_op(FUNC_PASS, 0, 0, 1'b0, 0, level, (start + 16) % 32, 0, start, 1'b0));
+          end else begin
+            u_core.push_op(make_op(FUNC_PASS, 0, 0, 1'b0, 0, level, (start + 16) % 32, start, (start + 16) % 32, 1'b1));
+          end
+          u_core.wait_idle(400);
+        end
+      end
+    end
+    $display("group checks done, smallest hazard slack %0d cycles", u_core.hazard_slack_min);
   endtask
 
   // ------------------------------------------------------------------------
@@ -756,33 +934,60 @@ module opn_tb;
   // ------------------------------------------------------------------------
   // Core reset alone
   // ------------------------------------------------------------------------
-  task automatic core_reset_case(input int length, input bit ring_accesses);
+  // Core reset with the operation port paused. Operations accepted after it
+  // must use the given configuration. A widening operation is offered in
+  // the first cycle after the reset and must be accepted once the
+  // configuration has arrived. A negative length holds the reset until
+  // release_reset is called.
+  task automatic reset_with_offers(input int length, input logic [7:0] bank_map, input logic [7:0] round_mode);
+    int accepted_before;
+    int released;
+
+    u_core.paused = 1'b1;
+    u_core.config_change(bank_map, round_mode);
+    u_core.config_settled();
+    u_core.offer_at_release(make_op(FUNC_WIDEN_FP16, 0, 0, 1'b0, 0, 3, 16, 8, 0, 1'b1));
+    u_core.push_op(make_op(FUNC_NARROW_FP16, 0, 7, 1'b0, 0, 2, 24, 8, 0, 1'b1));
+    accepted_before = u_core.accepted;
+    u_core.core_reset(length < 0 ? 1 << 20 : length);
+    released = u_core.cycle;
+    u_core.paused = 1'b0;
+    while (u_core.accepted == accepted_before && u_core.cycle - released < 600) begin
+      u_core.wait_cycles(1);
+    end
+    if (u_core.accepted == accepted_before) begin
+      fail("operation offered at the end of the core reset never accepted");
+    end
+    $display("core reset of %0d cycles: first operation accepted %0d cycles after release",
+             u_core.reset_high_cycle - u_core.reset_low_cycle, u_core.last_accept_cycle - released);
+  endtask
+
+  task automatic core_reset_case(input int length, input bit ring_accesses, input logic [7:0] bank_map);
     logic [7:0] status;
     logic [7:0] value;
-    int         accepted_before;
-    int         released;
 
-    write_config(RING_BANK_MAP, 8'h50);
+    write_config(RING_BANK_MAP, bank_map);
     write_config(RING_ROUND_MODE, 8'h11);
     stop_traffic = 1'b0;
     fork
       background_traffic();
       begin
         u_core.wait_cycles(150);
-        u_core.paused = 1'b1;
         fork
-          u_core.core_reset(length);
+          reset_with_offers(length, ring_accesses ? 8'hE4 : u_ring.expected_map,
+                            ring_accesses ? 8'h0A : u_ring.expected_mode);
           if (ring_accesses) begin
             u_ring.wait_ring_cycles(4);
             read_status(status);
-            if (status[STATUS_CORE_READY] !== 1'b0) begin
-              fail($sformatf("STATUS %h in core reset, CORE_READY set", status));
+            if (status[STATUS_CORE_READY] !== 1'b0 || status[STATUS_CONFIG_BUSY] !== 1'b1) begin
+              fail($sformatf("STATUS %h in core reset, CORE_READY set or CONFIG_BUSY clear", status));
             end
             u_ring.write_register(RING_ROUND_MODE, 8'h0A);
             u_ring.write_register(RING_BANK_MAP, 8'hE4);
             u_ring.write_register(RING_SNAPSHOT, 8'h00, 1);
             read_status(status);
-            if (status[STATUS_SNAP_FAILED] !== 1'b1 || status[STATUS_SNAP_DONE] !== 1'b0) begin
+            if (status[STATUS_SNAP_FAILED] !== 1'b1 || status[STATUS_SNAP_DONE] !== 1'b0
+                || status[STATUS_SNAP_BUSY] !== 1'b0 || status[STATUS_CONFIG_BUSY] !== 1'b1) begin
               fail($sformatf("STATUS %h after a snapshot in core reset", status));
             end
             u_ring.read_register(RING_BANK_MAP, value);
@@ -792,45 +997,158 @@ module opn_tb;
               fail($sformatf("CONFLICTS_0 reads %0d after a failed snapshot, last snapshot %0d", value, last_snapshot));
             end
           end
-        join_none
-        u_core.wait_cycles(2);
-        u_core.config_change(ring_accesses ? 8'hE4 : u_ring.expected_map, ring_accesses ? 8'h0A : u_ring.expected_mode);
-        u_core.config_settled();
-        u_core.offer_at_release(make_op(FUNC_NARROW_FP16, 0, 7, 1'b0, 0, 2, 24, 8, 0, 1'b1));
-        u_core.push_op(make_op(FUNC_WIDEN_FP16, 0, 0, 1'b0, 0, 3, 16, 8, 0, 1'b1));
-        accepted_before = u_core.accepted;
-        while (u_core.reset_active || u_core.reset_request != 0) begin
-          u_core.wait_cycles(1);
-        end
-        released = u_core.cycle;
-        u_core.paused = 1'b0;
-        while (u_core.accepted == accepted_before && u_core.cycle - released < 600) begin
-          u_core.wait_cycles(1);
-        end
-        if (u_core.accepted == accepted_before) begin
-          fail("operation offered at the end of the core reset never accepted");
-        end
-        $display("core reset of %0d cycles: first operation accepted %0d cycles after release", length,
-                 u_core.last_accept_cycle - released);
-        wait fork;
+        join
         u_core.wait_cycles(100);
         stop_traffic = 1'b1;
       end
     join
-    wait_status(8'(1 << STATUS_CORE_READY), 8'(1 << STATUS_CORE_READY), status);
+    reset_case_end(1'b1);
+  endtask
+
+  task automatic reset_case_end(input bit counters);
+    logic [7:0] status;
+
+    wait_status(8'(1 << STATUS_CORE_READY) | 8'(1 << STATUS_CONFIG_BUSY), 8'(1 << STATUS_CORE_READY), status);
     u_core.push_op(make_op(FUNC_NARROW_FP16, 0, 7, 1'b0, 0, 2, 16, 0, 0, 1'b1));
     u_core.push_op(make_op(FUNC_NARROW_CLIP, 1, 7, 1'b0, 3, 2, 20, 0, 4, 1'b1));
+    u_core.push_op(make_op(FUNC_WIDEN_BF16, 0, 0, 1'b0, 0, 2, 24, 0, 8, 1'b1));
     u_core.wait_idle(500);
-    snapshot(u_core.conflict_done, 1'b0);
+    if (counters) begin
+      snapshot(u_core.conflict_done, 1'b0);
+    end
+  endtask
+
+  // Two map writes leave back to back, the second landing while the
+  // transfer of the first is in flight. A core reset starts the given
+  // number of core cycles after the second data byte entered the ring,
+  // while the request of the first transfer is high. The core copies no
+  // request that was already high when its reset ended, so only the second
+  // map may reach operations after the reset.
+  task automatic transfer_reset_case(input int length, input int delay);
+    int second;
+
+    write_config(RING_BANK_MAP, 8'h44);
+    stop_traffic = 1'b0;
+    fork
+      background_traffic();
+      begin
+        u_core.wait_cycles(80);
+        u_core.config_change(8'h50, u_ring.expected_mode);
+        u_core.config_change(8'hA4, u_ring.expected_mode);
+        second = u_ring.next_frame + 1;
+        fork
+          u_ring.write_pair(RING_BANK_MAP, 8'h50, 8'hA4);
+          begin
+            while (u_ring.next_frame <= second || u_ring.data_cycle(second) < 0) begin
+              u_core.wait_cycles(1);
+            end
+            u_core.wait_cycles(delay);
+            reset_with_offers(length, 8'hA4, u_ring.expected_mode);
+          end
+        join
+        u_core.wait_cycles(100);
+        stop_traffic = 1'b1;
+      end
+    join
+    reset_case_end(1'b1);
+  endtask
+
+  // Two map writes land while the ring sees the core in reset, and the
+  // reset ends the given number of core cycles after the second data byte
+  // entered the ring. The ring starts no transfer while it sees the core in
+  // reset, so the first map, which a transfer started then would carry,
+  // never reaches operations.
+  task automatic write_in_reset_case(input int delay);
+    logic [7:0] status;
+    int         second;
+
+    write_config(RING_BANK_MAP, 8'h44);
+    stop_traffic = 1'b0;
+    fork
+      background_traffic();
+      begin
+        u_core.wait_cycles(80);
+        u_core.config_change(8'h50, u_ring.expected_mode);
+        u_core.config_change(8'hA4, u_ring.expected_mode);
+        fork
+          reset_with_offers(-1, 8'hA4, u_ring.expected_mode);
+          begin
+            u_ring.wait_ring_cycles(4);
+            read_status(status);
+            if (status[STATUS_CORE_READY] !== 1'b0 || status[STATUS_CONFIG_BUSY] !== 1'b1) begin
+              fail($sformatf("STATUS %h in core reset, CORE_READY set or CONFIG_BUSY clear", status));
+            end
+            second = u_ring.next_frame + 1;
+            fork
+              u_ring.write_pair(RING_BANK_MAP, 8'h50, 8'hA4);
+              begin
+                while (u_ring.next_frame <= second || u_ring.data_cycle(second) < 0) begin
+                  u_core.wait_cycles(1);
+                end
+                u_core.wait_cycles(delay);
+                u_core.release_reset();
+              end
+            join
+          end
+        join
+        u_core.wait_cycles(100);
+        stop_traffic = 1'b1;
+      end
+    join
+    reset_case_end(delay % 4 == 0);
+  endtask
+
+  // A core reset that the ring sees for one or two of its cycles starts the
+  // given number of core cycles into the ring cycle before a map write
+  // enters the ring, and ends after the write's data byte has entered. The
+  // ring sees the core running only after the map has landed, so only the
+  // new map may reach operations. A transfer that the ring started while it
+  // saw the core in reset would carry the old one.
+  task automatic reset_across_write_case(input int delay);
+    write_config(RING_BANK_MAP, 8'h44);
+    stop_traffic = 1'b0;
+    fork
+      background_traffic();
+      begin
+        u_core.wait_cycles(80);
+        u_ring.wait_ring_cycles(1);
+        u_core.wait_cycles(delay);
+        u_core.config_change(8'hA4, u_ring.expected_mode);
+        fork
+          reset_with_offers(ACROSS_RESET, 8'hA4, u_ring.expected_mode);
+          u_ring.write_register(RING_BANK_MAP, 8'hA4);
+        join
+        u_core.wait_cycles(100);
+        stop_traffic = 1'b1;
+      end
+    join
+    reset_case_end(1'b0);
   endtask
 
   task automatic run_core_reset();
     u_core.edge_values = 1'b1;
     u_core.fill_registers();
-    core_reset_case(300, 1'b1);
-    core_reset_case(3, 1'b0);
-    core_reset_case(1, 1'b0);
-    core_reset_case(40, 1'b0);
+    core_reset_case(300, 1'b1, 8'h50);
+    core_reset_case(3, 1'b0, 8'h50);
+    core_reset_case(1, 1'b0, 8'h50);
+    core_reset_case(40, 1'b0, 8'h50);
+
+    // Maps one bit from the reset value that change the conflict pattern
+    core_reset_case(6, 1'b0, 8'hE5);
+    core_reset_case(2, 1'b0, 8'hE0);
+    core_reset_case(12, 1'b0, 8'hF4);
+    core_reset_case(1, 1'b0, 8'hA4);
+
+    // Transfers in flight and writes in reset
+    transfer_reset_case(1, 16);
+    transfer_reset_case(2, 22);
+    transfer_reset_case(8, 16);
+    for (int delay = 0; delay < 12; delay += 2) begin
+      write_in_reset_case(delay);
+    end
+    for (int delay = 0; delay < 6; delay++) begin
+      reset_across_write_case(delay);
+    end
   endtask
 
   // ------------------------------------------------------------------------

@@ -28,7 +28,7 @@ module opn_tb_core (
   localparam int  SLOTS         = 64;
   localparam int  PLAN          = 128;
   localparam int  HISTORY       = 32768;
-  localparam int  MAX_CHANGES   = 32;
+  localparam int  MAX_CHANGES   = 128;
   localparam int  RESET_SETTLE  = 8;
   localparam int  ERROR_PRINTS  = 30;
   localparam real DRIVE_DELAY   = 0.060;
@@ -95,7 +95,7 @@ module opn_tb_core (
   int           op_accept [SLOTS];
   int           op_next_dest [SLOTS];
   int           op_last_read [SLOTS];
-  logic [31:0]  op_map_mask [SLOTS];
+  logic [MAX_CHANGES-1:0] op_map_mask [SLOTS];
   logic [7:0]   op_mode_mask [SLOTS];
   bit           op_abandoned [SLOTS];
   bit           op_done [SLOTS];
@@ -151,8 +151,8 @@ module opn_tb_core (
   bit  reset_active     = 1'b0;
   int  reset_low_cycle  = -1000;
   int  reset_high_cycle = -1000;
-  bit  reset_seen       = 1'b0;
-  bit  ever_settled     = 1'b0;
+  bit  reset_acted      = 1'b0;
+  int  reset_low_run    = 0;
   bit  release_offer    = 1'b0;
   logic [95:0] release_word;
 
@@ -346,11 +346,15 @@ module opn_tb_core (
 
   // New configuration values that operations accepted from now on may see
   function automatic void config_change(input logic [7:0] bank_map, input logic [7:0] round_mode);
-    if (map_count < MAX_CHANGES && map_list[map_count - 1] != bank_map) begin
+    if (map_count >= MAX_CHANGES - 1 || mode_count >= MAX_CHANGES - 1) begin
+      fail("configuration list of the bench full");
+      return;
+    end
+    if (map_list[map_count - 1] != bank_map) begin
       map_list[map_count] = bank_map;
       map_count++;
     end
-    if (mode_count < MAX_CHANGES && mode_list[mode_count - 1] != round_mode) begin
+    if (mode_list[mode_count - 1] != round_mode) begin
       mode_list[mode_count] = round_mode;
       mode_count++;
     end
@@ -382,6 +386,11 @@ module opn_tb_core (
   function automatic void offer_at_release(input logic [95:0] word);
     release_offer = 1'b1;
     release_word  = word;
+  endfunction
+
+  // Ends a core reset at the next cycle
+  function automatic void release_reset();
+    reset_request = 0;
   endfunction
 
   task automatic core_reset(input int length);
@@ -657,14 +666,13 @@ module opn_tb_core (
     last_widen_id  = -1;
     conflict_done     = 0;
     conflict_accepted = 0;
-    reset_seen = 1'b1;
   endfunction
 
   // ------------------------------------------------------------------------
   // Destination beat check
   // ------------------------------------------------------------------------
-  function automatic logic [31:0] expecting(input int slot);
-    logic [31:0] result;
+  function automatic logic [MAX_CHANGES-1:0] expecting(input int slot);
+    logic [MAX_CHANGES-1:0] result;
     operation_t  op;
     int          k;
 
@@ -828,37 +836,38 @@ module opn_tb_core (
   function automatic void check_outputs();
     bit          beat_valid;
     bit          claimed;
-    logic [31:0] expect_mask;
+    logic [MAX_CHANGES-1:0] expect_mask;
     int          slot;
     bit          settled;
 
-    settled = reset_seen && cycle - reset_high_cycle > RESET_SETTLE && rst_n;
-    if (settled) begin
-      ever_settled = 1'b1;
+    // A netlist starts from any state, so nothing is judged until the first
+    // core reset has been held long enough to reach every output register.
+    reset_low_run = rst_n ? 0 : reset_low_run + 1;
+    if (reset_low_run >= RESET_SETTLE) begin
+      reset_acted = 1'b1;
     end
-
-    // known control outputs after reset
-    if (settled && ($isunknown(op_ready) || $isunknown(fma_valid))) begin
-      fail($sformatf("unknown control output: op_ready %b fma_valid %b", op_ready, fma_valid));
-    end
-    if (!reset_seen) begin
+    if (!reset_acted) begin
       return;
     end
 
+    // known control outputs after reset
+    settled = cycle - reset_high_cycle > RESET_SETTLE && rst_n;
+    if (settled && ($isunknown(op_ready) || $isunknown(fma_valid))) begin
+      fail($sformatf("unknown control output: op_ready %b fma_valid %b", op_ready, fma_valid));
+    end
+
     if (fma_valid !== 4'h0 && fma_valid !== 4'hF) begin
-      if (settled || !$isunknown(fma_valid)) begin
-        fail($sformatf("fma_valid bits differ: %b", fma_valid));
-      end
+      fail($sformatf("fma_valid bits differ: %b", fma_valid));
     end
     beat_valid = fma_valid === 4'hF;
     busy_history[cycle % HISTORY] = beat_valid;
-    if (!beat_valid && ever_settled && (settled || cycle - reset_low_cycle > RESET_SETTLE)
+    if (!beat_valid && (settled || cycle - reset_low_cycle > RESET_SETTLE)
         && (fma_a_data !== '0 || fma_b_data !== '0)) begin
       fail("FMA data not zero without fma_valid");
     end
 
     // in core reset
-    if (!rst_n && ever_settled && cycle - reset_low_cycle > RESET_SETTLE) begin
+    if (!rst_n && cycle - reset_low_cycle > RESET_SETTLE) begin
       if (beat_valid) begin
         fail("destination beat while the core is in reset");
       end
@@ -928,7 +937,7 @@ module opn_tb_core (
     check_outputs();
 
     // op_ready only after the same operation has been held two cycles
-    if (op_ready === 1'b1 && rst_n) begin
+    if (reset_acted && op_ready === 1'b1 && rst_n) begin
       if (!(valid_before[0] && valid_before[1] && data_before[0] === data_before[1]
             && (!op_valid || op_data === data_before[0]))) begin
         fail("op_ready high without the same operation on the port in the two cycles before");
@@ -939,7 +948,7 @@ module opn_tb_core (
     valid_before[0] = op_valid;
     data_before[0]  = op_data;
 
-    if (op_valid && op_ready === 1'b1) begin
+    if (reset_acted && op_valid && op_ready === 1'b1) begin
       returned_before = returned_total - (fma_credit ? 1 : 0);
       accept_op(op_data, returned_before);
       offering = 1'b0;

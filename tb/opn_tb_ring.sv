@@ -19,6 +19,7 @@ module opn_tb_ring (
   // ------------------------------------------------------------------------
   localparam int  FRAMES        = 64;
   localparam int  HISTORY       = 16;
+  localparam int  BURST         = 12;
   localparam int  ERROR_PRINTS  = 30;
   localparam real PERIOD        = 5.0;
   localparam real DRIVE_DELAY   = 0.250;
@@ -55,12 +56,15 @@ module opn_tb_ring (
   bit          answer_ready [FRAMES];
   bit          answer_lost [FRAMES];
   bit          frame_lost [FRAMES];
+  int          data_sent [FRAMES];
 
   int          reset_request    = 0;
   bit          reset_active     = 1'b0;
   int          reset_low_cycle  = -1000;
   int          reset_high_cycle = -1000;
   bit          reset_seen       = 1'b0;
+  bit          reset_acted      = 1'b0;
+  int          reset_low_run    = 0;
   bit          release_frame    = 1'b0;
   logic [7:0]  release_command;
   logic [7:0]  release_data;
@@ -124,6 +128,7 @@ module opn_tb_ring (
       ring_in = data_byte;
       sent_kind[index]  = BYTE_DATA;
       sent_frame[index] = data_frame;
+      data_sent[data_frame % FRAMES] = ring_cycle;
       data_frame = -1;
     end else if (release_frame && ring_rst_n && ring_cycle == reset_high_cycle + 2) begin
       release_frame = 1'b0;
@@ -161,8 +166,14 @@ module opn_tb_ring (
     logic [7:0] command;
     logic [7:0] sent;
 
+    // Nothing is judged before the first ring reset has passed the
+    // synchronizer and reached the output register
+    reset_low_run = ring_rst_n ? 0 : reset_low_run + 1;
+    if (reset_low_run >= 3) begin
+      reset_acted = 1'b1;
+    end
     sent_cycle = ring_cycle - 2;
-    if (sent_cycle < 1) begin
+    if (!reset_acted || sent_cycle < 1) begin
       return;
     end
     if (reset_seen && ring_rst_n && ring_cycle - reset_high_cycle > 4 && $isunknown(ring_out)) begin
@@ -224,8 +235,7 @@ module opn_tb_ring (
   // ------------------------------------------------------------------------
   // Test sequence interface
   // ------------------------------------------------------------------------
-  task automatic transfer(input logic [7:0] command, input logic [7:0] data,
-                          output logic [7:0] response, output logic [7:0] value, output bit lost);
+  function automatic int send_frame(input logic [7:0] command, input logic [7:0] data);
     int id;
 
     id = next_frame;
@@ -233,9 +243,19 @@ module opn_tb_ring (
     frame_command[id % FRAMES] = command;
     answer_ready[id % FRAMES]  = 1'b0;
     frame_lost[id % FRAMES]    = 1'b0;
+    data_sent[id % FRAMES]     = -1;
     tx_command.push_back(command);
     tx_data.push_back(data);
     tx_id.push_back(id);
+    return id;
+  endfunction
+
+  // Ring cycle in which the data byte of a frame entered ring_in, or -1
+  function automatic int data_cycle(input int id);
+    return data_sent[id % FRAMES];
+  endfunction
+
+  task automatic wait_answer(input int id, output logic [7:0] response, output logic [7:0] value, output bit lost);
     while (!answer_ready[id % FRAMES]) begin
       @(posedge ring_clk);
     end
@@ -243,7 +263,72 @@ module opn_tb_ring (
     value    = answer_data[id % FRAMES];
     lost     = answer_lost[id % FRAMES];
     if (trace) begin
-      $display("TRACE ring cycle %0d: frame %h %h answered %h %h, lost %b", ring_cycle, command, data, response, value, lost);
+      $display("TRACE ring cycle %0d: frame %h answered %h %h, lost %b", ring_cycle, frame_command[id % FRAMES],
+               response, value, lost);
+    end
+  endtask
+
+  task automatic transfer(input logic [7:0] command, input logic [7:0] data,
+                          output logic [7:0] response, output logic [7:0] value, output bit lost);
+    wait_answer(send_frame(command, data), response, value, lost);
+  endtask
+
+  // Reads of one register in back-to-back frames, one every two ring cycles
+  // after an idle lead of the given length
+  task automatic read_burst(input logic [3:0] address, input int lead, output logic [7:0] values [BURST]);
+    int         ids [BURST];
+    int         saved_gap;
+    logic [7:0] response;
+    bit         lost;
+
+    saved_gap = gap_max;
+    gap_max   = 0;
+    while (tx_id.size() != 0 || gap_left != 0) begin
+      @(posedge ring_clk);
+    end
+    repeat (lead) @(posedge ring_clk);
+    for (int index = 0; index < BURST; index++) begin
+      ids[index] = send_frame({2'b10, 2'b00, address}, 8'(random64()));
+    end
+    for (int index = 0; index < BURST; index++) begin
+      wait_answer(ids[index], response, values[index], lost);
+      if (lost || response !== {4'b1010, address}) begin
+        fail($sformatf("read of address %0d in a burst answered %h (lost %b)", address, response, lost));
+      end
+    end
+    gap_max = saved_gap;
+  endtask
+
+  // Frames queued together, sent without gaps
+  task automatic write_pair(input logic [3:0] address, input logic [7:0] first, input logic [7:0] second);
+    int         ids [2];
+    int         saved_gap;
+    logic [7:0] response;
+    logic [7:0] value;
+    bit         lost;
+
+    saved_gap = gap_max;
+    gap_max   = 0;
+    ids[0] = send_frame({2'b11, 2'b00, address}, first);
+    ids[1] = send_frame({2'b11, 2'b00, address}, second);
+    for (int index = 0; index < 2; index++) begin
+      wait_answer(ids[index], response, value, lost);
+      if (lost || response !== {4'b1110, address}) begin
+        fail($sformatf("write to address %0d in a pair answered %h (lost %b)", address, response, lost));
+      end
+    end
+    gap_max = saved_gap;
+    for (int index = 0; index < 2; index++) begin
+      value = index == 0 ? first : second;
+      if (address == RING_BANK_MAP) begin
+        map_refused = !map_legal(value);
+        if (map_legal(value)) begin
+          expected_map = value;
+        end
+      end
+      if (address == RING_ROUND_MODE) begin
+        expected_mode = value;
+      end
     end
   endtask
 
@@ -342,6 +427,9 @@ module opn_tb_ring (
     ring_rst_n = 1'b0;
     ring_in    = 8'h00;
     trace      = $test$plusargs("trace");
+    for (int index = 0; index < FRAMES; index++) begin
+      data_sent[index] = -1;
+    end
     for (int index = 0; index < HISTORY; index++) begin
       sent_kind[index]  = BYTE_IDLE;
       sent_byte[index]  = 8'h00;

@@ -1,0 +1,398 @@
+.. ==========================================================================
+.. verification.rst: testbench, runs, checks and results
+.. ==========================================================================
+
+============================
+eupheme-opn verification
+============================
+
+1 Testbench
+===========
+
+The self-checking testbench ``opn_tb`` drives one instance of ``opn_top`` as
+``dut`` and judges it at its ports alone. Each partition is tested where it
+stands, as ``dut.u_pair_a`` to ``dut.u_pair_a_mirror``. The bench is written
+from the specification and reads nothing inside ``dut``. It is built from
+``tb/opn_tb.f`` and runs from the project's root in the two-state simulator
+of the sign-off command, and ``make bench`` runs the same files in the
+team's four-state simulator as well. The bench writes no file and uses no
+DPI.
+
+The bench is made of the modules and packages listed in the table below.
+
+.. table:: Bench parts
+
+   ==========================  =================================================================
+   Part                        Contents
+   ==========================  =================================================================
+   ``tb/opn_tb.sv``            Clocks, watchdog, run selection, operation words, ring helpers
+                               and the test sequence of every run
+   ``tb/opn_tb_core.sv``       Operation port driver, register file, FMA lanes (credits and
+                               register writes), destination beat checker, core reset driver
+   ``tb/opn_tb_ring.sv``       Ring byte driver and monitor, register model of ``BANK_MAP``,
+                               ``ROUND_MODE`` and ``MAP_REFUSED``, ring reset driver
+   ``model/opn_model_pkg.sv``  Reference model: decode, source and destination beat patterns,
+                               bank-map timing, conversions
+   ==========================  =================================================================
+
+The core clock takes its period from ``+period_ns`` (0.893 ns). The ring
+clock runs at 5 ns with a phase of 1.37 ns, so the two clocks drift against
+each other over a run. The bench drives its inputs 60 ps after the core clock
+edge and samples the outputs 40 ps before the next one, and the ring's 250 ps
+after and 200 ps before. A watchdog ends a run after 20 us with BENCH FAIL.
+The last line of a run is BENCH PASS only when no check has failed.
+
+1.1 Register file and FMA lanes
+-------------------------------
+
+The register file holds the 32 vector registers and presents the source beats
+of every accepted operation in the pattern of its class, from
+``SRC_OFFSET`` cycles after acceptance (specification, section 3.4). The
+FMA lanes return one credit for each destination beat, in order, after a
+delay that each run sets (1 to 14 cycles), and write the beat's register at
+most ``FMA_WRITE_DELAY`` cycles after its credit. A run can hold credits
+back to put fewer than ``FMA_CREDITS`` in circulation. A written register
+takes a new value, so a read that comes before the write returns the old
+one.
+
+1.2 Configuration candidates
+----------------------------
+
+The configuration that an operation uses is fixed at acceptance but reaches
+the core through an asynchronous handshake, so the bench keeps a list of the
+bank maps and rounding modes that the ring has held. An operation accepted
+while a transfer is pending may use any value from the last settled one on;
+once a transfer is known to be complete, or a core reset has ended, the
+older values are dropped. The first destination beat that matches narrows
+the operation to one candidate, and every later beat must match it. The list
+holds 128 changes and a run that fills it fails.
+
+2 Checks
+========
+
+The checks made in every core cycle once the first core reset has acted are
+listed in the table below. Nothing is judged before the core reset port has
+been held low for eight cycles, because a synthesized netlist starts from any
+state (section 6).
+
+.. table:: Checks in every core cycle
+
+   ===========================================  ==============================================
+   Check                                        Specification
+   ===========================================  ==============================================
+   The four ``fma_valid`` bits are equal        4.4
+   ``fma_a_data`` and ``fma_b_data`` are zero   4.4 (not in the first eight cycles of a
+   without ``fma_valid``                        core reset)
+   Each destination beat leaves in the cycle    3.4, 4.3 (bank conflicts by the map in force)
+   of its operation's plan
+   Each destination beat's data, every lane     3.1, 3.4, 3.5 (by the reference model)
+   and both operands
+   Each element's latency                       3.4 (12 or 13 cycles with a conflict-free
+                                                map)
+   No destination beat that no operation        3.4
+   expects
+   ``op_ready`` only for an operation held on   5.2
+   the port for the two cycles before
+   No destination beat and ``op_ready`` low     6.2
+   in a core reset
+   Known ``op_ready`` and ``fma_valid``         6.2
+   after reset
+   ===========================================  ==============================================
+
+At each acceptance the bench checks that the operation's first source beat
+follows every earlier operation's source cycles, that no two source beats
+share a cycle, and that the credits reserved do not exceed ``FMA_CREDITS``
+(specification, sections 5.2 and 5.3). At each source beat it checks that no
+register read has a pending FMA write (5.3). At the end of each operation it
+checks its first read against the last read of the operation before, its
+first staging write against the last read of the operation two before (the
+same group), and that a changed bank map was applied only after the earlier
+reads (5.2, 7.3).
+
+The ring monitor checks every byte two ring cycles after it entered
+(specification, section 7.1): idle bytes return unchanged, frames for no
+station and frames already answered pass unchanged, every other command byte
+comes back with done set and the expected not-ready bit, the data byte of a
+write passes unchanged, and ``ring_out`` is zero through a ring reset. Reads
+of ``BANK_MAP`` and ``ROUND_MODE`` must return the register model, and
+``STATUS`` bit 7 and ``MAP_REFUSED`` are checked at every ``STATUS`` read.
+During a snapshot the bench reads ``STATUS`` in back-to-back frames and
+fails a read that shows ``SNAP_DONE`` beside ``SNAP_BUSY``, or loses
+``SNAP_DONE`` once set. The four ``CONFLICTS`` registers must be equal and
+lie between the conflict cycles of the operations completed and of those
+accepted before the snapshot.
+
+3 Runs
+======
+
+Every run starts with a core reset of 20 cycles and a ring reset of 4 ring
+cycles and checks that ``STATUS`` then reads 0x01. The runs are named by their
+plusargs and listed in the table below, with the findings of the design
+review (*Design review findings*, sections 2 and 3) that each one covers.
+
+.. table:: Bench runs
+
+   ====================  ======  ===============================================================  ========
+   Run                   Cycles  Contents                                                         Findings
+   ====================  ======  ===============================================================  ========
+   ``test=workload``     2,553   300 widening multiply-accumulates on four-register groups with   1, 3, 11
+                                 27 credits; the south port must be busy in every cycle of the
+                                 steady state; prints ``FIGURE latency_cycles``,
+                                 ``FIGURE widen_group_cycles`` and ``FIGURE cycles``
+   ``test=classes``      4,280   Every function code (reserved codes included), size, element     12, 15
+                                 width and rounding-mode field, on edge-biased values, with
+                                 random gaps, credit delays and early FMA writes
+   ``test=edges``        6,656   Directed FP and integer edge words for every function, mode and
+                                 width; FP narrowing with the ring's default of every mode;
+                                 results below the normal range for every shift distance and
+                                 every bit position of the shifted field, in every lane and
+                                 operand, under round-to-odd
+   ``test=conflicts``    6,564   Seven bank maps with conflicts, and seven that put two slots in  3
+                                 each bank with each of slots 0 to 2 as the lower one; refused
+                                 maps; counter saturation at 255
+   ``test=credits``      2,326   Random credit delays of 1 to 14 cycles; 8 credits in             11, 17
+                                 circulation; operations three cycles apart up to the credit
+                                 limit, each short by one credit; one to three credits
+                                 circulating
+   ``test=hazards``      11,082  Writer and reader pairs (wrapping groups, narrow shift           16
+                                 operands, in-place groups); chained traffic on shared
+                                 registers; one pending register in a group of two, four or
+                                 eight from every start, through both operands
+   ``test=ring``         2,152   Register reads, snapshots and map and mode changes under         4, 10
+                                 traffic; frames for no station and frames already answered
+   ``test=core_reset``   15,735  Core resets of 1 to 300 cycles under traffic; ring accesses and  5, 6, 9,
+                                 a refused snapshot in reset; reset with bank maps one bit from   14
+                                 the reset value; resets while a transfer is in flight; writes
+                                 that land in a reset; resets across a write
+   ``test=ring_reset``   831     Ring resets with a map and a mode write in flight; a frame in    5, 6
+                                 the reset and one in the first cycle after it
+   ``test=op_port``      1,254   Operations withdrawn after one and two cycles; back-to-back      2, 18
+                                 operations; reserved codes; every size of every class
+   ====================  ======  ===============================================================  ========
+
+Findings 7, 8 and 13 are timing and floorplan findings, which the bench does
+not cover. The cycle counts are those of the two-state runs.
+
+3.1 Core reset and the configuration transfer
+---------------------------------------------
+
+The ``core_reset`` run holds the rule of sections 6.2 and 7.3 that a core
+copies only a request that rises after its own reset has ended, and that the
+ring starts no transfer while it sees the core in reset. Its cases are listed
+in the table below. In each case the operations accepted after the reset must
+use the named map, a widening operation offered in the first cycle after the
+reset must be accepted, and ``STATUS`` must return to ``CORE_READY`` with
+``CONFIG_BUSY`` clear.
+
+.. table:: Core reset cases
+
+   ==================  ===========  ===============================================================
+   Case                Reset        Stimulus and expected map
+   ==================  ===========  ===============================================================
+   Long reset          300 cycles   ``ROUND_MODE``, ``BANK_MAP`` and ``SNAPSHOT`` written in the
+                                    reset; ``STATUS`` shows ``CONFIG_BUSY`` and ``SNAP_FAILED``;
+                                    0xE4, the map written in the reset
+   Short resets        1 to 40      Traffic on map 0x50; 0x50
+   One bit from reset  1 to 12      Ring map 0xE5, 0xE0, 0xF4 or 0xA4; that map
+   Transfer in flight  1, 2 and 8   Maps 0x50 and 0xA4 written back to back; the reset starts 16
+                                    or 22 core cycles after the second data byte, while the first
+                                    transfer's request is high; 0xA4
+   Write in reset      about 70     Maps 0x50 and 0xA4 written while the ring sees the core in
+                                    reset; the reset ends 0 to 10 core cycles after the second
+                                    data byte; 0xA4
+   Reset across write  12           The reset starts 0 to 5 core cycles into the ring cycle
+                                    before a write of 0xA4; 0xA4
+   ==================  ===========  ===============================================================
+
+The cases were seen to fail on three altered copies of
+``rtl/opn_ring_config.sv`` built outside the repository: a core whose
+request synchronizer and last-request register leave reset low (it copies a
+request that was high when its reset ended), a ring that launches and raises
+a transfer without regard to the core's reset, and a ring that only
+launches without that regard. The first fails in the transfer cases, the
+other two in the reset-across-write cases, because the transfer they start
+in the reset carries the old map 0x44. In the other cases a ring that starts
+a transfer in the reset is covered by the core's own rule: the request is
+already high when the core's reset ends, and the core does not copy it.
+
+The one- and two-cycle transfer cases rest on an assumption that the
+specification does not state: that the ring raises the first transfer's
+request within two ring cycles of the write landing, so that the request is
+high when the core's reset ends. The design meets it. The other cases need
+no such assumption, because a reset of eight core cycles or more is longer
+than a ring cycle, so the ring must see it, and only a transfer loaded after
+that may make the configuration valid.
+
+4 Mutants
+=========
+
+The sign-off command's mutants check draws 30 mutants over all modules of a
+level and 20 more in its control logic, and the benches must catch 26 and 14
+of them. The partition is tested where it stands, as ``dut.u_pair_a``. The
+results before and after the tests of this revision are given in the table
+below. The figures before come from the check on commit a861a20 and from a
+whole sign-off run of ``opn_pair`` on the earlier bench; those after come
+from the whole sign-off run of ``opn_top`` and from
+``signoff run signoff/opn_pair.toml --only mutants`` on this bench.
+
+.. table:: Mutants caught
+
+   ==========  =======  ===========  ===========  =====
+   Level       Draw     Before       After        Bar
+   ==========  =======  ===========  ===========  =====
+   opn_top     all      23 of 30     29 of 30     26
+   opn_top     control  18 of 20     18 of 20     14
+   opn_pair    all      28 of 30     28 of 30     26
+   opn_pair    control  16 of 20     16 of 20     14
+   ==========  =======  ===========  ===========  =====
+
+The six survivors of the top that the new tests catch are listed in the table
+below with the run and the check that catch each one. The numbers are those
+of the draw.
+
+.. table:: Survivors now caught
+
+   ===  =================================================  ===================  =================================
+   No.  Change                                             Run                  Check
+   ===  =================================================  ===================  =================================
+   0    The first staging write of slot 0 into bank 3      ``test=conflicts``   Destination data (maps 0x0F and
+        ignores the command's valid bit                                         0xBB share bank 3)
+   3    The sticky bit of the FP64 to FP32 shift takes     ``test=edges``       Destination data (subnormal
+        field bit 17 only for shifts above 21                                   sweep, round to odd)
+   4    The check of eight registers from v22 misses       ``test=hazards``     Read of a pending register
+        v26 to v29
+   13   ``SNAP_DONE`` is set before the snapshot's         ``test=ring``        ``STATUS`` burst in a snapshot
+        acknowledge has fallen
+   22   The sequencer's map leaves reset as 0xE5           ``test=core_reset``  Destination timing after a
+                                                                                reset with ring map 0xE5
+   23   The credit threshold after an acceptance reads     ``test=credits``     Credits reserved at acceptance
+        at least 16 credits
+   ===  =================================================  ===================  =================================
+
+The survivors that remain are listed in the table below. None of them
+changes a port of the top in a way that the specification determines.
+
+.. table:: Survivors left
+
+   ========  ===  =====================================  =======================================================
+   Level     No.  Change                                 Reason
+   ========  ===  =====================================  =======================================================
+   opn_top   28   Function code 13 counts as FP in the   With ``rm`` 6 or 7 the reserved code takes the ring's
+                  rounding-mode default                  default ``frm`` instead of ``rm``. The mode reaches
+                                                         only the beat command, and a ``PASS`` beat ignores it,
+                                                         so no port of the top changes.
+   opn_top   103  The operation register's valid bit     In the first cycle after a core reset the configuration
+                  leaves reset high                      is not valid and the partitions have not left reset
+                                                         (both are cleared by the same reset), so ``op_ready``
+                                                         cannot rise; from the next cycle the bit follows
+                                                         ``op_valid``. No port can change.
+   opn_top   104  The ring adds a pending transfer for   After a core reset the ring sends one more transfer of
+                  the core's request while a transfer    the same values. The only trace is ``CONFIG_BUSY``
+                  is in flight                           staying high for one more transfer, and the
+                                                         specification gives no transfer duration.
+   opn_pair  13   Bank 0's second read register is       In a simulation without delays the register takes the
+                  clocked on the falling edge            same SRAM output half a cycle early. A beat loads the
+                                                         second register at least one cycle after the beat
+                                                         before it has used it, so no port changes.
+   opn_pair  16,  The intake valid bit is stuck high     The exchange send register then reloads the unchanged
+             101                                         intake register in every cycle. The shuffle samples it
+                                                         only in the cycle after a source beat, when both hold
+                                                         the beat.
+   opn_pair  92,  A bank's write enable is stuck high    The bank rewrites the last written word with its own
+             96                                          value, because the address and data registers load
+                                                         only for a write. No read sees a difference.
+   opn_pair  105  The destination-valid register has     Only after a one-cycle core reset can a read in flight
+                  no reset                               send one beat of a cancelled operation, within the
+                                                         first eight cycles of the reset. The specification has
+                                                         the FMA lanes discard such beats (section 6.2) and
+                                                         gives no cycle after which they must stop.
+   ========  ===  =====================================  =======================================================
+
+5 Coverage
+==========
+
+The sign-off command's coverage check counts the lines and branches of the
+RTL reached over all runs, with each module's instances counted once. The
+figures are given in the table below. No line or branch is excluded.
+
+.. table:: Coverage
+
+   ==========  =================  =================  ==========================================
+   Level       Lines              Branches           Run
+   ==========  =================  =================  ==========================================
+   opn_top     931 of 931 (100%)  366 of 366 (100%)  Whole sign-off run of ``opn_top``
+   opn_pair    511 of 511 (100%)  202 of 202 (100%)  ``signoff run signoff/opn_pair.toml
+                                                     --only gatesim,coverage``
+   ==========  =================  =================  ==========================================
+
+The partition's coverage was already complete before these tests (499 of
+499 lines and 196 of 196 branches of the RTL before its assertions were armed
+by the first reset, whole sign-off run of ``opn_pair``). The tests added here
+answer the mutants and the reset rules.
+
+6 Gate-level start
+==================
+
+The sign-off command's gatesim check runs every bench run on the synthesized
+and the final netlist, from three random start states and from all ones.
+Before this revision every run failed in its first cycle with ``fma_valid
+bits differ`` (whole sign-off run of ``opn_pair`` on the earlier bench),
+because the bench judged the outputs of a netlist that no reset had yet
+reached. The bench now judges nothing until ``rst_n`` has been low for eight
+core cycles, enough for the two-stage synchronizer, the partition reset
+register and the output registers (specification, section 6.2), and the ring
+monitor nothing until ``ring_rst_n`` has been low for three ring cycles.
+Every check after that is unchanged or stronger: the ``fma_valid`` check and
+the zero-data check now hold from the eighth cycle of the first reset on.
+The RTL's own assertions are armed by the first reset for the same reason.
+
+The results are given in the table below.
+
+.. table:: Gate-level runs
+
+   ==========  ===================  ===================================  ==========================================
+   Level       Netlists             Result                               Run
+   ==========  ===================  ===================================  ==========================================
+   opn_top     synthesized, final   All ten runs pass from seeds 1 to 3  Whole sign-off run of ``opn_top``
+                                    and from all ones
+   opn_pair    synthesized, final   All ten runs pass from seeds 1 to 3  ``signoff run signoff/opn_pair.toml
+                                    and from all ones                    --only gatesim,coverage``
+   ==========  ===================  ===================================  ==========================================
+
+7 Run time
+==========
+
+The ten runs take 2.9 s together in the two-state simulator on this
+machine, against the 40 s allowed, and 5.1 s as the sign-off command
+measures them (figure ``rtl_simulation_s`` of the whole sign-off run of
+``opn_top``). The ``core_reset`` run is the longest, at 0.8 s.
+
+8 What the bench does not check
+===============================
+
+The bench holds ``scan_en`` and ``test_mode`` at 0 and does not read
+``scan_out``. The shift mode, the test-mode reset bypass and the scan chains
+are left to the project's scan simulation (*eupheme-opn project checks*,
+section 1). The bench runs without delays, so it says nothing about timing,
+and it runs with the core and ring periods of ``func`` only.
+
+The partition ports inside the top (``exchange_*``, ``seq_*``,
+``config_bank_map``, ``status_conflict``) are not checked directly, because
+the bench reads nothing inside ``dut``. Their faults show only through the
+top's ports. The rounding mode of a reserved function code is such a case
+(survivor 28 of the top).
+
+The acceptance rules of section 5.2 are checked as necessary conditions. The
+bench does not check that ``op_ready`` rises as soon as every condition
+holds, because the specification gives no cycle for the arrival of a
+configuration. It requires only that an operation offered after a core
+reset is accepted within 600 cycles, that the workload run keeps the south
+port busy in its steady state, and that 8 credits give a lower rate than
+27. The number and duration of
+configuration transfers are not checked (survivor 104 of the top), and the
+conflict counters are checked against bounds while traffic runs, exactly
+only when it has stopped.
+
+Beats of operations cancelled by a core reset are not judged in the first
+eight cycles of the reset, where the specification lets the FMA lanes
+discard them (survivor 105 of the partition).
