@@ -1238,6 +1238,22 @@ module opn_tb;
       fail("operation withdrawn after two cycles was accepted");
     end
 
+    // source cycles of a narrowing pair against a short operation behind it
+    begin
+      int first_id;
+      int gap;
+      first_id = u_core.next_id;
+      accepted_before = u_core.accepted;
+      u_core.push_op(make_op(FUNC_NARROW_SRL, 0, 0, 1'b1, 0, 2, 8, 12, 16, 1'b1));
+      u_core.push_op(make_op(FUNC_PASS, 0, 0, 1'b0, 0, 0, 4, 2, 3, 1'b1));
+      u_core.wait_idle(300);
+      gap = u_core.op_accept[u_core.slot_of(first_id + 1)] - u_core.op_accept[u_core.slot_of(first_id)];
+      if (u_core.accepted != accepted_before + 2 || gap < 8) begin
+        fail($sformatf("same-width operation accepted %0d cycles after a narrowing pair of four registers", gap));
+      end
+      $display("same width after a narrowing pair of four registers: accepted %0d cycles later", gap);
+    end
+
     // back to back, reserved codes and size limits
     for (int index = 0; index < 40; index++) begin
       u_core.push_op(make_op(index % 3 == 0 ? FUNC_PASS : 13 + index % 3, 0, 0, 1'b0, 0, 0, 16 + index % 8, 0,
