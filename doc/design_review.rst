@@ -43,8 +43,10 @@ The findings of the first review are listed in the table below.
                                                               during core reset answered not-ready
    6    Configuration copies diverge after a        serious   The whole configuration is sent again after     ``test=core_reset``,
         reset of one domain                                   either reset; ``op_ready`` waits for it         ``test=ring_reset``
-   7    The crossing budget leaves nothing for      serious   718 ps split 251, 215 and 251 ps                Flat timing script across both
-        skew and OCV                                                                                          levels (not yet run)
+   7    The crossing budget leaves nothing for      serious   718 ps split 251, 215 and 251 ps                Flat timing script, run r23:
+        skew and OCV                                                                                          every spine path met; fast hold
+                                                                                                              -0.6 ps on one north input is a
+                                                                                                              listed miss
    8    The outer lane's conversion logic beside    serious   Conversion spread over the whole southern       Placement density map and the
         the SRAMs reaches 76% density                         width; regions held near 60%                    floorplan check
    9    An operation accepted just after a core     minor     ``op_ready`` waits until the partitions have    ``test=core_reset``
@@ -55,8 +57,10 @@ The findings of the first review are listed in the table below.
                                                                                                               ``test=credits``
    12   Narrowing with a narrow second operand      serious   The narrow operand takes a beat of its own      Staging assertions,
         needs six writes on four write ports                                                                  ``test=classes``
-   13   An early SRAM clock tap spends the skew     serious   SRAM inputs padded from registers beside the    Insertion and skew script,
-        budget                                                pins; early tap only within 50 ps               hold-buffer share (not yet run)
+   13   An early SRAM clock tap spends the skew     serious   SRAM inputs padded from registers beside the    Insertion and skew script, run
+        budget                                                pins; early tap only within 50 ps               r23 (58.3 ps over both levels,
+                                                                                                              partition 35.6 ps); hold-buffer
+                                                                                                              share 7.0%
    ===  ==========================================  ========  ==============================================  ==================================
 
 3 Findings of the second review
@@ -70,12 +74,13 @@ settled in the specification before the RTL was written.
    ===  ==========================================  ========  ==============================================  ==================================
    No.  Failing case                                Severity  Fix                                             Cover
    ===  ==========================================  ========  ==============================================  ==================================
-   14   A core reset shorter than one ring clock    serious   The core holds a configuration request from     ``test=core_reset`` (short reset)
-        passes unseen by the ring, and                        its reset until a transfer answers it
-        ``op_ready`` stays low for good                       (specification 6.2, 7.2)
-   15   Two operations need the same source         serious   An operation's first source beat must follow    Source-beat assertion in the
-        cycle, because only output slots are                  every earlier operation's source cycles         sequencer; ``test=classes``
-        reserved                                              (specification 5.2)
+   14   A core reset shorter than one ring clock    serious   The core holds a configuration request from     ``test=core_reset`` (resets of
+        passes unseen by the ring, and                        its reset until a transfer answers it           1, 2 and 8 cycles around a
+        ``op_ready`` stays low for good                       (specification 6.2, 7.2)                        transfer)
+   15   Two operations need the same source         serious   An operation's first source beat must follow    ``test=op_port`` (a same-width
+        cycle, because only output slots are                  every earlier operation's source cycles         operation behind a narrowing
+        reserved                                              (specification 5.2)                             pair waits eight cycles);
+                                                                                                              source-beat assertion
    16   No event ends a register-group hazard       serious   FMA writes at most ``FMA_WRITE_DELAY`` cycles   ``test=hazards`` (bench flags a
                                                               after the credit; the scoreboard waits for it   read before its write)
                                                               (specification 5.3)
