@@ -205,6 +205,18 @@ $(eval $(call top_stage,floorplan,$(TOP)/synth.v,,floorplan))
 $(eval $(call top_stage,pdn,$(TOP)/floorplan.odb,,pdn))
 $(eval $(call top_stage,scan_swap,$(TOP)/pdn.odb,,scan_swap))
 $(eval $(call top_stage,place,$(TOP)/scan_swap.odb,flow/scan_stitch.tcl,gplace place))
+# Every level from a clean checkout to GDS, its whole sign-off run, and the
+# project's own checks on the routed levels. Each step runs after a failure
+# too, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory pair-signoff || status=1; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory top-grid-drop || status=1; \
+	exit $$status
+
 # Static drop at the top's own cells, from the sign-off run's voltages
 .PHONY: top-grid-drop
 top-grid-drop:

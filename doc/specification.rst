@@ -627,6 +627,8 @@ The die keeps the 2.3 to 1 aspect that matches the lane pitch of the
 neighbouring rows, so the channels take the width that the smaller
 partitions leave.
 
+The RTL and this outline are frozen at commit 3dae8c7.
+
 The partition's width is a multiple of 0.432 um and its height a multiple of
 2.16 um, so that a mirrored copy keeps its cells on sites and its pins on the
 M1, M3 and M5 tracks.
