@@ -2,7 +2,7 @@
 # ci.mk: the checks that every landing runs
 # ==========================================================================
 
-CI_STEPS := pair-bench top-bench top-mutants pair-place pair-check \
+CI_STEPS := pair-bench top-bench top-mutants-coverage pair-place pair-check \
   pair-eqcheck pair-early top-synth top-early
 
 # Every step runs, also after a failure, and the last line counts them.
@@ -36,10 +36,11 @@ ci-pair-bench:
 ci-top-bench:
 	signoff run signoff/opn_top.toml --only lock,design,bench --out $(BUILD)/signoff/opn_top.bench
 
-# Mutants drawn over every module of the design; the partition's modules
-# are among them, tested where they stand
-ci-top-mutants:
-	signoff run signoff/opn_top.toml --only mutants -j 6 --out $(BUILD)/signoff/opn_top.mutants
+# Mutants drawn over every module of the design, the partition's modules
+# among them, tested where they stand; coverage of all runs since the RTL
+# freeze
+ci-top-mutants-coverage:
+	signoff run signoff/opn_top.toml --only mutants,coverage -j 6 --out $(BUILD)/signoff/opn_top.mutants
 
 # The partition through global placement, and its floorplan and scan rules
 ci-pair-place:
