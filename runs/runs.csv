@@ -35,3 +35,4 @@ r22_top_final,2026-12-20,9166056,opn_top,final,68.4,0.0,3.5,0,0,2261.5,14414
 r22_top_signoff,2026-12-20,9166056,opn_top,signoff,70.1,,7.3,,0,2261.5,14414
 r23_flat_timing,2026-12-20,71926f3,both,final,46.2,0.0,-0.6,0,0,,
 r24_pair_signoff,2026-12-20,3dae8c7,opn_pair,signoff,11.9,,7.7,0,0,2904.4,21173
+r25_top_signoff,2026-12-20,17a0807,opn_top,signoff,70.1,,7.3,0,0,2261.5,14414
