@@ -69,3 +69,8 @@ max = 13
 [[goal]]
 figure = "bench_widen_group_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+min = 34850
+max = 34900
