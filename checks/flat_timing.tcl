@@ -8,20 +8,30 @@ source checks/flat_design.tcl
 # Partition budgets
 # --------------------------------------------------------------------------
 
-# The spine-side ports, their delays and the uncertainty come from the
-# partition's own constraints, so that the check follows them.
+# Every port group of the partition's constraints is read with its delays,
+# so that the check follows them: a group is a variable set from get_ports
+# and constrained through that variable.
 set channel [open $::env(CHECK_PAIR_SDC)]
 set pair_sdc [read $channel]
 close $channel
 
 set budget {}
+set groups {}
+foreach {line name ports} [regexp -all -inline -line {^set\s+(\w+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $pair_sdc] {
+  dict set budget $name ports $ports
+  lappend groups $name
+}
+foreach {line kind bound value name} [regexp -all -inline -line \
+    {^set_(input|output)_delay\s+\S+\s+-(max|min)\s+(-?[0-9.]+)\s+\$(\w+)\s*$} $pair_sdc] {
+  if {![dict exists $budget $name]} {
+    judge 0 "partition constraints" "unread" "delay on unknown group $name"
+    finish
+    exit 1
+  }
+  dict set budget $name direction [expr {$kind eq "input" ? "in" : "out"}]
+  dict set budget $name $bound $value
+}
 foreach {key pattern} {
-  in_ports      {set spine_in\s+\[get_ports\s+\{([^\}]+)\}\]}
-  out_ports     {set spine_out\s+\[get_ports\s+\{([^\}]+)\}\]}
-  in_max        {set_input_delay\s+\S+\s+-max\s+(-?[0-9.]+)\s+\$spine_in}
-  in_min        {set_input_delay\s+\S+\s+-min\s+(-?[0-9.]+)\s+\$spine_in}
-  out_max       {set_output_delay\s+\S+\s+-max\s+(-?[0-9.]+)\s+\$spine_out}
-  out_min       {set_output_delay\s+\S+\s+-min\s+(-?[0-9.]+)\s+\$spine_out}
   setup_margin  {set_clock_uncertainty\s+-setup\s+(-?[0-9.]+)}
   hold_margin   {set_clock_uncertainty\s+-hold\s+(-?[0-9.]+)}
 } {
@@ -30,11 +40,26 @@ foreach {key pattern} {
     finish
     exit 1
   }
-  dict set budget $key $value
+  set $key $value
+}
+
+# Every port of the partition must lie in exactly one constrained group.
+set grouped {}
+foreach group $groups {
+  foreach field {direction max min} {
+    if {![dict exists $budget $group $field]} {
+      judge 0 "partition constraints" "unread" "group $group has no $field delay"
+      finish
+      exit 1
+    }
+  }
+  lappend grouped {*}[dict get $budget $group ports]
 }
 set period [get_property [get_clocks clk] period]
-note "partition budgets: inputs [dict get $budget in_min] to [dict get $budget in_max] ps,\
-  outputs [dict get $budget out_min] to [dict get $budget out_max] ps, clock period [format %.0f $period] ps"
+foreach group $groups {
+  note "budget $group ([dict get $budget $group direction]):\
+    [dict get $budget $group min] to [dict get $budget $group max] ps"
+}
 
 # --------------------------------------------------------------------------
 # Whole design
@@ -58,9 +83,9 @@ judge [expr {[sta::total_negative_slack -min] >= 0}] "design hold TNS" \
 # Paths through each partition's spine-side pins
 # --------------------------------------------------------------------------
 
-proc spine_pins {instance key} {
+proc group_pins {instance group} {
   set pins {}
-  foreach pattern [dict get $::budget $key] {
+  foreach pattern [dict get $::budget $group ports] {
     lappend pins {*}[get_pins -quiet $instance/$pattern]
   }
   return $pins
@@ -89,20 +114,21 @@ proc slack_figures {pins delay} {
 }
 
 foreach instance $instances {
-  foreach {direction key} {in in_ports out out_ports} {
-    set pins [spine_pins $instance $key]
+  foreach group $groups {
+    set direction [dict get $budget $group direction]
+    set pins [group_pins $instance $group]
     if {[llength $pins] == 0} {
-      judge 0 "$instance $direction pins" 0 "no pins match [dict get $budget $key]"
+      judge 0 "$instance $group pins" 0 "no pins match [dict get $budget $group ports]"
       continue
     }
     foreach {delay label} {max setup min hold} {
       lassign [slack_figures $pins $delay] count worst total
       if {$worst eq ""} {
-        judge 0 "$instance spine $direction $label" "none" "no constrained path"
+        judge 0 "$instance $group $label" "none" "no constrained path"
         continue
       }
-      judge [expr {$worst >= 0}] "$instance spine $direction $label WNS" [format %.1f $worst] ">= 0 ps ($count ends)"
-      judge [expr {$total >= 0}] "$instance spine $direction $label TNS" [format %.1f $total] ">= 0 ps"
+      judge [expr {$worst >= 0}] "$instance $group $label WNS" [format %.1f $worst] ">= 0 ps ($count ends)"
+      judge [expr {$total >= 0}] "$instance $group $label TNS" [format %.1f $total] ">= 0 ps"
     }
   }
 }
@@ -157,83 +183,68 @@ proc mean_clock {instance} {
   return [expr {$total / $count}]
 }
 
-foreach instance $instances {
-  set clock [mean_clock $instance]
-  set in_late ""
-  set in_early ""
-  set out_late ""
-  set out_early ""
+# The outside share of an output is what the flat required time leaves
+# after the period: T + clock - uncertainty - required for setup,
+# clock + uncertainty - required for hold.
+proc group_figures {instance group clock} {
+  set late_figure ""
+  set early_figure ""
   set unread 0
-
-  foreach port [spine_pins $instance in_ports] {
-    set loads [inner_pins $instance $port input]
-    if {[llength $loads] == 0} {
+  set direction [dict get $::budget $group direction]
+  foreach port [group_pins $instance $group] {
+    set pins [inner_pins $instance $port [expr {$direction eq "in" ? "input" : "output"}]]
+    if {[llength $pins] == 0} {
       incr unread
     }
-    foreach pin $loads {
-      foreach rise_fall {rise fall} {
-        set late  [number $pin arrival_max_$rise_fall]
-        set early [number $pin arrival_min_$rise_fall]
-        if {$late eq "" || $early eq ""} {
-          incr unread
-          continue
-        }
-        set late  [expr {$late - $clock}]
-        set early [expr {$early - $clock}]
-        if {$in_late eq "" || $late > $in_late} {
-          set in_late $late
-        }
-        if {$in_early eq "" || $early < $in_early} {
-          set in_early $early
-        }
-      }
-    }
-  }
-
-  # The outside share of an output is what the flat required time leaves
-  # after the period: T + clock - uncertainty - required for setup,
-  # clock + uncertainty - required for hold.
-  foreach port [spine_pins $instance out_ports] {
-    set drivers [inner_pins $instance $port output]
-    if {[llength $drivers] == 0} {
-      incr unread
-    }
-    foreach pin $drivers {
+    foreach pin $pins {
       foreach rise_fall {rise fall} {
         set late        [number $pin arrival_max_$rise_fall]
-        set late_slack  [number $pin slack_max_$rise_fall]
         set early       [number $pin arrival_min_$rise_fall]
+        set late_slack  [number $pin slack_max_$rise_fall]
         set early_slack [number $pin slack_min_$rise_fall]
-        if {$late eq "" || $late_slack eq "" || $early eq "" || $early_slack eq ""} {
-          incr unread
-          continue
+        if {$direction eq "in"} {
+          if {$late eq "" || $early eq ""} {
+            incr unread
+            continue
+          }
+          set late  [expr {$late - $clock}]
+          set early [expr {$early - $clock}]
+        } else {
+          if {$late eq "" || $late_slack eq "" || $early eq "" || $early_slack eq ""} {
+            incr unread
+            continue
+          }
+          set late  [expr {$::period + $clock - $::setup_margin - ($late + $late_slack)}]
+          set early [expr {$clock + $::hold_margin - ($early - $early_slack)}]
         }
-        set outside_late [expr {$period + $clock - [dict get $budget setup_margin] - ($late + $late_slack)}]
-        set outside_early [expr {$clock + [dict get $budget hold_margin] - ($early - $early_slack)}]
-        if {$out_late eq "" || $outside_late > $out_late} {
-          set out_late $outside_late
+        if {$late_figure eq "" || $late > $late_figure} {
+          set late_figure $late
         }
-        if {$out_early eq "" || $outside_early < $out_early} {
-          set out_early $outside_early
+        if {$early_figure eq "" || $early < $early_figure} {
+          set early_figure $early
         }
       }
     }
   }
+  return [list $late_figure $early_figure $unread]
+}
 
+foreach instance $instances {
+  set clock [mean_clock $instance]
   note "$instance mean register clock arrival [format %.1f $clock] ps"
-  judge [expr {$unread == 0}] "$instance budget pins timed" $unread "unconstrained or unread pin edges"
-  if {$in_late eq "" || $out_late eq ""} {
-    judge 0 "$instance budgets" "none" "no timed spine-side pin"
-    continue
+  foreach group $groups {
+    lassign [group_figures $instance $group $clock] late early unread
+    set label [expr {[dict get $budget $group direction] eq "in" ? "arrival" : "outside delay"}]
+    judge [expr {$unread == 0}] "$instance $group pins timed" $unread "unconstrained or unread pin edges"
+    if {$late eq ""} {
+      judge 0 "$instance $group budget" "none" "no timed pin"
+      continue
+    }
+    judge [expr {$late <= [dict get $budget $group max]}] "$instance $group $label, latest" \
+      [format %.1f $late] "<= [dict get $budget $group max] ps"
+    judge [expr {$early >= [dict get $budget $group min]}] "$instance $group $label, earliest" \
+      [format %.1f $early] ">= [dict get $budget $group min] ps"
   }
-  judge [expr {$in_late <= [dict get $budget in_max]}] "$instance input arrival, latest" \
-    [format %.1f $in_late] "<= [dict get $budget in_max] ps"
-  judge [expr {$in_early >= [dict get $budget in_min]}] "$instance input arrival, earliest" \
-    [format %.1f $in_early] ">= [dict get $budget in_min] ps"
-  judge [expr {$out_late <= [dict get $budget out_max]}] "$instance output outside delay, max" \
-    [format %.1f $out_late] "<= [dict get $budget out_max] ps"
-  judge [expr {$out_early >= [dict get $budget out_min]}] "$instance output outside delay, min" \
-    [format %.1f $out_early] ">= [dict get $budget out_min] ps"
 }
 
 finish

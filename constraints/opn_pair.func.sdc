@@ -50,19 +50,20 @@ set core [at_mean_arrival clk]
 
 # North edge
 set north_data [get_ports {src_a_data[*] src_b_data[*]}]
-set_input_delay {*}$core -max 380 $north_data
-set_input_delay {*}$core -min 0   $north_data
+set_input_delay {*}$core -max 400 $north_data
+set_input_delay {*}$core -min -25 $north_data
 
 # src_valid comes from the north end of the spine and enables the intake
 # clock gate, whose clock pin is ahead of the registers. It gets the longer
 # top route in its delay, and the gate's setup comes out of what is left.
-set_input_delay {*}$core -max 450 [get_ports src_valid]
-set_input_delay {*}$core -min 0   [get_ports src_valid]
+set source_valid [get_ports src_valid]
+set_input_delay {*}$core -max 505 $source_valid
+set_input_delay {*}$core -min -5  $source_valid
 
 # South edge
 set south_data [get_ports {fma_valid fma_a_data[*] fma_b_data[*]}]
-set_output_delay {*}$core -max 380 $south_data
-set_output_delay {*}$core -min 0   $south_data
+set_output_delay {*}$core -max 390 $south_data
+set_output_delay {*}$core -min -25 $south_data
 
 # Spine edge. The negative minima cover hold in instance B, whose wires to
 # the spine are a few microns long, against a spine clock up to 50 ps early
@@ -72,11 +73,14 @@ set_input_delay {*}$core -max 612 $spine_in
 set_input_delay {*}$core -min -20 $spine_in
 
 set spine_out [get_ports {exchange_out_data[*] status_conflict}]
-set_output_delay {*}$core -max 612 $spine_out
-set_output_delay {*}$core -min -60 $spine_out
+set_output_delay {*}$core -max 450 $spine_out
+set_output_delay {*}$core -min -70 $spine_out
 
 # Scan ports, idle in this mode
-set_input_delay  {*}$core -max 612 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 612 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 612 $scan_inputs
+set_input_delay {*}$core -min -25 $scan_inputs
+
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 612 $scan_outputs
+set_output_delay {*}$core -min -15 $scan_outputs

@@ -46,26 +46,26 @@ set core [at_mean_arrival clk]
 
 # Scan chains
 set_input_delay  {*}$core -max 4500 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core -min 0    [get_ports {scan_in[*]}]
+set_input_delay  {*}$core -min -25  [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 4500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0    [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min -15  [get_ports {scan_out[*]}]
 
 # Functional ports keep their functional budgets, since their wires are the
 # same in both modes.
 
 # North edge
 set north_data [get_ports {src_a_data[*] src_b_data[*]}]
-set_input_delay {*}$core -max 380 $north_data
-set_input_delay {*}$core -min 0   $north_data
+set_input_delay {*}$core -max 400 $north_data
+set_input_delay {*}$core -min -25 $north_data
 
 # Source valid
-set_input_delay {*}$core -max 450 [get_ports src_valid]
-set_input_delay {*}$core -min 0   [get_ports src_valid]
+set_input_delay {*}$core -max 505 [get_ports src_valid]
+set_input_delay {*}$core -min -5  [get_ports src_valid]
 
 # South edge
 set south_data [get_ports {fma_valid fma_a_data[*] fma_b_data[*]}]
-set_output_delay {*}$core -max 380 $south_data
-set_output_delay {*}$core -min 0   $south_data
+set_output_delay {*}$core -max 390 $south_data
+set_output_delay {*}$core -min -25 $south_data
 
 # Spine edge
 set spine_in [get_ports {rst_n exchange_in_data[*] seq_valid seq_command[*] config_bank_map[*]}]
@@ -73,5 +73,5 @@ set_input_delay {*}$core -max 612 $spine_in
 set_input_delay {*}$core -min -20 $spine_in
 
 set spine_out [get_ports {exchange_out_data[*] status_conflict}]
-set_output_delay {*}$core -max 612 $spine_out
-set_output_delay {*}$core -min -60 $spine_out
+set_output_delay {*}$core -max 450 $spine_out
+set_output_delay {*}$core -min -70 $spine_out

@@ -28,15 +28,15 @@ sdc  = ["constraints/opn_pair.shift.sdc"]
 
 [[timing.port]]
 name      = "src_valid"
-input_ns  = [0.0, 0.450]
+input_ns  = [-0.005, 0.505]
 
 [[timing.port]]
 name      = "src_*"
-input_ns  = [0.0, 0.380]
+input_ns  = [-0.025, 0.400]
 
 [[timing.port]]
 name      = "fma_*"
-output_ns = [0.0, 0.380]
+output_ns = [-0.025, 0.390]
 
 [[timing.port]]
 name      = "exchange_in_data*"
@@ -56,31 +56,31 @@ input_ns  = [-0.020, 0.612]
 
 [[timing.port]]
 name      = "exchange_out_data*"
-output_ns = [-0.060, 0.612]
+output_ns = [-0.070, 0.450]
 
 [[timing.port]]
 name      = "status_conflict"
-output_ns = [-0.060, 0.612]
+output_ns = [-0.070, 0.450]
 
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 0.612]
+input_ns  = [-0.025, 0.612]
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.612]
+output_ns = [-0.015, 0.612]
 
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
-input_ns  = [0.0, 4.5]
+input_ns  = [-0.025, 4.5]
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["shift"]
-output_ns = [0.0, 4.5]
+output_ns = [-0.015, 4.5]
 
 [[timing.port]]
 name      = "*"
