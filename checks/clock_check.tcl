@@ -93,6 +93,20 @@ proc spread {entries} {
   return [list [lindex $early 0 0] [lindex $late 0 1] [lindex $early 0 2] [lindex $late 0 2]]
 }
 
+# Skew is the spread of the arrivals at one bound, the larger of the early
+# and the late spread. Each pin's two bounds differ by the range of pin
+# capacitance in the kit's Liberty (up to 20 ps at the slow corner), which
+# the timing checks carry themselves and is not a spread of the tree.
+proc skew {entries} {
+  set widest 0.0
+  foreach bound {0 1} {
+    set values [lmap entry $entries {lindex $entry $bound}]
+    set width [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    set widest [expr {max($widest, $width)}]
+  }
+  return $widest
+}
+
 # The partition's clock pin is timed at the cells that its clock port
 # drives inside.
 proc pin_arrival {instance} {
@@ -129,7 +143,9 @@ lassign [spread $all] early late first last
 note "earliest sink $first, latest $last"
 judge [expr {$late <= [dict get $limits insertion]}] "insertion, largest" [format %.1f $late] \
   "<= [dict get $limits insertion] ps"
-judge [expr {$late - $early <= [dict get $limits skew]}] "skew, all sinks" [format %.1f [expr {$late - $early}]] \
+note "earliest early bound to latest late bound, all sinks: [format %.1f [expr {$late - $early}]] ps"
+set width [skew $all]
+judge [expr {$width <= [dict get $limits skew]}] "skew, all sinks" [format %.1f $width] \
   "<= [dict get $limits skew] ps"
 
 # --------------------------------------------------------------------------
@@ -156,8 +172,10 @@ if {[llength $pin_late] == 4} {
     [format %.1f $pin_spread] "<= [dict get $limits top_pins] ps"
 }
 lassign [spread [dict get $sinks spine]] early late
-judge [expr {$late - $early <= [dict get $limits top_skew]}] "spine skew" \
-  [format %.1f [expr {$late - $early}]] "<= [dict get $limits top_skew] ps"
+note "earliest early bound to latest late bound, spine: [format %.1f [expr {$late - $early}]] ps"
+set width [skew [dict get $sinks spine]]
+judge [expr {$width <= [dict get $limits top_skew]}] "spine skew" \
+  [format %.1f $width] "<= [dict get $limits top_skew] ps"
 
 # --------------------------------------------------------------------------
 # Partition share
@@ -172,8 +190,9 @@ foreach instance $instances {
   set inside [expr {$late - [dict get $pin_early_of $instance]}]
   judge [expr {$inside <= [dict get $limits pair_insertion]}] "$instance insertion from its pin" \
     [format %.1f $inside] "<= [dict get $limits pair_insertion] ps"
-  judge [expr {$late - $early <= [dict get $limits pair_skew]}] "$instance skew" \
-    [format %.1f [expr {$late - $early}]] "<= [dict get $limits pair_skew] ps"
+  set width [skew [dict get $sinks $instance]]
+  judge [expr {$width <= [dict get $limits pair_skew]}] "$instance skew" \
+    [format %.1f $width] "<= [dict get $limits pair_skew] ps"
 }
 
 finish
