@@ -104,7 +104,7 @@ proc spine_span {} {
 
 # Rails and M5 straps as in the partition, in the spine and the channels.
 # The M8 and M9 mesh reaches them and the partitions' M5 straps by via
-# stacks at the coarse M8 pitch, which leaves M6 and M7 to the signals.
+# stacks, which leaves M6 and M7 to the signals between the stacks.
 set rail_width     0.018
 set strap_width    0.120
 set strap_spacing  0.456
@@ -112,15 +112,24 @@ set strap_pitch    4.320
 set strap_offset   1.224
 set mesh_width     1.600
 set mesh_spacing   2.000
-set mesh_pitch     21.600
-set mesh_offset    5.000
 
-# The partition's own drop is judged with its M5 straps fed along their
-# whole length, but here they are fed only where an M8 strap crosses them.
-# At a 21.6 um pitch the drop along a strap between two feeds is estimated
-# at 1.3% of the supply for the partition's 42 mW, so M8 runs at half the
-# M9 pitch, which brings it to about 0.3%.
-set feed_pitch     10.800
+# The M9 straps are the top's supply pins. Fourteen pairs span the die with
+# equal margins, so that the SRAM columns at both outer edges lie as close
+# to a feed as those in the middle: at a 21.6 um pitch from 5 um, the last
+# pair ended 14 um short of the east edge and A' read 0.6% more drop than A.
+set mesh_pitch     21.000
+set mesh_offset    2.600
+
+# The partitions' M5 straps are fed only where an M8 strap crosses them, and
+# each is 0.12 um wide (3.9 ohm/um). With M8 at a 10.8 um pitch the top's
+# share of the drop at the partitions' pins read 3.1 to 5.3% (make
+# top-grid-share), half of it along the strap over the SRAM column between
+# two feeds and most of the rest in the via stacks. Narrower M8 straps at a
+# third of that pitch feed every strap three times as often.
+set feed_width     0.800
+set feed_spacing   1.000
+set feed_pitch     3.600
+set feed_offset    1.000
 
 # Via stacks from M8 to M5 keep to a few rows: one over the whole width of
 # an M8 strap leaves M6 pads 1.5 um tall, over M6's largest width (0.64 um),
@@ -147,8 +156,8 @@ proc build_grid {} {
   add_pdn_stripe -grid core -layer M2 -width $::rail_width -followpins
   add_pdn_stripe -grid core -layer M5 -width $::strap_width \
     -spacing $::strap_spacing -pitch $::strap_pitch -offset $::strap_offset
-  add_pdn_stripe -grid core -layer M8 -width $::mesh_width \
-    -spacing $::mesh_spacing -pitch $::feed_pitch -offset $::mesh_offset
+  add_pdn_stripe -grid core -layer M8 -width $::feed_width \
+    -spacing $::feed_spacing -pitch $::feed_pitch -offset $::feed_offset
   add_pdn_stripe -grid core -layer M9 -width $::mesh_width \
     -spacing $::mesh_spacing -pitch $::mesh_pitch -offset $::mesh_offset
   add_pdn_connect -grid core -layers {M1 M2}
