@@ -214,13 +214,94 @@ signoff:
 	$(MAKE) --no-print-directory pair-signoff || status=1; \
 	$(MAKE) --no-print-directory top-signoff || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory top-grid-drop || status=1; \
+	$(MAKE) --no-print-directory top-grid-share || status=1; \
+	$(MAKE) --no-print-directory port-buffers || status=1; \
 	exit $$status
 
-# Static drop at the top's own cells, from the sign-off run's voltages
-.PHONY: top-grid-drop
-top-grid-drop:
-	python3 checks/top_grid_drop.py $(BUILD)/signoff/opn_top/ir/VDD.voltage.csv \
-	  $(BUILD)/signoff/opn_top/ir/VSS.voltage.csv
+# --------------------------------------------------------------------------
+# Stand-ins for two checks of the sign-off command at the top
+# --------------------------------------------------------------------------
+
+# Static drop through the top's grid, with each partition drawing its
+# current at its own supply pins. The kit states no resistance for M8 and
+# M9, so they take M7's sheet resistance, as the sign-off drop check does.
+GRID_OUT      ?= $(CHECKS)/grid_share
+GRID_TOP_DEF  ?= $(TOP)/final.def
+GRID_PAIR_RUN ?= $(SIGNOFF_OUT)/opn_pair
+GRID_UPPER    := M8=0.401 M9=0.401
+
+.PHONY: top-grid-share check-fault-grid
+top-grid-share:
+	@mkdir -p $(GRID_OUT)
+	@timeout $(CHECK_TIMEOUT) python3 checks/top_grid_share.py --def $(GRID_TOP_DEF) --lef $(TOP_LEFS) \
+	  --rc-script $(PLATFORM)/setRC.tcl --resistance $(GRID_UPPER) \
+	  --partition-run $(GRID_PAIR_RUN) --top-run $(SIGNOFF_OUT)/opn_top \
+	  > $(GRID_OUT)/result.txt 2>&1; \
+	  status=$$?; cat $(GRID_OUT)/result.txt; exit $$status
+
+# The partition's VDD pin currents a quarter above its power, and the top
+# with two of every three M8 straps taken out
+check-fault-grid:
+	@rm -rf $(FAULTS)/grid
+	@mkdir -p $(FAULTS)/grid
+	@python3 tests/cases/grid_share/scale_currents.py $(SIGNOFF_OUT)/opn_pair $(FAULTS)/grid/opn_pair \
+	  --net VDD --factor 1.25
+	@$(MAKE) --no-print-directory top-grid-share GRID_PAIR_RUN=$(FAULTS)/grid/opn_pair \
+	  GRID_OUT=$(FAULTS)/grid/result > $(FAULTS)/grid/make.log 2>&1 || true
+	$(call expect_failure,$(FAULTS)/grid/result/result.txt,^FAIL +VDD opn_pair pin current)
+	@python3 tests/cases/grid_share/thin_feeds.py $(GRID_TOP_DEF) $(FAULTS)/grid/thin.def
+	@$(MAKE) --no-print-directory top-grid-share GRID_TOP_DEF=$(FAULTS)/grid/thin.def \
+	  GRID_OUT=$(FAULTS)/grid/thin > $(FAULTS)/grid/thin.log 2>&1 || true
+	$(call expect_failure,$(FAULTS)/grid/thin/result.txt,^FAIL +VDD u_pair_b top share)
+
+# Buffers behind the top ports wired straight to partition pins, from the
+# sign-off runs' netlists
+PORT_BUFFERS_TOP    ?= $(SIGNOFF_OUT)/opn_top/layout/final.v
+PORT_BUFFERS_PAIR   ?= $(SIGNOFF_OUT)/opn_pair/layout/final.v
+PORT_BUFFERS_CONFIG ?= signoff/opn_top.toml
+PORT_BUFFERS_OUT    ?= $(CHECKS)/port_buffers
+
+.PHONY: port-buffers check-fault-port-buffers
+port-buffers:
+	@mkdir -p $(PORT_BUFFERS_OUT)
+	@timeout $(CHECK_TIMEOUT) python3 checks/port_buffers.py --top-netlist $(PORT_BUFFERS_TOP) \
+	  --pair-netlist $(PORT_BUFFERS_PAIR) --config $(PORT_BUFFERS_CONFIG) --lef $(LEFS) \
+	  > $(PORT_BUFFERS_OUT)/result.txt 2>&1; \
+	  status=$$?; cat $(PORT_BUFFERS_OUT)/result.txt; exit $$status
+
+PORT_CASES  := tests/cases/port_buffers
+PORT_FAULTS  = $(FAULTS)/port_buffers
+
+# $(1) case, $(2) top netlist, $(3) partition netlist, $(4) configuration
+define port_buffers_case
+	@$(MAKE) --no-print-directory port-buffers PORT_BUFFERS_TOP=$(PORT_CASES)/$(2) \
+	  PORT_BUFFERS_PAIR=$(PORT_CASES)/$(3) PORT_BUFFERS_CONFIG=$(PORT_CASES)/$(4) \
+	  PORT_BUFFERS_OUT=$(PORT_FAULTS)/$(1) > /dev/null 2>&1 || true
+endef
+
+check-fault-port-buffers:
+	@rm -rf $(PORT_FAULTS)
+	$(call port_buffers_case,good,good_top.v,good_pair.v,good.toml)
+	@if tail -n 1 $(PORT_FAULTS)/good/result.txt | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'; then \
+	  echo "pass  good case: $$(tail -n 1 $(PORT_FAULTS)/good/result.txt)"; \
+	else \
+	  echo "FAIL  good case fails in $(PORT_FAULTS)/good/result.txt"; exit 1; \
+	fi
+	$(call port_buffers_case,top_on_cell,top_on_cell.v,good_pair.v,good.toml)
+	$(call expect_failure,$(PORT_FAULTS)/top_on_cell/result.txt,^FAIL +u_pair_a inputs.* a_in\[0\] .*also on top cell)
+	$(call port_buffers_case,top_two_pins,top_two_pins.v,good_pair.v,good.toml)
+	$(call expect_failure,$(PORT_FAULTS)/top_two_pins/result.txt,^FAIL +u_pair_b inputs.* b_in on .*also on u_pair_b/data_in)
+	$(call port_buffers_case,pair_nand_load,good_top.v,pair_nand_load.v,good.toml)
+	$(call expect_failure,$(PORT_FAULTS)/pair_nand_load/result.txt,^FAIL +u_pair_a inputs.*only load is NAND2)
+	$(call port_buffers_case,pair_hold_load,good_top.v,pair_hold_load.v,good.toml)
+	$(call expect_failure,$(PORT_FAULTS)/pair_hold_load/result.txt,^FAIL +u_pair_a inputs.*only load is HB1xp67)
+	$(call port_buffers_case,pair_flop_output,good_top.v,pair_flop_output.v,good.toml)
+	$(call expect_failure,$(PORT_FAULTS)/pair_flop_output/result.txt,^FAIL +u_pair_a outputs.*driven by DFFHQN)
+	$(call port_buffers_case,top_unparsed,top_unparsed.v,good_pair.v,good.toml)
+	$(call expect_failure,$(PORT_FAULTS)/top_unparsed/result.txt,^FAIL +cannot run: .*top_unparsed.v:30: .*by position)
+	$(call port_buffers_case,no_allow,good_top.v,good_pair.v,no_allow.toml)
+	$(call expect_failure,$(PORT_FAULTS)/no_allow/result.txt,^FAIL .*spare \(input\) meets nothing and is not listed)
+
+FAULT_CHECKS += check-fault-grid check-fault-port-buffers
 
 include flow/top_backend.mk
