@@ -258,7 +258,7 @@ check-fault-budget:
 	@patch -s -d $(FAULTS)/budget -p1 < tests/cases/flat_budget_fault.patch
 	@$(MAKE) --no-print-directory flat-timing FLAT_PAIR_SDC=$(FAULTS)/budget/constraints/opn_pair.func.sdc \
 	  FLAT_OUT=$(FAULTS)/budget/result > $(FAULTS)/budget/make.log 2>&1 || true
-	$(call expect_failure,$(FAULTS)/budget/result/result.txt,^FAIL +u_pair_a input arrival$(comma) latest)
+	$(call expect_failure,$(FAULTS)/budget/result/result.txt,^FAIL +u_pair_a spine_in arrival$(comma) latest)
 
 # A stock tree built at each level alone, with the placed databases
 check-fault-clock:
