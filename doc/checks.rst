@@ -9,12 +9,14 @@ eupheme-opn project checks
 1 Checks
 ========
 
-The sign-off command judges most of the design. Six checks that the project
-writes itself cover what the command does not measure: the scan chains in shift, unknown control
-outputs after reset, timing across both levels with all four partition
-instances, clock insertion and skew from the top's clock port to every
-register and SRAM, and the threshold-voltage and hold-buffer shares of each
-level. The floorplan rules (utilization, channel widths, keep-outs, pin sides,
+The sign-off command judges most of the design. Eight checks that the
+project writes itself cover what the command does not measure: the scan
+chains in shift, unknown control outputs after reset, timing across both
+levels with all four partition instances, clock insertion and skew from the
+top's clock port to every register and SRAM, the threshold-voltage and
+hold-buffer shares of each level, and two checks that stand in where the
+command stops at a partition's pins (the drop through the top's grid and the
+buffers behind the top's ports). The floorplan rules (utilization, channel widths, keep-outs, pin sides,
 chains by domain) are held by ``flow/check_floorplan.py`` (``make pair-check``,
 ``make top-check``) and are not repeated here.
 
@@ -29,18 +31,24 @@ line that its reader does not know, a crash or a run beyond the time-out
 
 .. table:: Project checks
 
-   =================  =====================================  =======================================  =========
-   Target             Checks                                 Limit                                    Wall time
-   =================  =====================================  =======================================  =========
-   ``pair-scan-sim``  Shift through every partition chain    Every chain shows its pattern            5 s
-   ``top-scan-sim``   Shift through every top-level chain    Every chain shows its pattern            9 s
-   ``reset-xcheck``   Control outputs after reset            No unknown sample                        3 s
-   ``flat-timing``    Setup, hold and partition budgets      Slack >= 0, budgets of the partition     15 s
-   ``clock-check``    Clock insertion and skew               600 ps and 100 ps, shares of section 5   10 s
-   ``cell-shares``    SLVT and hold-buffer shares            35% of cells, 10% of cell area           1 s
-   =================  =====================================  =======================================  =========
+   ====================  =====================================  =======================================  =========
+   Target                Checks                                 Limit                                    Wall time
+   ====================  =====================================  =======================================  =========
+   ``pair-scan-sim``     Shift through every partition chain    Every chain shows its pattern            5 s
+   ``top-scan-sim``      Shift through every top-level chain    Every chain shows its pattern            9 s
+   ``reset-xcheck``      Control outputs after reset            No unknown sample                        3 s
+   ``flat-timing``       Setup, hold and partition budgets      Slack >= 0, budgets of the partition     15 s
+   ``clock-check``       Clock insertion and skew               600 ps and 100 ps, shares of section 5   10 s
+   ``cell-shares``       SLVT and hold-buffer shares            35% of cells, 10% of cell area           1 s
+   ``top-grid-share``    Drop through the top's grid at the     1.5% a rail, 2% with the partition's     55 s
+                         partitions' pins and the top's cells   own drop
+   ``port-buffers``      Buffers behind top ports on            One buffer inside for each port          5 s
+                         partition pins
+   ====================  =====================================  =======================================  =========
 
-``make checks`` runs all six and counts them. The variable ``CHECK_STAGE``
+``make checks`` runs the first six and counts them. The last two read the
+sign-off runs of both levels and run from ``make signoff``. The variable
+``CHECK_STAGE``
 (default ``place``) names the stage whose databases the checks read, so that
 the same targets serve the placed, clock-tree and routed databases. From
 ``CHECK_STAGE=cts`` on, clocks are propagated. With ``CHECK_STAGE=final`` the
@@ -150,18 +158,21 @@ set of extraction rules, so before routing both corners use the same
 estimates.
 
 Each session judges setup and hold WNS and TNS of the whole design, and of
-the paths through each instance's spine-side pins, inputs and outputs apart.
-It then holds each instance to the partition's budgets, which it reads from
-``constraints/opn_pair.func.sdc`` (the spine-side ports, 612 ps maximum, the
-minimum delays of -20 ps in and -60 ps out, and the uncertainties). Times
-count from the mean clock arrival at the instance's registers. The latest and
-earliest arrivals at the partition's first cell behind each input must lie
-within the input delays. For the outputs, the outside share is what the flat
-required time at the partition's last cell leaves: the period plus the mean
-clock arrival, less the setup uncertainty and the required time, for the
-maximum, and the mean clock arrival plus the hold uncertainty less the hold
-required time for the minimum. The short wire between those cells and the pin
-therefore counts against the budget.
+the paths through each port group of each instance. It then holds each
+instance to the partition's budgets, which it reads from
+``constraints/opn_pair.func.sdc``: every group of ports that the file sets
+with ``get_ports`` and constrains through that variable, with its minimum
+and maximum delay, and the uncertainties. A group without both delays, or a
+delay on a group that the file does not set, fails the check. Times count
+from the mean clock arrival at the instance's registers, midway between the
+early and late arrival. The latest and earliest arrivals at the partition's
+first cell behind each input must lie within the input delays. For the
+outputs, the outside share is what the flat required time at the
+partition's last cell leaves: the period plus the mean clock arrival, less
+the setup uncertainty and the required time, for the maximum, and the mean
+clock arrival plus the hold uncertainty less the hold required time for the
+minimum. The short wire between those cells and the pin therefore counts
+against the budget.
 
 The results of the run on the placed databases of run r08 (commit a861a20),
 with ideal clocks and estimated parasitics, are given in the table below.
@@ -187,7 +198,10 @@ with ideal clocks and estimated parasitics, are given in the table below.
 The fast-corner hold misses are the SRAM write data against the 50 ps hold of
 the macro (``u_staging.g_bank[3].data_register[34]`` to ``wdata_in[34]``,
 -11.9 ps, in every instance). Hold is repaired only with the clock tree, so
-these misses stand until then.
+these misses stood until then. That run checked the spine-side groups alone.
+The reading of every group on the routed layouts of runs r24 and r25 (run
+r26), from which the partition's budgets were derived, is given in *eupheme-opn
+timing constraints*, section 5.3.
 
 5 Clock insertion and skew
 ==========================
@@ -201,6 +215,13 @@ A partition's clock pin is timed at the cells that its clock port drives
 inside. Before a clock tree stands the check fails with "no clock tree": it
 reads the stage, and the root net of any level that still drives more than 16
 cells itself marks that level as without a tree.
+
+Insertion is the latest late arrival. Skew over a set of sinks is the spread
+of their arrivals at one bound, early or late, whichever is wider. The two
+bounds of one pin differ by up to 23 ps at the slow corner, because the
+kit's Liberty gives every pin a range of capacitance and the early bound
+takes its low end. The check prints the spread from the earliest early bound
+to the latest late bound as a note.
 
 The limits, from the specification's budget split (*eupheme-opn
 specification*, section 9.2), are given in the table below.
@@ -247,7 +268,118 @@ table below.
    opn_top   13,673  96                   0.7%            0.0%        pass
    ========  ======  ===================  ==============  ==========  =========
 
-7 Checks on bad inputs
+7 Static drop through the top grid
+==================================
+
+The sign-off command's drop check at the top puts the power of each partition
+on one node at its centre, which the top's grid reaches only through the
+partition's M5 straps. ``top-grid-share`` measures the top's own share of the
+drop, with each partition drawing its current at its own supply pins.
+
+The resistive network of each supply net is built from the special wiring of
+the routed top (``build/opn_top/final.def``) and from the M5 pin shapes of
+``opn_pair.lef``, placed at each instance's location and orientation. Every
+via counts by its cuts, and the cuts of a long array, such as the M1 to M2
+rows along the rails, are lumped per micron of its length. The pin shapes are
+wires of the network, so the drop along a partition strap between two via
+stacks of the top counts in the top's share. The nets are fed over their M9
+pins, which are held at 0.7 V and 0 V.
+
+Each instance draws the current that leaves the partition's pin shapes in the
+partition's own sign-off run (``ir/VDD.current.csv`` and
+``ir/VSS.current.csv``), at the points where it leaves them. That sum must lie
+within 3% of the partition's power on the workload divided by 0.7 V. Each cell
+of the top draws its power on the workload (``power/instances.tsv`` of the
+top's run) from the M1 rail at its edge, at its own x. The total load must lie
+within 3% of the top's power divided by 0.7 V.
+
+Sheet and cut resistances are read from the technology LEF. The kit's LEF
+states none, so they are taken from the kit's RC script (``setRC.tcl``), whose
+resistance per micron is multiplied by the layer's default width. That script
+has no value for M8 and M9. They are given M7's 0.401 ohm per square, which
+is also what the sign-off command's drop check uses. A layer of the grid that
+has no value from any of these fails the check.
+
+The limits come from the budget split (*eupheme-opn specification*, section
+9.2) and are given in the table below.
+
+.. table:: Drop limits
+
+   ===============================================  =====
+   Figure                                           Limit
+   ===============================================  =====
+   Top share at each instance's pins, each rail     1.5%
+   Top share and the partition's own drop           2%
+   Top share at the top's own cells, each rail      1.5%
+   Pin current against the partition's power        3%
+   Total load against the top's power               3%
+   ===============================================  =====
+
+The partition's own drop is the ``drop/VDD`` or ``drop/VSS`` figure of its
+sign-off run. The network leaves out the partition's rails below M5, which
+also join its straps, so each strap carries exactly the current that the
+partition's run shows at it. Where one strap carries far more than its
+neighbours the share is overstated.
+
+The results on the routed top of run r25 and the partition's run r24 are
+given in the table below. The total load is 254.5 mA on each net, of which
+60.60 mA is drawn at each instance's pins and 12.15 mA by 14,414 cells.
+
+.. table:: Drop through the top grid, runs r24 and r25
+
+   ===================  ==========  ==========  ======================  ======
+   Point                Share, VDD  Share, VSS  Worst point, VDD        Result
+   ===================  ==========  ==========  ======================  ======
+   ``u_pair_a``         4.32%       3.11%       M5 (4.824, 80.751)      FAIL
+   ``u_pair_b``         4.45%       3.47%       M5 (65.928, 80.751)     FAIL
+   ``u_pair_b_mirror``  4.45%       3.39%       M5 (217.392, 80.751)    FAIL
+   ``u_pair_a_mirror``  5.26%       5.12%       M5 (278.496, 80.751)    FAIL
+   Top cells            0.63%       0.67%       ``clkbuf_0_clk``        pass
+   ===================  ==========  ==========  ======================  ======
+
+With the partition's own 0.31% (VDD) and 0.44% (VSS), the sums are 3.5% to
+5.6%, all over the 2% limit. The run took 54 s and 0.4 GB. The grid was
+changed at that cause (*eupheme-opn specification*, section 8.3, and run
+r26), and the figures of the closure run are given in section 11.
+
+Every worst point lies on the strap over the SRAM column, which carries
+26.9 mA of the partition's 60.6 mA on VDD, midway between two feeds of the
+top at the 10.8 um M8 pitch. About 4 mV of the 30 mV at ``u_pair_a`` fall
+in the M8 and M9 mesh, 12 mV in the six-row via stack from M8 to M5 and
+14 mV along the strap between two stacks. With M8 and M9 at half or twice
+the assumed sheet resistance the worst share was 4.5% and 6.8% on VDD.
+
+8 Port buffers behind partition pins
+====================================
+
+The sign-off command's port-buffer check stops at the pins of a hardened
+partition, so a top port wired straight to a partition pin counts as a port
+without a buffer. ``checks/port_buffers.py`` follows each such port into the
+partition. It reads the netlists of both sign-off runs
+(``build/signoff/LEVEL/layout/final.v``), the pin directions from the kit's
+LEF, and the unread inputs allowed in ``signoff/opn_top.toml``. A line or
+construct that its netlist reader does not know (an attribute, a connection
+by position, a replication, a parameter) stops the check as a failure.
+
+Every top port bit is sorted by what its net meets. A port on top cells alone
+is left to the sign-off check and only counted. A port on nothing must be an
+input listed as unread. A port on a partition pin must meet that one pin and
+nothing else, so a second partition pin, a top cell, an assign or a pin of
+the other direction fails it. Inside the partition, the net of an input pin
+must have exactly one load and no driver, and the net of an output pin
+exactly one driver and no other load. That cell must be a kit buffer
+(``BUFx*``). Hold delay cells (``HB*``) are not port buffers, and such a cell
+as the only load fails. The partition's ``clk`` pin is not reached, because
+the top's ``clk`` port meets the top's clock tree first.
+
+On the netlists of runs r25 (top) and r24 (partition) the check found the
+2,244 ports that the sign-off check reports, 280 inputs and 281 outputs of
+each instance, each alone on one partition pin with a buffer behind it. Of
+the other top ports, 96 meet top cells and 62 are the listed unread
+operation bits (11 passed, 0 failed). The closure run's figures are given in
+section 11.
+
+9 Checks on bad inputs
 ======================
 
 Each check was seen to fail on an input with a known fault. ``make
@@ -258,36 +390,48 @@ results of the run of run r08's databases.
 
 .. table:: Bad inputs
 
-   =================  ======================================  ==========================================
-   Check              Fault (``tests/cases/``)                Failing items
-   =================  ======================================  ==========================================
-   ``pair-scan-sim``  ``scan_swap.py``: the ``SI`` nets of    Chains 8 and 20 reach each other's
-                      the 10th and 2000th scan flip-flops     ``scan_out`` (163 and 107 flip-flops),
-                      of the netlist swapped                  75 and 97 of 128 bits wrong (26 passed,
-                                                              2 failed)
-   ``reset-xcheck``   ``reset_xcheck_fault.patch``: the       ``fma_valid``, ``fma_a_data`` and
-                      read queue's ``count`` without its      ``fma_b_data`` of ``opn_top`` unknown in
-                      reset, in a copy of the RTL             215 of 268 samples, and the queue's
-                                                              assertions fire (7 passed, 4 failed)
-   ``flat-timing``    ``flat_budget_fault.patch``: spine      Latest and earliest input arrival in
-                      input delays of 120 ps max and          every instance at the slow corner
-                      200 ps min, in a copy of the
-                      partition's constraints
-   ``clock-check``    ``clock_stock_tree.tcl``: the tree      Partition clock pins 115.9 ps apart, skew
-                      builder's own tree at each level        226.4 ps, spine skew 44.4 ps at the slow
-                      alone                                   corner (6 failed over both corners)
-   ``cell-shares``    ``cell_shares_fault.tcl``: every        SLVT share 51.7%, hold-buffer share 12.0%
-                      second cell of the placed partition
-                      made SLVT, and cells renamed as hold
-                      buffers up to 12% of the area
-   =================  ======================================  ==========================================
+   ====================  ======================================  ==========================================
+   Check                 Fault (``tests/cases/``)                Failing items
+   ====================  ======================================  ==========================================
+   ``pair-scan-sim``     ``scan_swap.py``: the ``SI`` nets of    Chains 8 and 20 reach each other's
+                         the 10th and 2000th scan flip-flops     ``scan_out`` (163 and 107 flip-flops),
+                         of the netlist swapped                  75 and 97 of 128 bits wrong (26 passed,
+                                                                 2 failed)
+   ``reset-xcheck``      ``reset_xcheck_fault.patch``: the       ``fma_valid``, ``fma_a_data`` and
+                         read queue's ``count`` without its      ``fma_b_data`` of ``opn_top`` unknown in
+                         reset, in a copy of the RTL             215 of 268 samples, and the queue's
+                                                                 assertions fire (7 passed, 4 failed)
+   ``flat-timing``       ``flat_budget_fault.patch``: spine      Latest and earliest ``spine_in`` arrival
+                         input delays of 120 ps max and          in every instance (314.7 ps against
+                         200 ps min, in a copy of the            120 ps in ``u_pair_a`` at the slow
+                         partition's constraints                 corner, r24 and r25 layouts)
+   ``clock-check``       ``clock_stock_tree.tcl``: the tree      Partition clock pins 115.9 ps apart, skew
+                         builder's own tree at each level        226.4 ps, spine skew 44.4 ps at the slow
+                         alone                                   corner (6 failed over both corners)
+   ``cell-shares``       ``cell_shares_fault.tcl``: every        SLVT share 51.7%, hold-buffer share 12.0%
+                         second cell of the placed partition
+                         made SLVT, and cells renamed as hold
+                         buffers up to 12% of the area
+   ``top-grid-share``    ``grid_share/scale_currents.py``: the   ``VDD opn_pair pin current`` at 75.75 mA
+                         partition's VDD pin currents times      against 60.60 mA
+                         1.25, in a copy of its run
+   ``top-grid-share``    ``grid_share/thin_feeds.py``: two of    Top share at every instance, 3.9 to 4.5%
+                         every three M8 heights and their via    on VDD
+                         stacks taken out of the top's layout
+   ``port-buffers``      ``port_buffers/``: six small            One failing item in each case: a port
+                         netlists and one configuration, and     also on a top cell, a port on two pins,
+                         a good case that must pass              a NAND or a hold cell as an input's only
+                                                                 load, an output driven by a flop, a
+                                                                 connection by position, an unlisted
+                                                                 unread input
+   ====================  ======================================  ==========================================
 
 A trace that meets a loop (two scan inputs of one chain swapped) leaves flip-
 flops off every chain, which the rule of section 2 fails. That case was not
 run.
 
-8 Open items
-============
+10 Open items
+=============
 
 The following checks cannot give their final figures yet:
 

@@ -187,10 +187,57 @@ plus how late that register's clock may be: 7 + 50 = 57 ps, rounded to a
 minimum output delay of -60 ps. The exchange send register gives about 32 ps
 of clock to output at the fast corner, so the layout pads these outputs.
 
-Flat timing of all four instances with their parasitics, across both levels,
-is the check of both minima. It has not been run yet.
+These minima were the plan's. Flat timing then measured the relation that
+the four instances really see (section 5.3), and every budget of the
+partition now follows it.
 
-5.3 Budgets of the partition
+5.3 Flat relation of the four instances
+---------------------------------------
+
+Flat timing (``make flat-timing``, *eupheme-opn project checks*, section 4)
+links both levels with every instance's extracted parasitics and reads, for
+each port group of the partition, the latest and earliest arrival at the
+first cell behind an input, and the outside share of each output, all
+relative to the mean clock arrival at that instance's own registers. These
+are exactly the quantities that the partition's input and output delays
+stand for. The figures over the four instances at SS and FF, read on the
+layouts of runs r24 and r25 (run r26), are given in the table below with the
+budgets that were derived from them.
+
+.. table:: Flat relation and partition budgets (ps)
+
+   ======================  =====  ==============  ========  ==============  ========  =============  =============
+   Group                   Dir    Flat earliest   Min       Flat latest     Max       Min before     Max before
+   ======================  =====  ==============  ========  ==============  ========  =============  =============
+   ``north_data``          in     -18.9 (B, SS)   -25       391.0 (A', SS)  400       0              380
+   ``source_valid``        in     5.2 (B, FF)     -5        494.2 (A', SS)  505       0              450
+   ``south_data``          out    -18.7 (A', SS)  -25       371.9 (A, SS)   390       0              380
+   ``spine_in``            in     31.9 (B', FF)   -20       374.6 (A', SS)  612       -20            612
+   ``spine_out``           out    -60.0 (B', SS)  -70       181.3 (A', SS)  450       -60            612
+   ``scan_inputs``         in     -16.7 (B, SS)   -25       516.0 (A', SS)  612       0              612
+   ``scan_outputs``        out    -7.4 (B, FF)    -15       486.2 (A', SS)  612       0              612
+   ======================  =====  ==============  ========  ==============  ========  =============  =============
+
+Each minimum lies at least 6 ps below the flat earliest figure, because hold
+inside a block reads 4 to 6 ps worse flat than alone, and that margin must
+stay in the block. Each maximum lies at least 8 ps above the flat latest
+figure. The top's port budgets count from the clock arrival at one
+register that stands at the mean, and in a hold check that arrival carries
+the 5% early derate. Measured against the partition's own mean, data
+launched there reaches the north and south edges up to 19 ps early, which
+the former minima of zero did not allow for. The spine outputs' maximum falls from 612 to
+450 ps, 269 ps above the flat figure, so that the hold padding that their
+-70 ps minimum needs fits inside the partition at the slow corner. With 612
+ps it left the partition only 251 ps and global routing missed setup by
+21.5 ps.
+
+The partition's clock latency is the insertion from its ``clk`` pin to the
+mean arrival at its registers. The top's tree reaches the four ``clk`` pins
+within 10 ps of each other, so that the one set of budgets serves all four
+instances. The figures of the closure run are given in *eupheme-opn
+specification*, section 9.
+
+5.4 Budgets of the partition
 ----------------------------
 
 The budgets that the partition's sign-off configuration holds its constraints
@@ -201,19 +248,19 @@ to are given in the table below, in both modes unless a mode is named.
    ========================================  =====  ======  ======  =======================
    Ports                                     Dir    Min     Max     Reason
    ========================================  =====  ======  ======  =======================
-   ``src_a_data``, ``src_b_data``            in     0       380     Section 5.1
-   ``src_valid``                             in     0       450     Section 5.1
-   ``fma_valid``, ``fma_a_data``,            out    0       380     Section 5.1
+   ``src_a_data``, ``src_b_data``            in     -25     400     Section 5.3
+   ``src_valid``                             in     -5      505     Section 5.3
+   ``fma_valid``, ``fma_a_data``,            out    -25     390     Section 5.3
    ``fma_b_data``
-   ``exchange_in_data``, ``seq_valid``,      in     -20     612     Sections 5.1 and 5.2
+   ``exchange_in_data``, ``seq_valid``,      in     -20     612     Sections 5.1 to 5.3
    ``seq_command``, ``config_bank_map``,
    ``rst_n``
-   ``exchange_out_data``,                    out    -60     612     Sections 5.1 and 5.2
+   ``exchange_out_data``,                    out    -70     450     Section 5.3
    ``status_conflict``
-   ``scan_in`` (``func``)                    in     0       612     Spine edge, idle
-   ``scan_out`` (``func``)                   out    0       612     Spine edge, idle
-   ``scan_in`` (``shift``)                   in     0       4500    Top's 4000 and route
-   ``scan_out`` (``shift``)                  out    0       4500    Top's 4000 and route
+   ``scan_in`` (``func``)                    in     -25     612     Section 5.3
+   ``scan_out`` (``func``)                   out    -15     612     Section 5.3
+   ``scan_in`` (``shift``)                   in     -25     4500    Top's 4000 and route
+   ``scan_out`` (``shift``)                  out    -15     4500    Top's 4000 and route
    ========================================  =====  ======  ======  =======================
 
 Every input is driven by ``BUFx4_ASAP7_75t_L``, and every output drives 3 fF,

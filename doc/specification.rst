@@ -662,7 +662,9 @@ A and A' cross B and B' on M6 and turn down on M7. Nothing is placed over a
 partition, so those wires carry no repeaters, and the top's buffers stand in
 the channels. The top routes signals up to M7, and M8 and M9 carry a power
 mesh that reaches the partitions' M5 straps and the spine's rails through via
-stacks on a coarse pitch.
+stacks. The M9 straps are the top's supply pins: fourteen pairs, 1.6 um wide
+at a 21.0 um pitch, span the die with equal margins. M8 straps, 0.8 um wide
+at a 3.6 um pitch, feed every M5 strap below them once every 3.6 um.
 
 9 Budgets
 =========
@@ -679,8 +681,18 @@ give its spine-side ports an input and output delay of 893 - 30 - 251 =
 612 ps. Setup binds in A and A', whose exchange wires are the longest, and
 hold binds in B and B', whose wires to the spine are a few microns long. The
 one set of partition budgets carries a minimum delay that covers B's hold and
-a maximum that covers A's setup, and flat timing with each instance's
-parasitics confirms both.
+a maximum that covers A's setup. Every budget of the partition, at every
+edge, follows the flat relation that the four instances see: each minimum
+lies at least 6 ps below the earliest flat arrival, so that the 4 to 6 ps by
+which hold inside a block reads worse flat stays in the block, and each
+maximum lies at least 8 ps above the latest (*eupheme-opn timing
+constraints*, section 5.3). Flat timing with each instance's parasitics
+checks both in all four instances at SS and FF.
+
+The partition's clock latency is its insertion from its ``clk`` pin to the
+mean arrival at its own registers. The top's tree reaches the four ``clk``
+pins within 10 ps of each other, so that this one latency and one set of
+budgets serve all four instances.
 
 9.2 Clock, power and cell budgets
 ---------------------------------
@@ -702,6 +714,18 @@ below.
    Hold buffers                10%       10%           10%           Of cell area, each level
    SLVT share                  35%       35%           35%           Of cells, each level
    ==========================  ========  ============  ============  =========================
+
+Skew is the spread of the clock arrivals over a set of sinks at one bound,
+early or late, whichever is wider. The two bounds at one pin differ by up to
+23 ps at the slow corner because the kit's Liberty gives each pin a range of
+capacitance. That difference is carried by the timing checks themselves and
+is not counted as skew.
+
+The top is fed over its M9 supply pins, and each partition over its own M5
+supply pins. Of the 2% of static drop allowed on each rail, 1.5% is the
+top's share, measured from the M9 pins to the partitions' M5 pins and to
+the top's own cells, and 0.5% is the partition's, measured from its M5 pins
+to its cells. The two are added at every instance.
 
 The SRAM macro needs 50 ps of hold at every corner and its clock pin is reached
 by a different part of the tree than the registers beside it. Its inputs are
