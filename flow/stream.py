@@ -33,8 +33,13 @@ masters = {layout.cell(index).name for index in top.called_cells()}
 # Cells
 # --------------------------------------------------------------------------
 
+# A partition's GDS brings its own copy of every kit cell that it uses. A
+# cell that is already filled keeps its first layout, or its shapes would
+# stand twice.
+cell_options = db.LoadLayoutOptions()
+cell_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for path in cell_files.split():
-    layout.read(path)
+    layout.read(path, cell_options)
 
 # The cell files bring their whole libraries: keep what the design calls.
 for cell in list(layout.top_cells()):
