@@ -305,3 +305,4 @@ check-fault-port-buffers:
 FAULT_CHECKS += check-fault-grid check-fault-port-buffers
 
 include flow/top_backend.mk
+include flow/handoff.mk

@@ -1,0 +1,612 @@
+.. ==========================================================================
+.. integration.rst: datasheet for placing the block in the vector unit
+.. ==========================================================================
+
+===================================
+eupheme-opn integration datasheet
+===================================
+
+1 Design
+========
+
+eupheme-opn is the operand network between the vector register file and the
+FMA rows of a 512-bit RISC-V vector unit with eight 64-bit lanes. It takes two
+512-bit source operands a cycle on its north edge and delivers two
+destination-width operands a cycle on its south edge, at a clock of 893 ps in
+ASAP7. The block is the top ``opn_top``, whose spine holds the shuffle
+station, the sequencer and the control ring, with four placed copies of the
+hardened partition ``opn_pair``. Each partition serves one lane pair and holds
+four 64 x 64 SRAM banks (``fakeregfile_64x64``).
+
+The measured figures in this datasheet belong to the partition's layout of
+run r13, judged by the whole sign-off run r24, to the top's layout of run
+r22, judged by the whole sign-off run r25, to the project's flat checks of
+run r23 on both, and to the readings of run r26, which derived the partition
+budgets and the top grid now in force. Each figure names its run, and the
+closure run r27 replaces every one of them. The top is not signed off, and
+its sign-off run r25 is OPEN on the items of section 9.
+
+2 Outline
+=========
+
+The die is 283.392 um by 123.120 um (34,891 um2). The partitions stand in one
+row, A B, spine, B' A', and each spans the core height. The partitions are
+placed as given in the table below, with origins in the die's coordinates
+(layout of r22).
+
+.. table:: Partition placement
+
+   ===================  ====  ===========  ==================  ==========  ==========  ==========
+   Instance             Slot  Orientation  Origin (um)         Pair index  Outer lane  Inner lane
+   ===================  ====  ===========  ==================  ==========  ==========  ==========
+   ``u_pair_a``         A     R0           (0.432, 2.160)      0           0           1
+   ``u_pair_b``         B     R0           (61.536, 2.160)     1           2           3
+   ``u_pair_b_mirror``  B'    MY           (170.376, 2.160)    2           5           4
+   ``u_pair_a_mirror``  A'    MY           (231.480, 2.160)    3           7           6
+   ===================  ====  ===========  ==================  ==========  ==========  ==========
+
+Each partition is 51.408 um by 118.800 um, with its spine edge facing the
+spine. The mirrored copies sit half an M5 pitch (0.024 um) off the grid of
+the others, so that their pins stay on the top's tracks. The main spans of
+the row are given in the table below.
+
+.. table:: Spans of the row
+
+   =================================  ==================  ==========
+   Span                               x (um)              Width (um)
+   =================================  ==================  ==========
+   Channel A to B                     51.840 to 61.536    9.696
+   Channel B to spine                 112.944 to 122.640  9.696
+   Spine                              122.640 to 160.656  38.016
+   Channel spine to B'                160.656 to 170.376  9.720
+   Channel B' to A'                   221.784 to 231.480  9.696
+   =================================  ==================  ==========
+
+Nothing is placed over a partition. The spine's cells stay between the inner
+partitions, and the top's buffers and the partition clock leaves stand in the
+channels. The exchange wires of A and A' cross B and B' on M6 and turn down on
+M7, without repeaters. The top routes signals on M2 to M7, and M8 and M9 carry
+the power mesh. The partition uses M1 to M5.
+
+3 Pins
+======
+
+3.1 Top level
+-------------
+
+Every signal pin of ``opn_top`` is on M5, on the north or south edge, and
+0.024 um by 0.192 um. Bit 64k of a 512-bit operand port is bit 0 of lane k,
+and each lane's operand pins stand straight above or below the partition
+pins that they join. The pin groups are given in the table below, west to
+east (layout of r22).
+
+.. table:: ``opn_top`` pin map
+
+   =====  ==================  ==============================================  ==============================================
+   Edge   x (um)              Ports                                           Order
+   =====  ==================  ==============================================  ==============================================
+   North  0.924 to 112.044    ``src_a_data``, ``src_b_data``, lanes 0 to 3    a and b alternate bit by bit, 0.192 um apart,
+                                                                              with bit 0 of each lane at its west end
+   North  113.676 to 169.644  ``src_valid``, ``op_valid``, ``op_ready``,      In the order named, ``op_data`` bits ascending
+                              ``op_data``, ``clk``, ``rst_n``,                and ``ring_in`` alternating with ``ring_out``
+                              ``ring_clk``, ``ring_rst_n``, ``ring_in``,
+                              ``ring_out``
+   North  171.276 to 282.396  ``src_a_data``, ``src_b_data``, lanes 4 to 7    As lanes 0 to 3 but mirrored, with bit 0 of
+                                                                              each lane at its east end
+   South  0.924 to 282.396    ``fma_a_data``, ``fma_b_data``                  As the source operands above them
+   South  51.324, 112.428,    ``fma_valid[0]`` to ``fma_valid[3]``            At the spine end of partition 0 to 3
+          170.892, 231.996
+   South  113.580 to 169.740  ``fma_credit``, ``scan_en``, ``test_mode``,     In the order named, ``scan_in[n]``
+                              ``scan_in``, ``scan_out``                       alternating with ``scan_out[n]`` from n = 0
+   =====  ==================  ==============================================  ==============================================
+
+The clock port ``clk`` is at x = 160.668 um and ``ring_clk`` at x = 161.772 um
+on the north edge. The supply pins are the M9 straps of section 6.
+
+3.2 Partition
+-------------
+
+The partition's pins are given in the table below as drawn (R0), where the
+spine edge is the east edge. In B' and A' the partition is mirrored about its
+vertical axis, so the spine edge faces west and the bit order along the north
+and south edges runs east to west. Bits [63:0] of every 128-bit port belong
+to the outer lane and bits [127:64] to the inner lane.
+
+.. table:: ``opn_pair`` pin map (R0)
+
+   ======  =====  =======================  ===================================================
+   Edge    Layer  Position (um)            Ports, in order
+   ======  =====  =======================  ===================================================
+   North   M5     x 0.480 to 25.656        ``src_a_data``, ``src_b_data`` [63:0], alternating
+   North   M5     x 25.776 to 50.712       ``src_a_data``, ``src_b_data`` [127:64], alternating
+   North   M5     x 50.880                 ``src_valid``
+   South   M5     x 0.480 to 50.712        ``fma_a_data``, ``fma_b_data``, as on the north edge
+   South   M5     x 50.880                 ``fma_valid``
+   Spine   M4     y 1.200 to 10.776        ``scan_en``, ``test_mode``, ``scan_in`` and
+                                           ``scan_out`` alternating
+   Spine   M4     y 10.944 to 60.792       ``exchange_out_data``, ``exchange_in_data`` [127:0],
+                                           alternating
+   Spine   M4     y 60.960, 61.152         ``clk``, ``rst_n``
+   Spine   M4     y 61.344 to 111.192      ``exchange_out_data``, ``exchange_in_data``
+                                           [255:128], alternating
+   Spine   M4     y 111.360 to 117.624     ``seq_valid``, ``config_bank_map[7:0]``,
+                                           ``seq_command[22:0]``, ``status_conflict``
+   ======  =====  =======================  ===================================================
+
+Positions along the spine edge count from the partition's south edge. The
+supply pins are the M5 straps of section 6.
+
+4 Timing
+========
+
+4.1 Corners and derates
+-----------------------
+
+Every level is timed at the three corners of the table below. The kit has one
+set of extraction rules, so the same parasitics serve every corner.
+
+.. table:: Corners
+
+   =======  =========  ===============  ===========================================
+   Corner   Libraries  Conditions       Use
+   =======  =========  ===============  ===========================================
+   slow     SS         0.63 V, 100 C    Setup, and the port budgets' maxima
+   typical  TT         0.70 V, 25 C     Power, drop and clock slew
+   fast     FF         0.77 V, 0 C      Hold, and the port budgets' minima
+   =======  =========  ===============  ===========================================
+
+On-chip variation is a derate of 5% early and late on every cell and net. The
+SRAM has a typical timing view only, so its cell delays carry 10% each way at
+every corner. The clock uncertainty is 30 ps for setup and 8 ps for hold on
+both clocks. Every port budget counts from the mean clock arrival at the
+registers of its level.
+
+4.2 Top-level port budgets
+--------------------------
+
+The budgets of the top-level ports in ``func`` are given in the table below.
+Every minimum is 0. Inputs are driven by ``BUFx4_ASAP7_75t_L``, and outputs
+drive 4 fF.
+
+.. table:: ``opn_top`` port budgets (ps)
+
+   =============================================  =====  =========  ========  =====
+   Ports                                          Dir    Clock      Max       Min
+   =============================================  =====  =========  ========  =====
+   ``op_valid``, ``op_data``                      in     clk        450       0
+   ``op_ready``                                   out    clk        450       0
+   ``src_valid``, ``src_a_data``, ``src_b_data``  in     clk        360       0
+   ``fma_valid``, ``fma_a_data``, ``fma_b_data``  out    clk        360       0
+   ``fma_credit``                                 in     clk        400       0
+   ``ring_in``                                    in     ring_clk   2000      0
+   ``ring_out``                                   out    ring_clk   2000      0
+   ``scan_in[111:0]``, ``scan_out[111:0]``        both   clk        450       0
+   ``scan_in[113:112]``, ``scan_out[113:112]``    both   ring_clk   2000      0
+   =============================================  =====  =========  ========  =====
+
+In ``shift`` the scan ports get 4000 ps each way and the functional ports keep
+these budgets. The mean clock arrival at the top's registers, from which the
+budgets count, is 304.4 ps at the slow corner, 226.1 ps at the typical one and
+182.2 ps at the fast one (r25). Timed so, the top meets setup by +70.1 ps at
+the slow corner and hold by +7.3 ps at the fast one, with the partitions as
+their views (r25).
+
+4.3 Partition budgets
+---------------------
+
+The one set of partition budgets serves all four copies. Each minimum lies at
+least 6 ps below the earliest arrival that flat timing reads over the four
+copies, and each maximum at least 8 ps above the latest, on the layouts of
+r24 and r25 (r26). The budgets are given in the table below.
+
+.. table:: ``opn_pair`` port budgets (ps)
+
+   ========================================================  =====  =====  =====
+   Ports                                                     Dir    Max    Min
+   ========================================================  =====  =====  =====
+   ``src_a_data``, ``src_b_data``                            in     400    -25
+   ``src_valid``                                             in     505    -5
+   ``fma_valid``, ``fma_a_data``, ``fma_b_data``             out    390    -25
+   ``exchange_in_data``, ``seq_valid``, ``seq_command``,     in     612    -20
+   ``config_bank_map``, ``rst_n``
+   ``exchange_out_data``, ``status_conflict``                out    450    -70
+   ``scan_in`` (``func``)                                    in     612    -25
+   ``scan_out`` (``func``)                                   out    612    -15
+   ========================================================  =====  =====  =====
+
+In ``shift`` the scan ports get 4500 ps with the same minima. Inputs are
+driven by ``BUFx4_ASAP7_75t_L``, and outputs drive 3 fF. The spine-edge
+budgets keep the specification's split of a partition-to-spine path, which
+has 718 ps after uncertainty, skew and variation, 251 ps of them inside the
+partition.
+
+The partition's clock latency, from its ``clk`` pin to the mean of its
+registers, is 159.0 ps at the slow corner, 119.2 ps at the typical one and
+96.8 ps at the fast one (r24). The top's tree reaches the four ``clk`` pins
+within 10 ps of each other, so that this one latency serves all four copies.
+In the top, the registers' mean clock arrival from the top's clock port is
+284.1 to 288.0 ps at the slow corner and 170.2 to 174.4 ps at the fast one
+over the four copies (r23).
+
+On the budgets before r26 the partition met setup by +11.9 ps and hold by
++7.7 ps in its sign-off run (r24). Rebuilt on the present budgets, its
+final stage reads +19.9 ps of setup and +3.5 ps of hold in the flow's own
+report (r26).
+
+4.4 Timing views
+----------------
+
+Each timing view is written in a session of its own corner, from the
+``func`` constraints with scan off, with propagated clocks and the extracted
+parasitics, and without the constraints' driving cells, which would count
+into every arc. The view of the partition models its ports alone. It leaves
+out the following, which the partition's own sign-off covers:
+
+- the paths between registers inside the partition, and the SRAM read and
+  write paths
+- the SRAM's slow and fast behaviour, because both views rest on its typical
+  view with the 10% derate, which makes every figure on an SRAM path an
+  estimate
+- the spread of clock arrivals inside the partition, which the view folds
+  into its arcs.
+
+Hold inside a block reads 4 to 6 ps worse in flat timing than alone, which
+the budgets' minima leave inside the partition (r26). A timing view of the top
+that stands for the block in a larger design has the same limits.
+
+5 Clocks
+========
+
+The core clock enters at the ``clk`` port on the north edge of the spine. One
+branch of the top's tree drives the four partition clock pins: a trunk buffer
+on the spine's axis, an inner and an outer buffer, and a leaf buffer beside
+each pin in the spine or the channel. A chain of buffers at the root of the
+spine's tree balances the two levels. The figures over both levels, from the
+top's clock port and without derates, are given in the table below.
+
+.. table:: Clock insertion (r23)
+
+   =======================================  ==========  ==========  ========
+   Figure                                   Slow        Fast        Limit
+   =======================================  ==========  ==========  ========
+   Largest insertion, port to any sink      325.4 ps    196.5 ps    600 ps
+   Latest partition clock pin               139.3 ps    83.4 ps     300 ps
+   Spread of the four partition pins        4.0 ps      4.0 ps      10 ps
+   Partition insertion from its pin         172.0 ps    110.4 ps    300 ps
+   =======================================  ==========  ==========  ========
+
+The sinks are every flip-flop clock pin and every SRAM clock pin on ``clk``,
+16,005 in all. Skew is the spread of the arrivals at one bound, early or late,
+whichever is wider (*eupheme-opn specification*, section 9.2). The two bounds
+of one pin differ by up to 23 ps at the slow corner, because the kit's
+Liberty gives each pin a range of capacitance, and the timing checks carry
+that difference themselves. The skew figures are given in the table below,
+at one bound and, as r23 read them, from the earliest early bound to the
+latest late bound.
+
+.. table:: Clock skew
+
+   ======================  ==============  ================  ================  =======
+   Sinks                   One bound,      Early to late,    Early to late,    Limit
+                           slow (r26)      slow (r23)        fast (r23)
+   ======================  ==============  ================  ================  =======
+   All sinks               49.7 ps         58.3 ps           40.4 ps           100 ps
+   Spine                   19.5 ps         39.5 ps           27.1 ps           30 ps
+   Partition               26.6 ps         35.6 ps           31.1 ps           50 ps
+   ======================  ==============  ================  ================  =======
+
+The clock slew at the registers is 31.3 ps in the partition (r24) and
+33.3 ps in the top (r25), at the typical corner.
+
+The ring clock ``ring_clk`` (5 ns in ``func``) enters beside ``clk`` and
+clocks the ring stations in the spine. Its mean arrival at the ring registers is
+61.5 ps at the slow corner, 45.6 ps at the typical one and 36.7 ps at the fast
+one, and its port registers lie within 0.4 ps of that mean (r25). The two
+clocks are asynchronous, and every crossing between them passes a two-stage
+synchronizer or is qualified by one.
+
+6 Power
+=======
+
+6.1 Supply pins
+---------------
+
+The supply is 0.7 V, on the rails ``VDD`` and ``VSS``. The supply pins of
+both levels are given in the table below.
+
+.. table:: Supply pins
+
+   ========  =====  ==============================================================
+   Level     Layer  Shapes
+   ========  =====  ==============================================================
+   opn_top   M9     14 vertical straps for each rail, 1.6 um wide at a 21.0 um
+                    pitch with equal margins, from y = 2.151 to 120.969 um. The
+                    first ``VSS`` strap is at x = 2.232 um, and each ``VDD``
+                    strap 3.6 um east of a ``VSS`` strap.
+   opn_pair  M5     13 vertical straps for each rail, 0.12 um wide at a 4.32 um
+                    pitch over the core height, one pair of them over the
+                    middle of the SRAM column
+   ========  =====  ==============================================================
+
+The top's M8 straps, horizontal, 0.8 um wide at a 3.6 um pitch, feed every M5
+strap below them through a via stack once every 3.6 um, in the partitions and
+in the spine. The integrating grid reaches the block on its M9 straps alone.
+
+6.2 Current and drop
+--------------------
+
+The power of the workload run (300 widening multiply-accumulates with 27
+credits, at the typical corner) and the current that it draws from each rail
+at 0.7 V are given in the table below. Every figure includes the SRAMs, whose
+power is an estimate from their view.
+
+.. table:: Power and current per rail
+
+   ======================  ========  ============  ==========
+   Part                    Power     Current       Run
+   ======================  ========  ============  ==========
+   One partition           42.4 mW   60.6 mA       r24
+   Of it, the four SRAMs   32.0 mW   45.7 mA       r13
+   Spine and top cells     8.5 mW    12.2 mA       r25
+   Whole block             178.2 mW  254.5 mA      r24, r25
+   ======================  ========  ============  ==========
+
+The static drop on each rail is held to 2% of the supply (14 mV). The top's
+share is 1.5% (10.5 mV), from its M9 pins to the partitions' M5 pins and to
+its own cells, and the partition's share is 0.5% (3.5 mV), from its M5 pins
+to its cells. The two add at every instance. The measured figures are given in
+the table below.
+
+.. table:: Static drop per rail
+
+   ============================================  ===========  ===========  ==========
+   Drop                                          ``VDD``      ``VSS``      Run
+   ============================================  ===========  ===========  ==========
+   Partition, its pins to its cells              0.31%        0.44%        r24
+   Top share at the worst instance's pins, M8    5.26%        5.12%        r26, on r25
+   at 10.8 um
+   Top share at the worst instance's pins, M8    1.11%        1.05%        r26
+   at 3.6 um and M9 at 21.0 um
+   Top share at the top's own cells, M8 at       0.63%        0.67%        r26, on r25
+   10.8 um
+   ============================================  ===========  ===========  ==========
+
+The top's share comes from ``make top-grid-share``, with each partition
+drawing its current at its own M5 pins. With the present grid the share and
+the partition's own drop add to at most 1.42% on ``VDD`` and 1.49% on
+``VSS``. That reading was made on the rebuilt top with the partition currents
+of r24 and the top cells' power of r25, and 0.3 mW of the top's cells found
+no match in the new layout (r26). The drop of the integrating grid up to the
+M9 straps comes on top of the 2%.
+
+7 Resets and bring-up
+=====================
+
+7.1 Resets
+----------
+
+Each clock domain has its own reset port, as given in the table below.
+
+.. table:: Resets
+
+   ==============  ============  =============================================================
+   Port            Domain        Behaviour
+   ==============  ============  =============================================================
+   ``rst_n``       ``clk``       Asynchronous, active low, through a two-stage synchronizer.
+                                 Reaches the four partitions through a pipeline of equal
+                                 depth, so that they leave reset in one cycle. Clears the
+                                 sequencer, the queues and the core's copy of the
+                                 configuration.
+   ``ring_rst_n``  ``ring_clk``  Asynchronous, active low, through a two-stage synchronizer.
+                                 Clears the ring registers to their reset values and holds
+                                 ``ring_out`` at zero.
+   ==============  ============  =============================================================
+
+Each domain sees the other's reset through a two-stage synchronizer. In
+``test_mode`` both resets bypass their synchronizers. The bench runs core
+resets of 1 to 300 cycles, and the reset simulation of the checks found every
+control output known once the reset had acted, 40 ns after both ports fell
+(r08).
+
+7.2 Bring-up through the ring
+-----------------------------
+
+The ring carries one byte a ``ring_clk`` cycle, and a frame is a command byte
+and a data byte (*eupheme-opn interface*, section 3). The block is brought up
+in this order:
+
+1. Start both clocks and hold ``rst_n`` and ``ring_rst_n`` low.
+2. Release both resets, in either order. The core raises a configuration
+   request, and the ring sends its whole configuration once it sees the core
+   out of reset.
+3. Read ``STATUS`` (address 0x2) until it reads 0x01, with ``CORE_READY`` set
+   and ``CONFIG_BUSY`` clear.
+4. Write ``BANK_MAP`` (0x0) and ``ROUND_MODE`` (0x1) where the reset values
+   (0xE4 and 0x00) do not serve, and read ``STATUS`` until ``CONFIG_BUSY`` is
+   clear again. A map that names one bank for three or four slots is refused
+   and sets ``MAP_REFUSED``.
+5. Offer operations. ``op_ready`` rises once the partitions have left reset
+   and the configuration has arrived.
+
+7.3 FMA interface
+-----------------
+
+The sequencer holds ``FMA_CREDITS`` (27) credits after a core reset, reserves
+one for each destination beat at acceptance, and takes one back for each cycle
+in which ``fma_credit`` is high. The count must be at least 8, the largest
+number of destination beats of one operation, or a widening group is never
+accepted. The FMA rows must therefore take up to 27 outstanding beats. With
+fewer credits in circulation, down to 8, every operation completes at a lower
+rate. The 27 credits sustain back-to-back widening operations with a return
+delay R of 2 cycles (O + R + 21 credits in general). Credits returned during a
+core reset are ignored, and ``fma_credit`` counts from the first cycle after
+it.
+
+The FMA lanes return credits in the order of the destination beats, and must
+write each beat's result into the register file at most ``FMA_WRITE_DELAY``
+(6) cycles after its credit is on ``fma_credit``. The sequencer's register
+hazard check rests on that bound, and a later write breaks read-after-write
+ordering. The register file presents a value written in cycle w from cycle
+w + 1.
+
+Every element takes 12 or 13 cycles from its source beat to its destination
+beat, 13 for the odd register of a widening operation and for the wide operand
+of a narrowing pair. The latency from the north port to the FMA port is 13 cycles,
+and a widening group of eight registers takes 8 cycles (sign-off bench, r24
+and r25). The FMA chaining may rely on these fixed latencies while the bank
+map is free of conflicts. A bank conflict delays that destination beat and
+every later one by a cycle, as the sequencer plans it, with
+``status_conflict`` high in the extra cycle.
+
+8 Scan
+======
+
+Scan is full scan with clock gating, in two modes. In ``func``, ``scan_en``
+and ``test_mode`` are 0. In ``shift`` both are 1 and both clocks run at 10 ns
+(100 MHz). A chain holds at most 250 flip-flops, stays inside one partition or
+the spine, and never mixes the two clocks. The chains are given in the table
+below, with the lengths traced on the placed databases of run r08.
+
+.. table:: Scan chains
+
+   ===========================================  =====  ======================  ==========================
+   Chains (``scan_in[n]`` to ``scan_out[n]``)   Count  Domain                  Length (r08)
+   ===========================================  =====  ======================  ==========================
+   24p to 24p + 23, partition of pair index p   96     ``clk``, partition      4 x 136 and 20 x 135 in
+                                                                               each partition
+   96 to 111                                    16     ``clk``, spine          5 x 188 and 11 x 187
+   112 and 113                                  2      ``ring_clk``, spine     2 x 54
+   ===========================================  =====  ======================  ==========================
+
+The kit's scan flip-flop has only an inverted output, so a chain of odd length
+inverts its pattern. Every chain shifted its pattern without a bit error in
+the scan simulation of the checks (r08).
+
+9 Risks and open items
+======================
+
+9.1 Risks
+---------
+
+The known risks of the design are given in the table below with what was done
+about each.
+
+.. table:: Risks
+
+   ==========================================  ===================================================================
+   Risk                                        Treatment
+   ==========================================  ===================================================================
+   The SRAM has a typical timing view only     Its delays carry 10% each way at every corner, and every figure
+                                               on an SRAM path or the SRAMs' power is marked as an estimate
+                                               (r13, r24). Its hold of 50 ps is met by padding its inputs and by
+                                               a clock tap 20 ps ahead of the registers, within the partition's
+                                               50 ps of skew.
+   The configuration handshake needs the       Dropping a raised request across a core reset is safe only
+   core period below half the ring period      because two core periods (1.786 ns) are shorter than one ring
+                                               period (5 ns). The ratio holds in ``func`` and is a rule of the
+                                               integration. In ``shift`` both clocks run at 10 ns, so the block
+                                               must be reset in ``func`` after scan before its configuration is
+                                               used.
+   The equivalence job treats the read queue   The read pointer never takes the values 24 to 31, and the
+   read past its last entry as a don't-care    reference leaves those reads unknown. The job fails on any other
+                                               unknown, the placed partition was proved equal, and three
+                                               netlists with one gate changed were seen to fail.
+   Surviving mutants                           Three survivors of the top (28, 103, 104) and six of the partition
+                                               (13, 16, 92, 96, 101, 105) change no port in a way that the
+                                               specification determines (*eupheme-opn verification*, section 4).
+                                               The catch rates stand above the bars: 29 of 30 and 18 of 20 in
+                                               the top (r25), 28 of 30 and 16 of 20 in the partition (r24).
+   Hold inside the partition reads worse       The partition's budgets keep every minimum at least 6 ps below
+   flat than alone                             the earliest flat arrival (r26). The flat miss of r23 (-0.6 ps on
+                                               ``src_a_data[117]``) was the north inputs arriving up to 18.9 ps
+                                               before the partition's mean clock, which the former minimum of 0
+                                               did not allow.
+   ==========================================  ===================================================================
+
+9.2 Open items
+--------------
+
+Every item that stands open is given in the table below with its figure. The
+first three are rows of ``signoff/pending``, where the sign-off command stops
+at a partition's pins and a check of the project's stands in. The others
+wait for the closure run r27.
+
+.. table:: Open items
+
+   ==========================================  ==============================================  =====
+   Item                                        Figure                                          Run
+   ==========================================  ==============================================  =====
+   Port buffers at the top, sign-off check     2,244 top ports wired straight to partition     r25
+                                               pins have no top buffer. ``make port-buffers``
+                                               finds a buffer inside behind each of them
+                                               (11 passed, 0 failed).
+   Static drop, ``VDD``, sign-off check        8.3% at a partition's centre node, where the    r25
+                                               check puts its whole current.
+                                               ``make top-grid-share`` stands in.
+   Static drop, ``VSS``, sign-off check        4.9% at the centre node, as for ``VDD``         r25
+   Flat timing and clocks on the rebuilt       Not run. The last flat run read a hold miss     r23
+   layouts                                     of -0.6 ps, which the budgets of r26 answer.
+   Top share of the drop on the rebuilt top    1.11% and 1.05%, read with the currents of      r26
+                                               r24 and r25 rather than the top's own run
+   Sign-off of both rebuilt levels             Not run                                         r27
+   ==========================================  ==============================================  =====
+
+10 Hand-off views
+=================
+
+``make handoff`` writes the views of both final layouts into
+``build/handoff/``, without running any layout stage again. The files are
+given in the table below.
+
+.. table:: Hand-off views
+
+   =================================================  ===========================================================
+   File                                               Contents
+   =================================================  ===========================================================
+   ``gds/opn_pair.gds``                               Partition layout, with the kit's cells
+   ``gds/opn_top.gds``                                Top layout, with the partition's layout in its four
+                                                      instances
+   ``lef/opn_pair.lef``, ``lef/opn_top.lef``          Abstracts with signal and supply pins and obstructions
+                                                      on every layer
+   ``lib/LEVEL_slow.lib``, ``LEVEL_typical.lib``,     Timing views at the three corners of section 4.1, for
+   ``LEVEL_fast.lib``                                 ``opn_pair`` and ``opn_top``
+   ``netlist/opn_pair.v``, ``netlist/opn_top.v``      Final netlists, taps and fillers included
+   ``spef/opn_pair.spef``, ``spef/opn_top.spef``      Extracted parasitics of the final layouts, for every
+                                                      corner
+   ``sdc/LEVEL.func.sdc``, ``sdc/LEVEL.shift.sdc``    Constraints of both levels by mode, the partition's
+                                                      ``func`` file with its budgets
+   ``checks/flat_timing/``                            Flat timing results of both levels, as the last run of
+                                                      the project's check left them
+   ``checks/clock_check/``                            Clock insertion and skew results, likewise
+   ``MANIFEST.txt``                                   Size and SHA-256 of every file, with the commit and the
+                                                      checksums of the final layouts they were made from
+   =================================================  ===========================================================
+
+The SRAM ``fakeregfile_64x64`` has no layout in the kit. It stays an empty
+cell in both GDS files and must be filled from the memory's own layout. The
+top's stream reads the kit's cells and then the partition's GDS, which brings
+its own copies of them, so every kit cell that the partition uses holds its
+shapes twice in the top's GDS. The copies coincide. ``make handoff`` checks that the top's copy of every partition cell
+carries the partition's shapes and placements, and notes the repeated shapes.
+
+The kit has one set of extraction rules for every corner, so each level has
+one parasitics file, which serves the slow, typical and fast corners alike.
+The kit's technology file gives the vias no resistance, and the router's
+extraction leaves them without it. The sign-off command sets the vias'
+resistance before its own extraction, so its timing (r24, r25) and the flat
+checks (r23) rest on parasitics with via resistance. The difference has not
+been measured.
+
+The constraint files take the register at the mean clock arrival from the
+sign-off command's procedure ``at_mean_arrival``
+(*eupheme-opn timing constraints*, section 1). A flow without it must give
+the same reference, or the clock latencies of section 4, in its place.
+
+``make handoff`` fails when a final layout or either check's results are
+missing, when a view lacks a port of the final netlist or a supply pin, when
+its outline differs from the layout's, when the view session's netlist is not
+the final one, when the partition inside the top's GDS differs from the
+partition's GDS, and when a final layout changes while the hand-off is made.
+The reports of the checks are copied with their failures as they stand, and
+results older than a final layout are noted in its output. It takes about
+four minutes, most of it in the six view sessions.
