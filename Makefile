@@ -113,8 +113,12 @@ pair-views: $(PAIR)/final.gds
 	@$(MAKE) --no-print-directory PAIR_VIEWS_FROM=final $(PAIR_VIEWS)
 
 # One whole sign-off run at a time on the machine: it takes 8 threads.
+# SIGNOFF_FLAGS=--record writes a run's main figures into runs/signoff.csv
+# in place of comparing them, for a run whose layouts have changed.
+SIGNOFF_FLAGS ?=
+
 pair-signoff: $(PAIR)/final.gds
-	signoff run signoff/opn_pair.toml -j 8 --out $(BUILD)/signoff/opn_pair
+	signoff run signoff/opn_pair.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/opn_pair
 
 top-synth:      $(TOP)/synth.v
 top-floorplan:  $(TOP)/floorplan.odb
@@ -303,6 +307,15 @@ check-fault-port-buffers:
 	$(call expect_failure,$(PORT_FAULTS)/no_allow/result.txt,^FAIL .*spare \(input\) meets nothing and is not listed)
 
 FAULT_CHECKS += check-fault-grid check-fault-port-buffers
+
+# The release bars at both levels, after make signoff and make handoff:
+# nothing may be open.
+.PHONY: release
+release:
+	@status=0; \
+	signoff run signoff/opn_pair.toml -j 8 --release --out $(BUILD)/signoff/opn_pair.release || status=1; \
+	signoff run signoff/opn_top.toml -j 8 --release --out $(BUILD)/signoff/opn_top.release || status=1; \
+	exit $$status
 
 include flow/top_backend.mk
 include flow/handoff.mk

@@ -24,7 +24,7 @@ top-final:
 
 # One whole sign-off run at a time on the machine: it takes 8 threads.
 top-signoff: top-final
-	signoff run signoff/opn_top.toml -j 8 --out $(BUILD)/signoff/opn_top
+	signoff run signoff/opn_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/opn_top
 
 # --------------------------------------------------------------------------
 # Stages
