@@ -57,7 +57,7 @@ set_input_delay {*}$core -min -25 $north_data
 # clock gate, whose clock pin is ahead of the registers. It gets the longer
 # top route in its delay, and the gate's setup comes out of what is left.
 set source_valid [get_ports src_valid]
-set_input_delay {*}$core -max 540 $source_valid
+set_input_delay {*}$core -max 505 $source_valid
 set_input_delay {*}$core -min -5  $source_valid
 
 # South edge

@@ -59,7 +59,7 @@ set_input_delay {*}$core -max 400 $north_data
 set_input_delay {*}$core -min -25 $north_data
 
 # Source valid
-set_input_delay {*}$core -max 540 [get_ports src_valid]
+set_input_delay {*}$core -max 505 [get_ports src_valid]
 set_input_delay {*}$core -min -5  [get_ports src_valid]
 
 # South edge

@@ -202,9 +202,7 @@ relative to the mean clock arrival at that instance's own registers. These
 are exactly the quantities that the partition's input and output delays
 stand for. The figures over the four instances at SS and FF, read on the
 layouts of runs r24 and r25 (run r26), are given in the table below with the
-budgets that were derived from them. The latest ``source_valid`` arrival is
-that of the top rebuilt with the new grid (run r27), 34 ps later than on the
-r25 layout.
+budgets that were derived from them.
 
 .. table:: Flat relation and partition budgets (ps)
 
@@ -212,7 +210,7 @@ r25 layout.
    Group                   Dir    Flat earliest   Min       Flat latest     Max       Min before     Max before
    ======================  =====  ==============  ========  ==============  ========  =============  =============
    ``north_data``          in     -18.9 (B, SS)   -25       391.0 (A', SS)  400       0              380
-   ``source_valid``        in     5.2 (B, FF)     -5        528.5 (A, SS)   540       0              450
+   ``source_valid``        in     5.2 (B, FF)     -5        494.2 (A', SS)  505       0              450
    ``south_data``          out    -18.7 (A', SS)  -25       371.9 (A, SS)   390       0              380
    ``spine_in``            in     31.9 (B', FF)   -20       374.6 (A', SS)  612       -20            612
    ``spine_out``           out    -60.0 (B', SS)  -70       181.3 (A', SS)  450       -60            612
@@ -251,7 +249,7 @@ to are given in the table below, in both modes unless a mode is named.
    Ports                                     Dir    Min     Max     Reason
    ========================================  =====  ======  ======  =======================
    ``src_a_data``, ``src_b_data``            in     -25     400     Section 5.3
-   ``src_valid``                             in     -5      540     Section 5.3
+   ``src_valid``                             in     -5      505     Section 5.3
    ``fma_valid``, ``fma_a_data``,            out    -25     390     Section 5.3
    ``fma_b_data``
    ``exchange_in_data``, ``seq_valid``,      in     -20     612     Sections 5.1 to 5.3

@@ -205,7 +205,7 @@ r24 and r25 (r26). The budgets are given in the table below.
    Ports                                                     Dir    Max    Min
    ========================================================  =====  =====  =====
    ``src_a_data``, ``src_b_data``                            in     400    -25
-   ``src_valid``                                             in     540    -5
+   ``src_valid``                                             in     505    -5
    ``fma_valid``, ``fma_a_data``, ``fma_b_data``             out    390    -25
    ``exchange_in_data``, ``seq_valid``, ``seq_command``,     in     612    -20
    ``config_bank_map``, ``rst_n``

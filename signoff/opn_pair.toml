@@ -28,7 +28,7 @@ sdc  = ["constraints/opn_pair.shift.sdc"]
 
 [[timing.port]]
 name      = "src_valid"
-input_ns  = [-0.005, 0.540]
+input_ns  = [-0.005, 0.505]
 
 [[timing.port]]
 name      = "src_*"
