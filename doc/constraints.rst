@@ -231,6 +231,15 @@ the former minima of zero did not allow for. The spine outputs' maximum falls fr
 ps it left the partition only 251 ps and global routing missed setup by
 21.5 ps.
 
+The top rebuilt with the new grid (run r27) brought ``src_valid`` to
+``u_pair_a`` 528.5 ps after its mean clock, beyond the 505 ps budget,
+because the top's own view of that path, through the partition's timing
+model, had over 100 ps to spare and its repair left three buffers in the
+branch. The budget stays, and the top is held to it by an ECO stage on its
+routed database (``flow/top_eco.tcl``), which gives each outer partition one
+``BUFx12f_ASAP7_75t_R`` on the port buffer's net. The latest arrival is then
+473.8 ps and the earliest 17.0 ps, over all four instances and both corners.
+
 The partition's clock latency is the insertion from its ``clk`` pin to the
 mean arrival at its registers. The top's tree reaches the four ``clk`` pins
 within 10 ps of each other, so that the one set of budgets serves all four

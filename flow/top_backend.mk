@@ -2,7 +2,7 @@
 # top_backend.mk: clock tree, routing, GDS and sign-off of the top
 # ==========================================================================
 
-.PHONY: top-cts top-route top-final top-signoff
+.PHONY: top-cts top-route top-eco top-final top-signoff
 
 # --------------------------------------------------------------------------
 # Targets
@@ -18,6 +18,9 @@ top-cts:
 
 top-route:
 	@$(MAKE) --no-print-directory PAIR_VIEWS_FROM=final $(TOP)/route.odb
+
+top-eco:
+	@$(MAKE) --no-print-directory PAIR_VIEWS_FROM=final $(TOP)/eco.odb
 
 top-final:
 	@$(MAKE) --no-print-directory PAIR_VIEWS_FROM=final $(TOP)/final.gds
@@ -43,7 +46,8 @@ endef
 
 $(eval $(call top_backend_stage,cts,top_cts,$(TOP)/place.odb,cts))
 $(eval $(call top_backend_stage,route,top_route,$(TOP)/cts.odb,grt route))
-$(eval $(call top_backend_stage,final,top_final,$(TOP)/route.odb,final))
+$(eval $(call top_backend_stage,eco,top_eco,$(TOP)/route.odb,eco))
+$(eval $(call top_backend_stage,final,top_final,$(TOP)/eco.odb,final))
 
 # --------------------------------------------------------------------------
 # GDS

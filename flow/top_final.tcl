@@ -3,7 +3,8 @@
 # ==========================================================================
 
 source flow/common.tcl
-load_stage route
+lappend tree_stages eco
+load_stage eco
 
 write_verilog $build_dir/final.v
 

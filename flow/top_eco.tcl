@@ -1,0 +1,128 @@
+# ==========================================================================
+# top_eco.tcl: src_valid branches to the outer partitions
+# ==========================================================================
+
+source flow/common.tcl
+lappend tree_stages eco
+dict set stage_parasitics eco extracted
+load_stage route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The partitions take src_valid at most 505 ps after their registers' mean
+# clock. The top's own view of these paths, through the partition's timing
+# model, shows over 100 ps to spare, so its repair left three buffers
+# between the port buffer and A and A', which then saw src_valid 528 and
+# 517 ps after their mean clock in flat timing. Each outer pin gets one
+# strong buffer on the port buffer's net instead, and the chain that fed it
+# goes.
+set outer_instances {u_pair_a u_pair_a_mirror}
+set branch_master   BUFx12f_ASAP7_75t_R
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------------------
+# Port buffer
+# --------------------------------------------------------------------------
+
+set port_net [[$block findBTerm src_valid] getNet]
+set port_loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $port_loads] != 1} {
+  error "top_eco: src_valid meets [llength $port_loads] cells, not its port buffer alone"
+}
+set port_buffer [[lindex $port_loads 0] getInst]
+if {![string match BUF* [[$port_buffer getMaster] getName]]} {
+  error "top_eco: src_valid meets [[$port_buffer getMaster] getName], not a buffer"
+}
+set trunk [[$port_buffer findITerm Y] getNet]
+lassign [$port_buffer getLocation] trunk_x trunk_y
+
+# --------------------------------------------------------------------------
+# Edits
+# --------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+# Buffers left without a load are taken out, back towards the port buffer.
+proc prune_branch {net} {
+  set touched {}
+  while {$net ne "NULL" && $net ne $::trunk} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] > 0 || [llength [$net getBTerms]] > 0} {
+      lappend touched $net
+      break
+    }
+    set driver [net_driver $net]
+    odb::dbNet_destroy $net
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set net [[$inst findITerm A] getNet]
+    puts "top_eco: removed [$inst getName] ([[$inst getMaster] getName])"
+    odb::dbInst_destroy $inst
+  }
+  return $touched
+}
+
+set touched [list $trunk]
+set added {}
+foreach instance $outer_instances {
+  set pin [[$block findInst $instance] findITerm src_valid]
+  set old_net [$pin getNet]
+  set buffer [make_buffer src_valid_${instance} $branch_master \
+    [expr {double($trunk_x) / $dbu}] [expr {double($trunk_y) / $dbu}]]
+  [$buffer findITerm A] connect $trunk
+  set net [odb::dbNet_create $block src_valid_${instance}_net]
+  [$buffer findITerm Y] connect $net
+  $pin disconnect
+  $pin connect $net
+  lappend touched $net {*}[prune_branch $old_net]
+  lappend added $buffer
+}
+
+# --------------------------------------------------------------------------
+# Legal placement
+# --------------------------------------------------------------------------
+
+# Only the new buffers move.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+join_regions
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+foreach net [lsort -unique $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [route_violations $report_dir/eco_drc.rpt]
+if {$violations > 0} {
+  error "top_eco: $violations violations after detailed routing, listed in $report_dir/eco_drc.rpt"
+}
+
+filler_placement $fill_cells
+global_connect
+check_supply_pins
+check_placement -verbose
+
+time_stage eco
+set stage_figures [list drc $violations {*}[pair_clock_figures]]
+save_stage eco
