@@ -239,6 +239,10 @@ branch. The budget stays, and the top is held to it by an ECO stage on its
 routed database (``flow/top_eco.tcl``), which gives each outer partition one
 ``BUFx12f_ASAP7_75t_R`` on the port buffer's net. The latest arrival is then
 473.8 ps and the earliest 17.0 ps, over all four instances and both corners.
+The same stage puts a ``BUFx6f_ASAP7_75t_R`` beside each scan port that was
+wired straight to a partition pin. The scan outputs of B then read 16.0 ps
+before its mean clock no longer, against the -15 ps minimum, because the
+buffer's delay now lies outside the partition.
 
 The partition's clock latency is the insertion from its ``clk`` pin to the
 mean arrival at its registers. The top's tree reaches the four ``clk`` pins

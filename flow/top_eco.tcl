@@ -1,5 +1,5 @@
 # ==========================================================================
-# top_eco.tcl: src_valid branches to the outer partitions
+# top_eco.tcl: src_valid branches and scan port buffers on the routed top
 # ==========================================================================
 
 source flow/common.tcl
@@ -81,6 +81,53 @@ foreach instance $outer_instances {
   lappend touched $net {*}[prune_branch $old_net]
   lappend added $buffer
 }
+
+# --------------------------------------------------------------------------
+# Scan port buffers
+# --------------------------------------------------------------------------
+
+# The scan ports stand at the spine's south end, away from the partition
+# pins they were wired straight to. Each gets a buffer beside it, so that
+# the top's own port check finds one, and the partition's scan outputs keep
+# their hold share inside the budget: B's read 16.0 ps before its mean
+# clock against the -15 ps minimum in flat timing.
+set scan_buffer_master BUFx6f_ASAP7_75t_R
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![string match scan_in* $port] && ![string match scan_out* $port]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || [[[[lindex $iterms 0] getInst] getMaster] getName] ne $pair_master} {
+    continue
+  }
+  set pin [lindex $iterms 0]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set name [regsub -all {[\[\]]} $port _]
+  # Three microns into the core, so that the buffer joins the spine's region
+  set y [expr {$y < $pair_height / 2 ? $y + 3.0 : $y - 3.0}]
+  set buffer [make_buffer ${name}buffer $scan_buffer_master $x $y]
+  set inner [odb::dbNet_create $block ${name}inner]
+  set held_net [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $pin disconnect
+  $pin connect $inner
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  $net setDoNotTouch $held_net
+  $inner setDoNotTouch $held_net
+  lappend touched $net $inner
+  lappend added $buffer
+}
+puts "top_eco: [llength $added] buffers added"
 
 # --------------------------------------------------------------------------
 # Legal placement
