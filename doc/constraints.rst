@@ -240,9 +240,9 @@ routed database (``flow/top_eco.tcl``), which gives each outer partition one
 ``BUFx12f_ASAP7_75t_R`` on the port buffer's net. The latest arrival is then
 473.8 ps and the earliest 17.0 ps, over all four instances and both corners.
 The same stage puts a ``BUFx6f_ASAP7_75t_R`` beside each scan port that was
-wired straight to a partition pin. The scan outputs of B then read 16.0 ps
-before its mean clock no longer, against the -15 ps minimum, because the
-buffer's delay now lies outside the partition.
+wired straight to a partition pin. Before it, the scan outputs of B read
+16.0 ps before its mean clock against the -15 ps minimum. The buffer's delay
+now lies outside the partition, and they read 5.6 ps after it.
 
 The partition's clock latency is the insertion from its ``clk`` pin to the
 mean arrival at its registers. The top's tree reaches the four ``clk`` pins
