@@ -36,3 +36,8 @@ r22_top_signoff,2026-12-20,9166056,opn_top,signoff,70.1,,7.3,,0,2261.5,14414
 r23_flat_timing,2026-12-20,71926f3,both,final,46.2,0.0,-0.6,0,0,,
 r24_pair_signoff,2026-12-20,3dae8c7,opn_pair,signoff,11.9,,7.7,0,0,2904.4,21173
 r25_top_signoff,2026-12-20,17a0807,opn_top,signoff,70.1,,7.3,0,0,2261.5,14414
+r26_pair_final,2026-12-20,e291e38,opn_pair,final,19.9,0.0,3.5,0,0,2869.7,20989
+r26_top_final,2026-12-20,033b74c,opn_top,final,85.9,0.0,7.2,0,0,2259.9,14433
+r27_pair_signoff,2026-12-20,41dd2e6,opn_pair,signoff,19.1,,4.5,0,0,2869.7,20989
+r27_top_signoff,2026-12-20,41dd2e6,opn_top,signoff,87.3,,7.0,0,0,2259.9,14433
+r27_flat_timing,2026-12-20,41dd2e6,both,final,63.8,0.0,3.4,0,0,,
