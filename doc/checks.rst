@@ -340,7 +340,7 @@ given in the table below. The total load is 254.5 mA on each net, of which
 With the partition's own 0.31% (VDD) and 0.44% (VSS), the sums are 3.5% to
 5.6%, all over the 2% limit. The run took 54 s and 0.4 GB. The grid was
 changed at that cause (*eupheme-opn specification*, section 8.3, and run
-r26), and the figures of the closure run are given in section 11.
+r26), and the figures of the release run r28 are given in section 10.6.
 
 Every worst point lies on the strap over the SRAM column, which carries
 26.9 mA of the partition's 60.6 mA on VDD, midway between two feeds of the
@@ -376,8 +376,8 @@ On the netlists of runs r25 (top) and r24 (partition) the check found the
 2,244 ports that the sign-off check reports, 280 inputs and 281 outputs of
 each instance, each alone on one partition pin with a buffer behind it. Of
 the other top ports, 96 meet top cells and 62 are the listed unread
-operation bits (11 passed, 0 failed). The closure run's figures are given in
-section 11.
+operation bits (11 passed, 0 failed). The figures of the release run r28
+are given in section 10.7.
 
 9 Checks on bad inputs
 ======================
@@ -430,14 +430,197 @@ A trace that meets a loop (two scan inputs of one chain swapped) leaves flip-
 flops off every chain, which the rule of section 2 fails. That case was not
 run.
 
-10 Open items
-=============
+10 Results of the release run
+=============================
 
-The following checks cannot give their final figures yet:
+The release run r28 ran ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit f3423d2. Both levels were built from the RTL to GDS, the
+top with its ECO stage (``flow/top_eco.tcl``), and after the two sign-off
+runs the six checks of ``make checks`` ran with ``CHECK_STAGE=final``,
+followed by ``top-grid-share`` and ``port-buffers``. Flat timing and the
+clock check read the sign-off runs' netlists and extracted parasitics. Every
+item of every check passed. The runs on bad inputs of section 9 are not part
+of ``make signoff`` and were not repeated in r28.
 
-- Flat timing on the routed levels needs the sign-off runs' netlists and
-  extracted parasitics of both levels (``CHECK_STAGE=final``). Until then it
-  runs on the placed databases with estimates and ideal clocks.
-- The clock check needs clock trees at both levels. The stock trees of
-  section 7 are a bad input for the check and no design figure.
-- The hold-buffer shares are zero until hold repair runs with the clock tree.
+10.1 Scan shift
+---------------
+
+The scan shift results on the final databases are given in the table below.
+Each chain shifted 128 bits at 10 ns.
+
+.. table:: Scan shift, stage final, run r28
+
+   ========  ======  ==========  ==========================  ==========  ====================
+   Level     Chains  Flip-flops  Chain lengths               Bit errors  Result
+   ========  ======  ==========  ==========================  ==========  ====================
+   opn_pair  24      3,244       4 x 136, 20 x 135           0           28 passed, 0 failed
+   opn_top   114     16,081      96 partition chains as      0           118 passed, 0 failed
+                                 above, 5 x 188 and 11 x
+                                 187 (core), 2 x 54 (ring)
+   ========  ======  ==========  ==========================  ==========  ====================
+
+The chains have the lengths that the placed databases of r08 gave, and every
+scan flip-flop lies on a chain with its enable driven by ``scan_en``.
+
+10.2 Reset simulation
+---------------------
+
+The top's RTL and the partition's final netlist were simulated as section 3
+describes. The results are given in the table below.
+
+.. table:: Reset simulation, stage final, run r28
+
+   ========  =======  ===================  ========================  =======  ======
+   Design    Outputs  Known from           Samples each              Unknown  Result
+   ========  =======  ===================  ========================  =======  ======
+   opn_top   5        0.594 to 9.700 ns    268 (48 of ``ring_out``)  0        pass
+   opn_pair  4        1.800 to 2.700 ns    232                       0        pass
+   ========  =======  ===================  ========================  =======  ======
+
+Both simulations ran to their end, and the check passed 11 items of 11.
+Every output became known at the same time as in the run of section 3.
+
+10.3 Flat timing
+----------------
+
+The figures of the whole design at both corners are given in the table
+below.
+
+.. table:: Flat timing, stage final, run r28
+
+   ==================  =========  =========  =====
+   Figure              Slow       Fast       Limit
+   ==================  =========  =========  =====
+   Design setup WNS    +63.8 ps   +247.3 ps  >= 0
+   Design hold WNS     +14.9 ps   +3.4 ps    >= 0
+   Design setup TNS    0          0          >= 0
+   Design hold TNS     0          0          >= 0
+   ==================  =========  =========  =====
+
+The check passed all 400 items over both corners (400 passed, 0 failed).
+The worst budget margin of each port group over the four instances and both
+corners is given in the table below. A margin is the distance from the flat
+figure to the budget's limit, and the instance and corner of the flat
+figure are given beside it.
+
+.. table:: Worst budget margins, run r28 (ps)
+
+   ==================  ===========  ===================  ======  ===================  ======
+   Group               Budget       Earliest             Margin  Latest               Margin
+   ==================  ===========  ===================  ======  ===================  ======
+   ``north_data``      -25 to 400   -21.2 (A, SS)        3.8     391.4 (A', SS)       8.6
+   ``source_valid``    -5 to 505    18.0 (B, FF)         23.0    474.9 (A', SS)       30.1
+   ``south_data``      -25 to 390   -19.7 (B, SS)        5.3     375.0 (B', SS)       15.0
+   ``spine_in``        -20 to 612   22.8 (B', FF)        42.8    335.1 (A', SS)       276.9
+   ``spine_out``       -70 to 450   -60.0 (B', SS)       10.0    173.6 (A', SS)       276.4
+   ``scan_inputs``     -25 to 612   2.2 (B, FF)          27.2    527.3 (A', SS)       84.7
+   ``scan_outputs``    -15 to 612   7.0 (B', FF)         22.0    528.6 (A', SS)       83.4
+   ==================  ===========  ===================  ======  ===================  ======
+
+The budgets were derived with each minimum at least 6 ps below the flat
+earliest figure (*eupheme-opn timing constraints*, section 5.3). On the
+layouts of r28 the north and south minima lie only 3.8 ps and 5.3 ps below
+it, at the slow corner. The check holds the figures to the budgets
+themselves, so these items pass, but less than the intended margin for hold
+inside the partition remains on those pins.
+
+The ECO stage's two effects show in the groups that failed in r27. The
+latest ``source_valid`` arrival is 474.9 ps against 527.6 ps in r27, and the
+earliest scan output of B reads 9.2 ps after its mean clock, against 16.0 ps
+before it in r27.
+
+10.4 Clock insertion and skew
+-----------------------------
+
+The check found the clock tree at both levels and timed all 16,005 sinks,
+the 32 SRAM clock pins among them. The results are given in the table below.
+
+.. table:: Clock insertion and skew, stage final, run r28
+
+   ==============================================  ===============  ===============  ======
+   Figure                                          Slow             Fast             Limit
+   ==============================================  ===============  ===============  ======
+   Insertion, ``clk`` port to any sink             317.6 ps         188.1 ps         600 ps
+   Skew over all sinks                             60.4 ps          37.8 ps          100 ps
+   Insertion to the latest partition clock pin     139.1 ps (A)     84.9 ps (A)      300 ps
+   Spread of the four partition clock pins         1.8 ps           6.0 ps           10 ps
+   Skew over the spine's registers                 13.9 ps          17.0 ps          30 ps
+   Insertion inside a partition, from its pin      167.1 ps         105.5 ps         300 ps
+   Skew inside a partition                         42.6 ps          31.7 ps          50 ps
+   Result                                          19 passed        19 passed
+                                                   0 failed         0 failed
+   ==============================================  ===============  ===============  ======
+
+The insertion and skew inside a partition are the largest over the four
+instances. The spread from the earliest early bound to the latest late
+bound, which the check prints as a note, is 67.5 ps (slow) and 42.3 ps
+(fast) over all sinks and 32.7 ps and 25.9 ps over the spine.
+
+10.5 Cell shares
+----------------
+
+The shares were read from the final databases. They are given in the table
+below.
+
+.. table:: Cell shares, stage final, run r28
+
+   ========  ======  ==========  ==========  ==========  ====================  ==========  ======
+   Level     Cells   SLVT cells  SLVT share  Hold cells  Hold area             Hold share  Result
+   ========  ======  ==========  ==========  ==========  ====================  ==========  ======
+   opn_pair  20,989  1,336       6.4%        2,885       206.5 of 2,869.7 um2  7.2%        pass
+   opn_top   14,623  35          0.2%        594         36.8 of 2,287.8 um2   1.6%        pass
+   ========  ======  ==========  ==========  ==========  ====================  ==========  ======
+
+Most of the hold cells are ``HB1`` cells (1,107 in the partition and 521 in
+the top). The check passed 4 items of 4.
+
+10.6 Static drop through the top grid
+-------------------------------------
+
+The check read the routed top of r28 and the currents of the partition's own
+sign-off run of r28. Each instance draws 60.20 mA at its pins on each rail,
+and the top's 14,623 cells draw 12.06 mA, so the load is 252.8 mA on
+``VDD`` and 252.9 mA on ``VSS``, against 252.8 mA from the two runs' power
+divided by 0.7 V. The top's share at each instance and at its own cells is
+given in the table below, with its sum with the partition's own drop of
+0.315% (``VDD``) and 0.436% (``VSS``).
+
+.. table:: Drop through the top grid, run r28
+
+   ===================  ==========  ==========  ==========  ==========  ======
+   Point                Share, VDD  Sum, VDD    Share, VSS  Sum, VSS    Result
+   ===================  ==========  ==========  ==========  ==========  ======
+   ``u_pair_a``         0.988%      1.303%      0.816%      1.253%      pass
+   ``u_pair_b``         1.113%      1.428%      0.770%      1.206%      pass
+   ``u_pair_b_mirror``  0.886%      1.201%      1.048%      1.485%      pass
+   ``u_pair_a_mirror``  0.928%      1.243%      0.944%      1.381%      pass
+   Top cells            0.383%                  0.487%                  pass
+   Limit                1.5%        2%          1.5%        2%
+   ===================  ==========  ==========  ==========  ==========  ======
+
+The check passed 22 items of 22.
+
+10.7 Port buffers
+-----------------
+
+The check read the netlists of both sign-off runs of r28. The top's ports
+are counted in the table below by what their nets meet.
+
+.. table:: Port buffers, run r28
+
+   ==================================================  ======
+   Top port bits                                       Count
+   ==================================================  ======
+   On top cells, left to the sign-off check            288
+   On nothing, each a listed unread input              62
+   On one partition pin with a buffer behind it        2,052
+   All                                                 2,402
+   ==================================================  ======
+
+At each instance, 256 top inputs and 257 top outputs are wired straight to
+its pins. Behind those pins stand 2,016 ``BUFx2_ASAP7_75t_R`` and 36
+``BUFx4_ASAP7_75t_R``, and no hold delay cell. The check passed 11 items of
+11. The 192 partition scan ports (``scan_in`` and ``scan_out`` [95:0]) now
+meet the buffers that the ECO stage puts beside them, so they count among
+the ports on top cells (96 in r25, 288 in r28) and not among the 2,244 on
+partition pins of r25.

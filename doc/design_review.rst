@@ -43,10 +43,9 @@ The findings of the first review are listed in the table below.
                                                               during core reset answered not-ready
    6    Configuration copies diverge after a        serious   The whole configuration is sent again after     ``test=core_reset``,
         reset of one domain                                   either reset; ``op_ready`` waits for it         ``test=ring_reset``
-   7    The crossing budget leaves nothing for      serious   718 ps split 251, 215 and 251 ps                Flat timing script, run r23:
-        skew and OCV                                                                                          every spine path met; fast hold
-                                                                                                              -0.6 ps on one north input is a
-                                                                                                              listed miss
+   7    The crossing budget leaves nothing for      serious   718 ps split 251, 215 and 251 ps                Flat timing script, run r28:
+        skew and OCV                                                                                          every path and every partition
+                                                                                                              budget met at both corners
    8    The outer lane's conversion logic beside    serious   Conversion spread over the whole southern       Placement density map and the
         the SRAMs reaches 76% density                         width; regions held near 60%                    floorplan check
    9    An operation accepted just after a core     minor     ``op_ready`` waits until the partitions have    ``test=core_reset``
@@ -58,9 +57,9 @@ The findings of the first review are listed in the table below.
    12   Narrowing with a narrow second operand      serious   The narrow operand takes a beat of its own      Staging assertions,
         needs six writes on four write ports                                                                  ``test=classes``
    13   An early SRAM clock tap spends the skew     serious   SRAM inputs padded from registers beside the    Insertion and skew script, run
-        budget                                                pins; early tap only within 50 ps               r23 (58.3 ps over both levels,
-                                                                                                              partition 35.6 ps); hold-buffer
-                                                                                                              share 7.0%
+        budget                                                pins; early tap only within 50 ps               r28 (60.4 ps over both levels,
+                                                                                                              partition 42.6 ps); hold-buffer
+                                                                                                              share 7.2%
    ===  ==========================================  ========  ==============================================  ==================================
 
 3 Findings of the second review
@@ -90,3 +89,54 @@ settled in the specification before the RTL was written.
         previous operation                                    the port for the two cycles before; three
                                                               cycles between acceptances (specification 5.2)
    ===  ==========================================  ========  ==============================================  ==================================
+
+4 Covers in the release run
+===========================
+
+The release run r28 ran both whole sign-off runs and the project's own checks
+from a clean checkout of commit f3423d2. Each sign-off run's bench ran all
+ten runs (``test=NAME``) on the RTL of ``opn_top``, with each partition
+where it stands, and every run ended with BENCH PASS in both. The release
+runs of both levels repeated the bench with the same result. The RTL's
+assertions, the staging and source-beat assertions among them, are active in
+these runs, and a failing assertion stops its run. Flat timing, the clock
+check and the cell shares ran among the own checks of ``make signoff``. The
+floorplan check (``make pair-check`` and ``make top-check``) is not part of
+``make signoff``. It ran afterwards in r28's folder, on the placed databases
+of that run (20 and 17 items passed, none failed).
+
+The cover of every finding and its result in r28 are given in the table
+below.
+
+.. table:: Covers in run r28
+
+   ===  ==========================================  ==============================================
+   No.  Cover                                       Result in r28
+   ===  ==========================================  ==============================================
+   1    ``test=workload`` (FIGURE latency_cycles);  Passed in both sign-off runs, latency 13 cycles
+        per-element latency check in every run
+   2    ``test=op_port``; ``func`` timing of the    Passed in both sign-off runs. The top's slack
+        op ports                                    check passed at all three corners, with its
+                                                    worst fast-corner hold path from ``op_data[11]``
+                                                    (+7.0 ps)
+   3    ``test=workload``; ``test=conflicts``;      Passed in both sign-off runs
+        staging read/write assertion
+   4    ``test=ring``                               Passed in both sign-off runs
+   5    ``test=core_reset``, ``test=ring_reset``    Passed in both sign-off runs
+   6    ``test=core_reset``, ``test=ring_reset``    Passed in both sign-off runs
+   7    Flat timing script                          Passed, 400 items of 400 at both corners
+   8    Placement density map and the floorplan     Floorplan check passed on r28's placed
+        check                                       databases, after the run; the density map
+                                                    was not read again
+   9    ``test=core_reset``                         Passed in both sign-off runs
+   10   ``test=ring``                               Passed in both sign-off runs
+   11   ``test=workload``, ``test=credits``         Passed in both sign-off runs
+   12   Staging assertions, ``test=classes``        Passed in both sign-off runs
+   13   Insertion and skew script; hold-buffer      Passed, 38 items of 38 at both corners, and
+        share                                       the cell shares check (7.2% of 10%)
+   14   ``test=core_reset``                         Passed in both sign-off runs
+   15   ``test=op_port``; source-beat assertion     Passed in both sign-off runs
+   16   ``test=hazards``                            Passed in both sign-off runs
+   17   ``test=credits``                            Passed in both sign-off runs
+   18   ``test=op_port``                            Passed in both sign-off runs
+   ===  ==========================================  ==============================================

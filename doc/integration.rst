@@ -18,13 +18,14 @@ station, the sequencer and the control ring, with four placed copies of the
 hardened partition ``opn_pair``. Each partition serves one lane pair and holds
 four 64 x 64 SRAM banks (``fakeregfile_64x64``).
 
-The measured figures in this datasheet belong to the partition's layout of
-run r13, judged by the whole sign-off run r24, to the top's layout of run
-r22, judged by the whole sign-off run r25, to the project's flat checks of
-run r23 on both, and to the readings of run r26, which derived the partition
-budgets and the top grid now in force. Each figure names its run, and the
-closure run r27 replaces every one of them. The top is not signed off, and
-its sign-off run r25 is OPEN on the items of section 9.
+The measured figures in this datasheet come from the release run r28,
+which built both levels from a clean checkout of commit f3423d2 and judged
+them with the whole sign-off runs and the project's own checks. A figure
+that r28 did not measure names the run that did. The partition is signed off
+(``SIGNOFF PASS opn_pair``). The top's sign-off run is OPEN on the two items
+of section 9.2, where the sign-off command stops at a partition's pins and a
+check of the project's stands in, and the top fails the release bars on
+them.
 
 2 Outline
 =========
@@ -32,7 +33,7 @@ its sign-off run r25 is OPEN on the items of section 9.
 The die is 283.392 um by 123.120 um (34,891 um2). The partitions stand in one
 row, A B, spine, B' A', and each spans the core height. The partitions are
 placed as given in the table below, with origins in the die's coordinates
-(layout of r22).
+(layout of r28).
 
 .. table:: Partition placement
 
@@ -78,7 +79,7 @@ Every signal pin of ``opn_top`` is on M5, on the north or south edge, and
 0.024 um by 0.192 um. Bit 64k of a 512-bit operand port is bit 0 of lane k,
 and each lane's operand pins stand straight above or below the partition
 pins that they join. The pin groups are given in the table below, west to
-east (layout of r22).
+east (layout of r28).
 
 .. table:: ``opn_top`` pin map
 
@@ -102,6 +103,16 @@ east (layout of r22).
 
 The clock port ``clk`` is at x = 160.668 um and ``ring_clk`` at x = 161.772 um
 on the north edge. The supply pins are the M9 straps of section 6.
+
+The operand ports and ``fma_valid`` are wired straight to the partition pins
+below them, each to a port buffer inside the partition. The scan ports of the
+partition chains (``scan_in`` and ``scan_out`` [95:0]) stand at the spine's
+south end, far from the pins they serve, so the top's ECO stage
+(``flow/top_eco.tcl``) puts a ``BUFx6f_ASAP7_75t_R`` beside each of these
+192 ports. The same stage drives ``src_valid`` of each outer partition
+(``u_pair_a`` and ``u_pair_a_mirror``) from the port buffer through one
+``BUFx12f_ASAP7_75t_R`` in place of the chain that the top's repair had
+left.
 
 3.2 Partition
 -------------
@@ -186,18 +197,18 @@ drive 4 fF.
 
 In ``shift`` the scan ports get 4000 ps each way and the functional ports keep
 these budgets. The mean clock arrival at the top's registers, from which the
-budgets count, is 304.4 ps at the slow corner, 226.1 ps at the typical one and
-182.2 ps at the fast one (r25). Timed so, the top meets setup by +70.1 ps at
-the slow corner and hold by +7.3 ps at the fast one, with the partitions as
-their views (r25).
+budgets count, is 301.4 ps at the slow corner, 220.7 ps at the typical one and
+175.2 ps at the fast one (r28). Timed so, the top meets setup by +87.2 ps at
+the slow corner and hold by +7.0 ps at the fast one, with the partitions as
+their views (r28).
 
 4.3 Partition budgets
 ---------------------
 
-The one set of partition budgets serves all four copies. Each minimum lies at
-least 6 ps below the earliest arrival that flat timing reads over the four
-copies, and each maximum at least 8 ps above the latest, on the layouts of
-r24 and r25 (r26). The budgets are given in the table below.
+The one set of partition budgets serves all four copies. Each minimum was
+set at least 6 ps below the earliest arrival that flat timing reads over the
+four copies, and each maximum at least 8 ps above the latest, on the layouts
+of r24 and r25 (r26). The budgets are given in the table below.
 
 .. table:: ``opn_pair`` port budgets (ps)
 
@@ -220,18 +231,32 @@ budgets keep the specification's split of a partition-to-spine path, which
 has 718 ps after uncertainty, skew and variation, 251 ps of them inside the
 partition.
 
+On the layouts of r28 flat timing met every budget at both corners
+(*eupheme-opn project checks*, section 10.3). The margins are smallest at the
+minima of the north and south edges, 3.8 ps at the north inputs of
+``u_pair_a`` and 5.3 ps at the south outputs of ``u_pair_b``, both at the
+slow corner and less than the 6 ps of the derivation. The smallest margin at
+a maximum is 8.6 ps, on the north inputs of ``u_pair_a_mirror``.
+
+The top meets two of these budgets only with its ECO stage. Without it, the
+repair's buffer chain brought ``src_valid`` to the outer partitions up to
+527.6 ps after their mean clock, and the scan outputs of B missed their
+minimum by 1.0 ps (r27). With the stage, the latest ``src_valid`` arrival
+is 474.9 ps (``u_pair_a_mirror``, slow corner) and the earliest scan output
+7.0 ps after the mean clock (``u_pair_b_mirror``, fast corner), both in r28.
+A top rebuilt without the stage would miss both budgets, as in r27.
+
 The partition's clock latency, from its ``clk`` pin to the mean of its
-registers, is 159.0 ps at the slow corner, 119.2 ps at the typical one and
-96.8 ps at the fast one (r24). The top's tree reaches the four ``clk`` pins
+registers, is 156.3 ps at the slow corner, 117.8 ps at the typical one and
+96.3 ps at the fast one (r28). The top's tree reaches the four ``clk`` pins
 within 10 ps of each other, so that this one latency serves all four copies.
 In the top, the registers' mean clock arrival from the top's clock port is
-284.1 to 288.0 ps at the slow corner and 170.2 to 174.4 ps at the fast one
-over the four copies (r23).
+281.5 to 283.3 ps at the slow corner and 168.1 to 174.3 ps at the fast one
+over the four copies (r28).
 
-On the budgets before r26 the partition met setup by +11.9 ps and hold by
-+7.7 ps in its sign-off run (r24). Rebuilt on the present budgets, its
-final stage reads +19.9 ps of setup and +3.5 ps of hold in the flow's own
-report (r26).
+On the present budgets the partition meets setup by +19.1 ps and hold by
++4.5 ps in its sign-off run (r28). The flow's own report of its final stage
+reads +19.9 ps and +3.5 ps.
 
 4.4 Timing views
 ----------------
@@ -264,44 +289,45 @@ each pin in the spine or the channel. A chain of buffers at the root of the
 spine's tree balances the two levels. The figures over both levels, from the
 top's clock port and without derates, are given in the table below.
 
-.. table:: Clock insertion (r23)
+.. table:: Clock insertion (r28)
 
    =======================================  ==========  ==========  ========
    Figure                                   Slow        Fast        Limit
    =======================================  ==========  ==========  ========
-   Largest insertion, port to any sink      325.4 ps    196.5 ps    600 ps
-   Latest partition clock pin               139.3 ps    83.4 ps     300 ps
-   Spread of the four partition pins        4.0 ps      4.0 ps      10 ps
-   Partition insertion from its pin         172.0 ps    110.4 ps    300 ps
+   Largest insertion, port to any sink      317.6 ps    188.1 ps    600 ps
+   Latest partition clock pin               139.1 ps    84.9 ps     300 ps
+   Spread of the four partition pins        1.8 ps      6.0 ps      10 ps
+   Partition insertion from its pin         167.1 ps    105.5 ps    300 ps
    =======================================  ==========  ==========  ========
 
 The sinks are every flip-flop clock pin and every SRAM clock pin on ``clk``,
-16,005 in all. Skew is the spread of the arrivals at one bound, early or late,
-whichever is wider (*eupheme-opn specification*, section 9.2). The two bounds
+16,005 in all (r28). Skew is the spread of the arrivals at one bound, early
+or late, whichever is wider (*eupheme-opn specification*, section 9.2). The two bounds
 of one pin differ by up to 23 ps at the slow corner, because the kit's
 Liberty gives each pin a range of capacitance, and the timing checks carry
-that difference themselves. The skew figures are given in the table below,
-at one bound and, as r23 read them, from the earliest early bound to the
-latest late bound.
+that difference themselves. The skew figures of r28 are given in the table
+below, at one bound, which the limits apply to, and from the earliest early
+bound to the latest late bound. The check reads the second figure over all
+sinks and over the spine only.
 
-.. table:: Clock skew
+.. table:: Clock skew (r28)
 
-   ======================  ==============  ================  ================  =======
-   Sinks                   One bound,      Early to late,    Early to late,    Limit
-                           slow (r26)      slow (r23)        fast (r23)
-   ======================  ==============  ================  ================  =======
-   All sinks               49.7 ps         58.3 ps           40.4 ps           100 ps
-   Spine                   19.5 ps         39.5 ps           27.1 ps           30 ps
-   Partition               26.6 ps         35.6 ps           31.1 ps           50 ps
-   ======================  ==============  ================  ================  =======
+   ======================  ==========  ==========  ===============  ===============  =======
+   Sinks                   One bound,  One bound,  Early to late,   Early to late,   Limit
+                           slow        fast        slow             fast
+   ======================  ==========  ==========  ===============  ===============  =======
+   All sinks               60.4 ps     37.8 ps     67.5 ps          42.3 ps          100 ps
+   Spine                   13.9 ps     17.0 ps     32.7 ps          25.9 ps          30 ps
+   Partition, worst        42.6 ps     31.7 ps     not read         not read         50 ps
+   ======================  ==========  ==========  ===============  ===============  =======
 
-The clock slew at the registers is 31.3 ps in the partition (r24) and
-33.3 ps in the top (r25), at the typical corner.
+The clock slew at the registers is 33.9 ps in the partition and 32.2 ps in
+the top, at the typical corner (r28).
 
 The ring clock ``ring_clk`` (5 ns in ``func``) enters beside ``clk`` and
 clocks the ring stations in the spine. Its mean arrival at the ring registers is
-61.5 ps at the slow corner, 45.6 ps at the typical one and 36.7 ps at the fast
-one, and its port registers lie within 0.4 ps of that mean (r25). The two
+62.5 ps at the slow corner, 46.4 ps at the typical one and 37.3 ps at the fast
+one, and its port registers lie within 0.5 ps of that mean (r28). The two
 clocks are asynchronous, and every crossing between them passes a two-stage
 synchronizer or is qualified by one.
 
@@ -337,47 +363,44 @@ in the spine. The integrating grid reaches the block on its M9 straps alone.
 
 The power of the workload run (300 widening multiply-accumulates with 27
 credits, at the typical corner) and the current that it draws from each rail
-at 0.7 V are given in the table below. Every figure includes the SRAMs, whose
-power is an estimate from their view.
+at 0.7 V are given in the table below, from the sign-off runs of r28. Every
+figure includes the SRAMs, whose power is an estimate from their view.
 
-.. table:: Power and current per rail
+.. table:: Power and current per rail (r28)
 
-   ======================  ========  ============  ==========
-   Part                    Power     Current       Run
-   ======================  ========  ============  ==========
-   One partition           42.4 mW   60.6 mA       r24
-   Of it, the four SRAMs   32.0 mW   45.7 mA       r13
-   Spine and top cells     8.5 mW    12.2 mA       r25
-   Whole block             178.2 mW  254.5 mA      r24, r25
-   ======================  ========  ============  ==========
+   ======================  ========  ============
+   Part                    Power     Current
+   ======================  ========  ============
+   One partition           42.1 mW   60.2 mA
+   Of it, the four SRAMs   32.0 mW   45.7 mA
+   Spine and top cells     8.4 mW    12.1 mA
+   Whole block             177.0 mW  252.8 mA
+   ======================  ========  ============
 
 The static drop on each rail is held to 2% of the supply (14 mV). The top's
 share is 1.5% (10.5 mV), from its M9 pins to the partitions' M5 pins and to
 its own cells, and the partition's share is 0.5% (3.5 mV), from its M5 pins
-to its cells. The two add at every instance. The measured figures are given in
+to its cells. The two add at every instance. The figures of r28 are given in
 the table below.
 
-.. table:: Static drop per rail
+.. table:: Static drop per rail (r28)
 
-   ============================================  ===========  ===========  ==========
-   Drop                                          ``VDD``      ``VSS``      Run
-   ============================================  ===========  ===========  ==========
-   Partition, its pins to its cells              0.31%        0.44%        r24
-   Top share at the worst instance's pins, M8    5.26%        5.12%        r26, on r25
-   at 10.8 um
-   Top share at the worst instance's pins, M8    1.11%        1.05%        r26
-   at 3.6 um and M9 at 21.0 um
-   Top share at the top's own cells, M8 at       0.63%        0.67%        r26, on r25
-   10.8 um
-   ============================================  ===========  ===========  ==========
+   =============================================  =====================  =====================
+   Drop                                           ``VDD``                ``VSS``
+   =============================================  =====================  =====================
+   Partition, its pins to its cells               0.315%                 0.436%
+   Top share at the worst instance's pins         1.113% (B)             1.048% (B')
+   Top share and partition drop, worst instance   1.428% (B)             1.485% (B')
+   Top share at the top's own cells               0.383%                 0.487%
+   =============================================  =====================  =====================
 
-The top's share comes from ``make top-grid-share``, with each partition
-drawing its current at its own M5 pins. With the present grid the share and
-the partition's own drop add to at most 1.42% on ``VDD`` and 1.49% on
-``VSS``. That reading was made on the rebuilt top with the partition currents
-of r24 and the top cells' power of r25, and 0.3 mW of the top's cells found
-no match in the new layout (r26). The drop of the integrating grid up to the
-M9 straps comes on top of the 2%.
+The partition's figure comes from its sign-off run. The top's share comes
+from ``make top-grid-share``, with each partition drawing the current of its
+own sign-off run at its own M5 pins and each top cell its power on the
+workload (*eupheme-opn project checks*, section 10.6). The sign-off command's
+own drop check at the top reads 3.95% and 3.90%, because it loads each
+partition onto one node at its centre (section 9.2). The drop of the
+integrating grid up to the M9 straps comes on top of the 2%.
 
 7 Resets and bring-up
 =====================
@@ -406,7 +429,7 @@ Each domain sees the other's reset through a two-stage synchronizer. In
 ``test_mode`` both resets bypass their synchronizers. The bench runs core
 resets of 1 to 300 cycles, and the reset simulation of the checks found every
 control output known once the reset had acted, 40 ns after both ports fell
-(r08).
+(r28).
 
 7.2 Bring-up through the ring
 -----------------------------
@@ -452,9 +475,9 @@ w + 1.
 Every element takes 12 or 13 cycles from its source beat to its destination
 beat, 13 for the odd register of a widening operation and for the wide operand
 of a narrowing pair. The latency from the north port to the FMA port is 13 cycles,
-and a widening group of eight registers takes 8 cycles (sign-off bench, r24
-and r25). The FMA chaining may rely on these fixed latencies while the bank
-map is free of conflicts. A bank conflict delays that destination beat and
+and a widening group of eight registers takes 8 cycles (sign-off bench at
+both levels, r28). The FMA chaining may rely on these fixed latencies while
+the bank map is free of conflicts. A bank conflict delays that destination beat and
 every later one by a cycle, as the sequencer plans it, with
 ``status_conflict`` high in the extra cycle.
 
@@ -465,12 +488,12 @@ Scan is full scan with clock gating, in two modes. In ``func``, ``scan_en``
 and ``test_mode`` are 0. In ``shift`` both are 1 and both clocks run at 10 ns
 (100 MHz). A chain holds at most 250 flip-flops, stays inside one partition or
 the spine, and never mixes the two clocks. The chains are given in the table
-below, with the lengths traced on the placed databases of run r08.
+below, with the lengths traced on the final databases of run r28.
 
 .. table:: Scan chains
 
    ===========================================  =====  ======================  ==========================
-   Chains (``scan_in[n]`` to ``scan_out[n]``)   Count  Domain                  Length (r08)
+   Chains (``scan_in[n]`` to ``scan_out[n]``)   Count  Domain                  Length (r28)
    ===========================================  =====  ======================  ==========================
    24p to 24p + 23, partition of pair index p   96     ``clk``, partition      4 x 136 and 20 x 135 in
                                                                                each partition
@@ -480,7 +503,9 @@ below, with the lengths traced on the placed databases of run r08.
 
 The kit's scan flip-flop has only an inverted output, so a chain of odd length
 inverts its pattern. Every chain shifted its pattern without a bit error in
-the scan simulation of the checks (r08).
+the scan simulation of the checks (r28). The ports of the 96 partition
+chains reach the partition pins through the top's scan port buffers of
+section 3.1.
 
 9 Risks and open items
 ======================
@@ -488,8 +513,8 @@ the scan simulation of the checks (r08).
 9.1 Risks
 ---------
 
-The known risks of the design are given in the table below with what was done
-about each.
+The known risks and weak points of the design are given in the table below
+with what was done about each.
 
 .. table:: Risks
 
@@ -497,10 +522,10 @@ about each.
    Risk                                        Treatment
    ==========================================  ===================================================================
    The SRAM has a typical timing view only     Its delays carry 10% each way at every corner, and every figure
-                                               on an SRAM path or the SRAMs' power is marked as an estimate
-                                               (r13, r24). Its hold of 50 ps is met by padding its inputs and by
-                                               a clock tap 20 ps ahead of the registers, within the partition's
-                                               50 ps of skew.
+                                               on an SRAM path or the SRAMs' power is an estimate, as the
+                                               sign-off runs of r28 note. Its hold of 50 ps is met by padding
+                                               its inputs and by a clock tap 20 ps ahead of the registers,
+                                               within the partition's 50 ps of skew.
    The configuration handshake needs the       Dropping a raised request across a core reset is safe only
    core period below half the ring period      because two core periods (1.786 ns) are shorter than one ring
                                                period (5 ns). The ratio holds in ``func`` and is a rule of the
@@ -515,41 +540,53 @@ about each.
                                                (13, 16, 92, 96, 101, 105) change no port in a way that the
                                                specification determines (*eupheme-opn verification*, section 4).
                                                The catch rates stand above the bars: 29 of 30 and 18 of 20 in
-                                               the top (r25), 28 of 30 and 16 of 20 in the partition (r24).
-   Hold inside the partition reads worse       The partition's budgets keep every minimum at least 6 ps below
-   flat than alone                             the earliest flat arrival (r26). The flat miss of r23 (-0.6 ps on
-                                               ``src_a_data[117]``) was the north inputs arriving up to 18.9 ps
-                                               before the partition's mean clock, which the former minimum of 0
-                                               did not allow.
+                                               the top, 28 of 30 and 16 of 20 in the partition (r28).
+   Hold margins at the north and south edges   The budgets' minima were set at least 6 ps below the earliest
+                                               flat figures (r26), because hold inside a block reads 4 to 6 ps
+                                               worse flat than alone. On the layouts of r28 the north and
+                                               south minima lie only 3.8 ps and 5.3 ps below them. Flat hold
+                                               is met with +3.4 ps at the fast corner (r28), but a changed
+                                               layout at either level can take the rest of the margin.
+   The router's parasitics have no via         The hand-off's SPEF files leave out the vias' resistance, which
+   resistance                                  the sign-off timing and the flat checks include. The difference
+                                               has not been measured (section 10).
    ==========================================  ===================================================================
 
 9.2 Open items
 --------------
 
-Every item that stands open is given in the table below with its figure. The
-first three are rows of ``signoff/pending``, where the sign-off command stops
-at a partition's pins and a check of the project's stands in. The others
-wait for the closure run r27.
+Every item that stands open is given in the table below with its figure.
+Each is a row of ``signoff/pending``, where the sign-off command stops at a
+partition's pins and a check of the project's stands in and passes. Every
+other check of both sign-off runs and every one of the project's own checks
+passed in r28.
 
 .. table:: Open items
 
    ==========================================  ==============================================  =====
    Item                                        Figure                                          Run
    ==========================================  ==============================================  =====
-   Port buffers at the top, sign-off check     2,244 top ports wired straight to partition     r25
+   Port buffers at the top, sign-off check     2,052 top ports wired straight to partition     r28
                                                pins have no top buffer. ``make port-buffers``
                                                finds a buffer inside behind each of them
-                                               (11 passed, 0 failed).
-   Static drop, ``VDD``, sign-off check        8.3% at a partition's centre node, where the    r25
-                                               check puts its whole current.
-                                               ``make top-grid-share`` stands in.
-   Static drop, ``VSS``, sign-off check        4.9% at the centre node, as for ``VDD``         r25
-   Flat timing and clocks on the rebuilt       Not run. The last flat run read a hold miss     r23
-   layouts                                     of -0.6 ps, which the budgets of r26 answer.
-   Top share of the drop on the rebuilt top    1.11% and 1.05%, read with the currents of      r26
-                                               r24 and r25 rather than the top's own run
-   Sign-off of both rebuilt levels             Not run                                         r27
+                                               (11 passed, 0 failed). The scan ports meet
+                                               the buffers of the top's ECO stage and are
+                                               not among them.
+   Static drop, ``VDD``, sign-off check        3.95% (27.7 mV) at the centre node of           r28
+                                               ``u_pair_b``, where the check puts the
+                                               partition's whole current. ``make
+                                               top-grid-share`` stands in and reads 1.113%,
+                                               or 1.428% with the partition's own drop.
+   Static drop, ``VSS``, sign-off check        3.90% (27.3 mV) at the centre node of           r28
+                                               ``u_pair_b_mirror``, as for ``VDD``. ``make
+                                               top-grid-share`` reads 1.048%, or 1.485%.
    ==========================================  ==============================================  =====
+
+The release bars of ``make release`` run the sign-off command again with
+every open item counted as a failure. In r28 they passed at the partition
+(``SIGNOFF PASS opn_pair: 29 passed``) and failed at the top on these two
+items (``SIGNOFF FAIL opn_top: 28 passed; failed: ir, electrical``), so the
+top does not meet the release bars while they stand open.
 
 10 Hand-off views
 =================
@@ -593,9 +630,9 @@ The kit has one set of extraction rules for every corner, so each level has
 one parasitics file, which serves the slow, typical and fast corners alike.
 The kit's technology file gives the vias no resistance, and the router's
 extraction leaves them without it. The sign-off command sets the vias'
-resistance before its own extraction, so its timing (r24, r25) and the flat
-checks (r23) rest on parasitics with via resistance. The difference has not
-been measured.
+resistance before its own extraction, so its timing and the flat checks of
+r28 rest on parasitics with via resistance, and the hand-off's SPEF files do
+not.
 
 The constraint files take the register at the mean clock arrival from the
 sign-off command's procedure ``at_mean_arrival``
@@ -608,5 +645,10 @@ its outline differs from the layout's, when the view session's netlist is not
 the final one, when the partition inside the top's GDS differs from the
 partition's GDS, and when a final layout changes while the hand-off is made.
 The reports of the checks are copied with their failures as they stand, and
-results older than a final layout are noted in its output. It takes about
-four minutes, most of it in the six view sessions.
+results older than a final layout are noted in its output.
+
+In r28 ``make handoff`` wrote the 28 files that its manifest lists in 293 s,
+of which the six view sessions took 260 s. It copied the flat timing results
+(400 passed, 0 failed) and the clock results (38 passed, 0 failed) of the
+same run. Its manifest names commit f3423d2 with uncommitted changes, which
+are the figures that the sign-off runs recorded in ``runs/signoff.csv``.

@@ -41,3 +41,6 @@ r26_top_final,2026-12-20,033b74c,opn_top,final,85.9,0.0,7.2,0,0,2259.9,14433
 r27_pair_signoff,2026-12-20,41dd2e6,opn_pair,signoff,19.1,,4.5,0,0,2869.7,20989
 r27_top_signoff,2026-12-20,41dd2e6,opn_top,signoff,87.3,,7.0,0,0,2259.9,14433
 r27_flat_timing,2026-12-20,41dd2e6,both,final,63.8,0.0,3.4,0,0,,
+r28_pair_signoff,2026-12-20,f3423d2,opn_pair,signoff,19.1,,4.5,0,0,2869.7,20989
+r28_top_signoff,2026-12-20,f3423d2,opn_top,signoff,87.2,,7.0,0,0,2287.8,14623
+r28_flat_timing,2026-12-20,f3423d2,both,final,63.8,0.0,3.4,0,0,,

@@ -2,31 +2,31 @@ name,figure,value
 opn_pair,bench_cycles,2529
 opn_pair,bench_latency_cycles,13
 opn_pair,bench_widen_group_cycles,8
-opn_pair,cell_area_um2,2904.38
+opn_pair,cell_area_um2,2869.68
 opn_pair,core_area_um2,5895.45
 opn_pair,die_area_um2,6107.27
 opn_pair,excepted_endpoints,0
 opn_pair,exceptions,4
-opn_pair,hold_slack_ns,0.007656
+opn_pair,hold_slack_ns,0.00449
 opn_pair,period_ns,0.893
-opn_pair,power_mw,42.42
-opn_pair,setup_slack_ns,0.011859
-opn_pair,synth_cells,16198
+opn_pair,power_mw,42.1378
+opn_pair,setup_slack_ns,0.019092
+opn_pair,synth_cells,15965
 opn_pair,timed_endpoints,14746
-opn_pair,wire_length_um,167514
+opn_pair,wire_length_um,164730
 opn_top,bench_cycles,2529
 opn_top,bench_latency_cycles,13
 opn_top,bench_widen_group_cycles,8
-opn_top,cell_area_um2,2261.47
+opn_top,cell_area_um2,2287.81
 opn_top,core_area_um2,21080.3
 opn_top,die_area_um2,34891.2
 opn_top,excepted_endpoints,1136
 opn_top,exceptions,28
-opn_top,hold_slack_ns,0.007345
+opn_top,hold_slack_ns,0.007026
 opn_top,max_delays_ns,10.893
 opn_top,period_ns,0.893
-opn_top,power_mw,178.184
-opn_top,setup_slack_ns,0.070107
-opn_top,synth_cells,9394
+opn_top,power_mw,176.995
+opn_top,setup_slack_ns,0.087159
+opn_top,synth_cells,9397
 opn_top,timed_endpoints,19298
-opn_top,wire_length_um,237099
+opn_top,wire_length_um,237882
