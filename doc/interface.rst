@@ -140,7 +140,8 @@ The registers are listed in the table below.
    4    ``MAP_REFUSED``    The last ``BANK_MAP`` write was refused
    5    ``PLAN_MISMATCH``  Stall reports differed from the plan (at the last snapshot)
    6    ``SNAP_FAILED``    The last snapshot request met a core in reset
-   7                       Reads as zero
+   7    ``CREDIT_ERROR``   An FMA credit came back that no operation had reserved (at the
+                           last snapshot)
    ===  =================  ==============================================================
 
 ``CORE_READY`` and ``CONFIG_BUSY`` show the live state; the other bits are
@@ -192,8 +193,8 @@ accepts either outcome and checks that the result is consistent.
                                      reset (specification 7.2).
    Ring access during a ring reset   The frame is lost and ``ring_out`` is zero. The core keeps
                                      its configuration and its traffic.
-   ``fma_credit`` during a core      Ignored; the count restarts at ``FMA_CREDITS``.
-   reset
+   ``fma_credit`` during a core      Ignored; the count restarts at ``FMA_CREDITS`` and
+   reset                             ``CREDIT_ERROR`` is cleared.
    First cycle after a core reset    ``op_ready`` is low; an operation offered then is accepted
                                      once the partitions have left reset and the configuration
                                      has arrived. ``fma_credit`` counts from this cycle.
@@ -201,3 +202,54 @@ accepts either outcome and checks that the result is consistent.
    reset                             after the synchronized reset has released is answered
                                      normally.
    ================================  ==========================================================
+
+An FMA credit that no operation has reserved is extra. The count never
+exceeds ``FMA_CREDITS`` (specification 5.4): a credit is judged in the cycle
+after it is on ``fma_credit``, against the count before that cycle's
+acceptance, and is dropped if the count stands at ``FMA_CREDITS``. The cases
+in which an extra credit meets another request are given in the table below,
+with the outcome in release 1.0 beside each. Credits and counts are those of
+the check cycle, and the count is ``FMA_CREDITS`` (27) less the reserved
+credits.
+
+.. table:: Extra FMA credits
+
+   =============================  ===================================  ===================================
+   Case                           Outcome                              Release 1.0
+   =============================  ===================================  ===================================
+   Extra credit, count 27, no     Dropped. The count stays 27, no      Counted: the count becomes 28 and
+   acceptance                     pending write is released, and       the scoreboard's read pointer moves
+                                  ``CREDIT_ERROR`` is set.             one entry ahead.
+   Extra credit, count 27, an     Dropped and ``CREDIT_ERROR`` set.    Counted: the count becomes 28 less
+   acceptance in the same cycle   The operation reserves its beats     the beats, one credit more than are
+                                  from 27.                             free.
+   Credit, count 26, an           Counted as the due credit: the       The same.
+   acceptance in the same cycle   count becomes 27 less the beats. If
+                                  it was extra, the last due credit
+                                  is dropped later and sets
+                                  ``CREDIT_ERROR``.
+   Extra credit while credits     Counted, and the oldest pending      The same, but the last due credit
+   are reserved                   write is released early. The last    lifts the count to 28.
+                                  due credit is dropped and sets
+                                  ``CREDIT_ERROR``.
+   Repeated extra credits at      Each is dropped. The count stays     The count rises to 31 and wraps to
+   count 27                       27.                                  0; operations with more beats than
+                                                                       the count are never accepted.
+   Credit during a core reset     Ignored. ``CREDIT_ERROR`` is         The same, without the bit.
+                                  cleared by the reset.
+   Credit in the first cycle      Judged in the next cycle at count    Counted: the count becomes 28.
+   after a core reset             27, so dropped, and
+                                  ``CREDIT_ERROR`` is set.
+   ``CREDIT_ERROR`` set during a  In the snapshot if it was set by     Bit 7 reads as zero.
+   snapshot in flight             the cycle in which the core copies
+                                  the counters, else in the next
+                                  snapshot. ``STATUS`` bit 7 changes
+                                  only when a snapshot completes.
+   Ring reset with                The ring reset clears bit 7. The     Bit 7 reads as zero.
+   ``CREDIT_ERROR`` set           core keeps the error, and the next
+                                  snapshot reads it as 1 again.
+   Core reset with                The core's bit is cleared. Bit 7     Bit 7 reads as zero.
+   ``CREDIT_ERROR`` set           keeps the last snapshot's value
+                                  until a snapshot completes after
+                                  the reset.
+   =============================  ===================================  ===================================

@@ -485,6 +485,39 @@ credits sustain the rate. In general the count is O + R + 21, and the workload
 runs with R = 2 and 27 credits. With fewer credits (at least 8) every
 operation completes correctly at a lower rate.
 
+5.4 Credit guard
+----------------
+
+The count never exceeds ``FMA_CREDITS``. A credit on ``fma_credit`` in cycle
+x is judged in x+1 against the count before that cycle's acceptance. If the
+count stands at ``FMA_CREDITS`` then, no credit is reserved and the credit is
+extra: it is dropped, it releases no pending write, and it sets the sticky
+``CREDIT_ERROR`` bit at the end of x+1. An acceptance in x+1 reserves its
+beats from ``FMA_CREDITS`` as if no credit had come. Only a core reset clears
+``CREDIT_ERROR``.
+
+An extra credit that arrives while credits are reserved looks like a due one.
+It is counted and releases the oldest pending write, so the register of that
+beat can be read before the FMA lanes write it. The count then stands one
+above the credits really free, and the last due credit finds it at
+``FMA_CREDITS`` and is dropped, which sets ``CREDIT_ERROR``. The guard
+therefore keeps the count and the scoreboard in step and reports every extra
+credit once all reserved credits have returned, but it cannot protect the
+data of a beat released early.
+
+``CREDIT_ERROR`` reaches the ring in the counter snapshot (section 7.2) and
+reads as ``STATUS`` bit 7. The outcome of each case in which an extra credit
+meets another request, in this release and in release 1.0, is given in
+``doc/interface.rst`` (section 4).
+
+Release 1.0 counts every credit. An extra credit at a full count lifts the
+five-bit count above ``FMA_CREDITS``, and it also moves the scoreboard's read
+pointer one entry ahead of its writes. The sequencer then accepts operations
+without credits, and after four more extras with no acceptance between them
+the count wraps to zero, and
+operations with more destination beats than the count are never accepted
+again. Only the simulation assertion ``credit_overflow`` reports it.
+
 6 Clocks, resets and modes
 ==========================
 
@@ -594,9 +627,12 @@ have arrived (four cycles after the last read), and the new map then applies
 in all four partitions in the same cycle.
 
 A write to ``SNAPSHOT`` requests, by the same kind of handshake, a copy of the
-four conflict counters and the mismatch bit, which the core takes on the
-first synchronized request. Reads of ``CONFLICTS_0..3`` return the values of
-the last completed snapshot.
+four conflict counters, the mismatch bit and the credit error bit, which the
+core takes on the first synchronized request. Reads of ``CONFLICTS_0..3`` and
+of ``PLAN_MISMATCH`` and ``CREDIT_ERROR`` in ``STATUS`` return the values of
+the last completed snapshot. A ring reset clears them, and the next snapshot
+reads the core's bits again. A core reset clears the core's bits but leaves
+the ring's copy until the next snapshot completes.
 
 8 Floorplan
 ===========
