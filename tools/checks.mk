@@ -10,6 +10,7 @@ CHECKS        := $(BUILD)/checks
 CHECK_STAGE   ?= place
 CHECK_TIMEOUT ?= 1800
 SIGNOFF_OUT   ?= $(BUILD)/signoff
+TOP_SIGNOFF   ?= $(SIGNOFF_OUT)/opn_top
 SIMULATOR     := poppy
 SIM_FLAGS     := --timescale 1ns/1ps --threads 1
 SRAM_MODEL    := sim/fakeregfile_64x64.sv
@@ -123,11 +124,11 @@ reset-xcheck: check-models check-views-pair
 # Routed levels take the sign-off run's netlists and extracted parasitics,
 # earlier stages the estimates of their placement.
 ifeq ($(CHECK_STAGE),final)
-FLAT_TOP_NETLIST  ?= $(SIGNOFF_OUT)/opn_top/layout/final.v
+FLAT_TOP_NETLIST  ?= $(TOP_SIGNOFF)/layout/final.v
 FLAT_PAIR_NETLIST ?= $(SIGNOFF_OUT)/opn_pair/layout/final.v
 FLAT_PARASITICS   := extracted by the sign-off run
 FLAT_VIEWS        :=
-flat_spef          = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+flat_spef          = $(if $(filter opn_top,$(1)),$(TOP_SIGNOFF),$(SIGNOFF_OUT)/$(1))/parasitics/$(2).spef
 else
 FLAT_TOP_NETLIST  ?= $(VIEWS)/opn_top.v
 FLAT_PAIR_NETLIST ?= $(VIEWS)/opn_pair.v

@@ -18,15 +18,16 @@ timed = ( start=$$(date +%s); $(1); status=$$?; \
 # Synthesis
 # --------------------------------------------------------------------------
 
-# $(1) level, $(2) sources, $(3) constraints, $(4) views of macros
+# $(1) level, $(2) sources, $(3) constraints, $(4) views of macros,
+# $(5) build folder where it is not the level's
 define run_synthesis
-	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	@rm -rf $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/stages
-	@echo "synthesis: $(1)"
+	@mkdir -p $(or $(5),$(BUILD)/$(1))/logs $(or $(5),$(BUILD)/$(1))/reports
+	@rm -rf $(or $(5),$(BUILD)/$(1))/synth.v $(or $(5),$(BUILD)/$(1))/stages
+	@echo "synthesis: $(1) in $(or $(5),$(BUILD)/$(1))"
 	@$(call timed,SYNTH_TOP=$(1) \
-	  SYNTH_NETLIST=$(BUILD)/$(1)/synth.v \
-	  SYNTH_REPORTS=$(BUILD)/$(1)/reports \
-	  SYNTH_STAGES=$(BUILD)/$(1)/stages \
+	  SYNTH_NETLIST=$(or $(5),$(BUILD)/$(1))/synth.v \
+	  SYNTH_REPORTS=$(or $(5),$(BUILD)/$(1))/reports \
+	  SYNTH_STAGES=$(or $(5),$(BUILD)/$(1))/stages \
 	  SYNTH_SDC=$(3) \
 	  SYNTH_THREADS=$(THREADS) \
 	  SYNTH_LIBS="$(SLOW_LIBS)" \
@@ -34,8 +35,8 @@ define run_synthesis
 	  SYNTH_LEFS="$(LEFS)" \
 	  SYNTH_DONT_USE="$(DONT_USE)" \
 	  SYNTH_RTL="$(2)" \
-	  $(SYNTHESIS) tools/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1,$(BUILD)/$(1)/reports/synth_runtime.txt) \
-	  || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
+	  $(SYNTHESIS) tools/synth.tcl > $(or $(5),$(BUILD)/$(1))/logs/synth.log 2>&1,$(or $(5),$(BUILD)/$(1))/reports/synth_runtime.txt) \
+	  || { tail -20 $(or $(5),$(BUILD)/$(1))/logs/synth.log; exit 1; }
 endef
 
 # --------------------------------------------------------------------------
@@ -47,12 +48,13 @@ endef
 CTS_ARGS_opn_pair := -max_skew 40
 
 # $(1) level, $(2) stage script, $(3) LEF files, $(4) Liberty files, $(5) SDC,
-# $(6) further environment, $(7) log name where it is not the script's
+# $(6) further environment, $(7) log name where it is not the script's,
+# $(8) build folder where it is not the level's
 define run_layout
-	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	@echo "layout: $(1) $(or $(7),$(2))"
+	@mkdir -p $(or $(8),$(BUILD)/$(1))/logs $(or $(8),$(BUILD)/$(1))/reports
+	@echo "layout: $(1) $(or $(7),$(notdir $(2)))"
 	@$(call timed,FLOW_LEVEL=$(1) \
-	  FLOW_BUILD=$(BUILD)/$(1) \
+	  FLOW_BUILD=$(or $(8),$(BUILD)/$(1)) \
 	  FLOW_PLATFORM=$(PLATFORM) \
 	  FLOW_THREADS=$(THREADS) \
 	  FLOW_SDC=$(5) \
@@ -61,20 +63,21 @@ define run_layout
 	  FLOW_DONT_USE="$(DONT_USE)" \
 	  FLOW_CTS_ARGS="$(CTS_ARGS_$(1))" \
 	  $(6) \
-	  $(ROUTER) -threads $(THREADS) -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(or $(7),$(2)).log 2>&1,$(BUILD)/$(1)/reports/$(or $(7),$(2))_runtime.txt) \
-	  || { tail -20 $(BUILD)/$(1)/logs/$(or $(7),$(2)).log; exit 1; }
+	  $(ROUTER) -threads $(THREADS) -exit $(if $(findstring /,$(2)),$(2),flow/$(2)).tcl > $(or $(8),$(BUILD)/$(1))/logs/$(or $(7),$(notdir $(2))).log 2>&1,$(or $(8),$(BUILD)/$(1))/reports/$(or $(7),$(notdir $(2)))_runtime.txt) \
+	  || { tail -20 $(or $(8),$(BUILD)/$(1))/logs/$(or $(7),$(notdir $(2))).log; exit 1; }
 endef
 
-# $(1) level, $(2) stages, $(3) LEF files, $(4) um per pixel
+# $(1) level, $(2) stages, $(3) LEF files, $(4) um per pixel, $(5) build
+# folder where it is not the level's
 define run_pictures
 	@for stage in $(2); do \
 	  QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(3)" \
-	  PICTURE_DEF=$(BUILD)/$(1)/$$stage.def \
-	  PICTURE_PNG=$(BUILD)/$(1)/$$stage.png \
+	  PICTURE_DEF=$(or $(5),$(BUILD)/$(1))/$$stage.def \
+	  PICTURE_PNG=$(or $(5),$(BUILD)/$(1))/$$stage.png \
 	  PICTURE_RESOLUTION=$(4) \
-	  $(VIEWER) -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$(1)/logs/$${stage}_picture.log 2>&1 \
-	  && test -s $(BUILD)/$(1)/$$stage.png \
-	  || { tail -20 $(BUILD)/$(1)/logs/$${stage}_picture.log; exit 1; }; \
+	  $(VIEWER) -threads $(THREADS) -exit flow/picture.tcl > $(or $(5),$(BUILD)/$(1))/logs/$${stage}_picture.log 2>&1 \
+	  && test -s $(or $(5),$(BUILD)/$(1))/$$stage.png \
+	  || { tail -20 $(or $(5),$(BUILD)/$(1))/logs/$${stage}_picture.log; exit 1; }; \
 	done
 endef
 
@@ -84,20 +87,21 @@ endef
 
 STREAMER := klayout
 
-# $(1) level, $(2) DEF, $(3) LEF files, $(4) cells that may have no layout
+# $(1) level, $(2) DEF, $(3) LEF files, $(4) cells that may have no layout,
+# $(5) build folder where it is not the level's
 define run_stream
-	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@mkdir -p $(or $(5),$(BUILD)/$(1))/logs $(or $(5),$(BUILD)/$(1))/reports
 	@echo "stream: $(1)"
 	@$(call timed,$(STREAMER) -zz -r flow/stream.py \
 	  -rd def_file=$(2) \
-	  -rd gds_file=$(BUILD)/$(1)/final.gds \
+	  -rd gds_file=$(or $(5),$(BUILD)/$(1))/final.gds \
 	  -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
 	  -rd lef_files="$(3)" \
 	  -rd cell_files="$(CELL_GDS)" \
 	  -rd empty_cells="$(4)" \
-	  > $(BUILD)/$(1)/logs/stream.log 2>&1,$(BUILD)/$(1)/reports/stream_runtime.txt) \
-	  && test -s $(BUILD)/$(1)/final.gds \
-	  || { tail -20 $(BUILD)/$(1)/logs/stream.log; exit 1; }
+	  > $(or $(5),$(BUILD)/$(1))/logs/stream.log 2>&1,$(or $(5),$(BUILD)/$(1))/reports/stream_runtime.txt) \
+	  && test -s $(or $(5),$(BUILD)/$(1))/final.gds \
+	  || { tail -20 $(or $(5),$(BUILD)/$(1))/logs/stream.log; exit 1; }
 endef
 
 # --------------------------------------------------------------------------
