@@ -362,20 +362,31 @@ in the spine. The integrating grid reaches the block on its M9 straps alone.
 --------------------
 
 The power of the workload run (300 widening multiply-accumulates with 27
-credits, at the typical corner) and the current that it draws from each rail
-at 0.7 V are given in the table below, from the sign-off runs of r28. Every
-figure includes the SRAMs, whose power is an estimate from their view.
+credits, at the typical corner) is computed by the sign-off runs at both
+levels. Each SRAM is counted at 8.0 mW. Its Liberty view gives 6.2 mW on the
+workload, nearly all of it the internal power of its two clock pins, which
+is spent in every cycle whatever the traffic. The partition's sign-off
+configuration adds to every instance the 1.8 mW that the specification
+assumes for an SRAM at full activity (*eupheme-opn specification*, section
+9.2), and the top counts each partition at the power of its own run. Both
+SRAM figures are estimates.
+
+The power and the current drawn from each rail at 0.7 V are given in the
+table below, as the sign-off runs of r28 count them and with each SRAM at
+the specification's 1.8 mW alone. The second pair of columns is derived
+from the per-instance power of the same runs, with each SRAM's 8.0 mW
+replaced by 1.8 mW.
 
 .. table:: Power and current per rail (r28)
 
-   ======================  ========  ============
-   Part                    Power     Current
-   ======================  ========  ============
-   One partition           42.1 mW   60.2 mA
-   Of it, the four SRAMs   32.0 mW   45.7 mA
-   Spine and top cells     8.4 mW    12.1 mA
-   Whole block             177.0 mW  252.8 mA
-   ======================  ========  ============
+   ======================  ==============  =========  ===============  =========
+   Part                    Sign-off power  Current    SRAMs at 1.8 mW  Current
+   ======================  ==============  =========  ===============  =========
+   One partition           42.1 mW         60.2 mA    17.3 mW          24.8 mA
+   Of it, the four SRAMs   32.0 mW         45.7 mA    7.2 mW           10.3 mA
+   Spine and top cells     8.4 mW          12.1 mA    8.4 mW           12.1 mA
+   Whole block             177.0 mW        252.8 mA   77.8 mW          111.2 mA
+   ======================  ==============  =========  ===============  =========
 
 The static drop on each rail is held to 2% of the supply (14 mV). The top's
 share is 1.5% (10.5 mV), from its M9 pins to the partitions' M5 pins and to
@@ -401,6 +412,12 @@ workload (*eupheme-opn project checks*, section 10.6). The sign-off command's
 own drop check at the top reads 3.95% and 3.90%, because it loads each
 partition onto one node at its centre (section 9.2). The drop of the
 integrating grid up to the M9 straps comes on top of the 2%.
+
+Every drop figure of this section was computed at the sign-off power, with
+each SRAM at 8.0 mW. They are therefore conservative by the difference to
+the specification's SRAM power, which is 24.8 mW a partition and 99.2 mW for
+the block in r28. The drop at the specification's SRAM power has not been
+computed.
 
 7 Resets and bring-up
 =====================
@@ -523,9 +540,11 @@ with what was done about each.
    ==========================================  ===================================================================
    The SRAM has a typical timing view only     Its delays carry 10% each way at every corner, and every figure
                                                on an SRAM path or the SRAMs' power is an estimate, as the
-                                               sign-off runs of r28 note. Its hold of 50 ps is met by padding
-                                               its inputs and by a clock tap 20 ps ahead of the registers,
-                                               within the partition's 50 ps of skew.
+                                               sign-off runs of r28 note. The power counts each SRAM at
+                                               8.0 mW, above the specification's 1.8 mW (section 6.2). The
+                                               SRAM's hold of 50 ps is met by padding its inputs and by a
+                                               clock tap 20 ps ahead of the registers, within the partition's
+                                               50 ps of skew.
    The configuration handshake needs the       Dropping a raised request across a core reset is safe only
    core period below half the ring period      because two core periods (1.786 ns) are shorter than one ring
                                                period (5 ns). The ratio holds in ``func`` and is a rule of the

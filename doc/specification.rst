@@ -761,7 +761,8 @@ The top is fed over its M9 supply pins, and each partition over its own M5
 supply pins. Of the 2% of static drop allowed on each rail, 1.5% is the
 top's share, measured from the M9 pins to the partitions' M5 pins and to
 the top's own cells, and 0.5% is the partition's, measured from its M5 pins
-to its cells. The two are added at every instance.
+to its cells. The two are added at every instance. Each SRAM is assumed to
+draw 1.8 mW at full activity, and the figure is an estimate.
 
 The SRAM macro needs 50 ps of hold at every corner and its clock pin is reached
 by a different part of the tree than the registers beside it. Its inputs are
