@@ -209,17 +209,17 @@ $(eval $(call top_stage,floorplan,$(TOP)/synth.v,,floorplan))
 $(eval $(call top_stage,pdn,$(TOP)/floorplan.odb,,pdn))
 $(eval $(call top_stage,scan_swap,$(TOP)/pdn.odb,,scan_swap))
 $(eval $(call top_stage,place,$(TOP)/scan_swap.odb,flow/scan_stitch.tcl,gplace place))
-# Every level from a clean checkout to GDS, its whole sign-off run, and the
-# project's own checks on the routed levels. Each step runs after a failure
-# too, and the target fails if any did.
+# Every level from a clean checkout to GDS, release 1.0's top with the
+# release 1.1 ECO on it, the whole sign-off runs of the partition and of the
+# ECO's top, and the project's own checks on the routed partition and the
+# ECO's top. Each step runs after a failure too, and the target fails if any
+# did. make top-signoff signs off release 1.0's top alone.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory pair-signoff || status=1; \
-	$(MAKE) --no-print-directory top-signoff || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory top-grid-share || status=1; \
-	$(MAKE) --no-print-directory port-buffers || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------
@@ -239,7 +239,7 @@ top-grid-share:
 	@mkdir -p $(GRID_OUT)
 	@timeout $(CHECK_TIMEOUT) python3 checks/top_grid_share.py --def $(GRID_TOP_DEF) --lef $(TOP_LEFS) \
 	  --rc-script $(PLATFORM)/setRC.tcl --resistance $(GRID_UPPER) \
-	  --partition-run $(GRID_PAIR_RUN) --top-run $(SIGNOFF_OUT)/opn_top \
+	  --partition-run $(GRID_PAIR_RUN) --top-run $(TOP_SIGNOFF) \
 	  > $(GRID_OUT)/result.txt 2>&1; \
 	  status=$$?; cat $(GRID_OUT)/result.txt; exit $$status
 
@@ -260,7 +260,7 @@ check-fault-grid:
 
 # Buffers behind the top ports wired straight to partition pins, from the
 # sign-off runs' netlists
-PORT_BUFFERS_TOP    ?= $(SIGNOFF_OUT)/opn_top/layout/final.v
+PORT_BUFFERS_TOP    ?= $(TOP_SIGNOFF)/layout/final.v
 PORT_BUFFERS_PAIR   ?= $(SIGNOFF_OUT)/opn_pair/layout/final.v
 PORT_BUFFERS_CONFIG ?= signoff/opn_top.toml
 PORT_BUFFERS_OUT    ?= $(CHECKS)/port_buffers
@@ -308,14 +308,15 @@ check-fault-port-buffers:
 
 FAULT_CHECKS += check-fault-grid check-fault-port-buffers
 
-# The release bars at both levels, after make signoff and make handoff:
-# nothing may be open.
+# The release bars at both levels of the current release, after make
+# signoff and make handoff: nothing may be open.
 .PHONY: release
 release:
 	@status=0; \
 	signoff run signoff/opn_pair.toml -j 8 --release --out $(BUILD)/signoff/opn_pair.release || status=1; \
-	signoff run signoff/opn_top.toml -j 8 --release --out $(BUILD)/signoff/opn_top.release || status=1; \
+	signoff run signoff/opn_top_eco.toml -j 8 --release --out $(BUILD)/signoff/opn_top_eco.release || status=1; \
 	exit $$status
 
 include flow/top_backend.mk
 include flow/handoff.mk
+include eco/eco.mk

@@ -7,9 +7,19 @@
 HANDOFF_LAYOUTS := $(BUILD)
 HANDOFF         := $(HANDOFF_LAYOUTS)/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
-HANDOFF_CHECKS  ?= $(HANDOFF_LAYOUTS)/checks
+HANDOFF_CHECKS  ?= $(HANDOFF_LAYOUTS)/checks_eco
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_LEVELS  := opn_pair opn_top
+
+# The top of the current release is the ECO's. Release 1.0's top is handed
+# off with HANDOFF_TOP_LAYOUT=$(BUILD)/opn_top HANDOFF_TOP_SDC=constraints
+# HANDOFF_CHECKS=$(BUILD)/checks.
+HANDOFF_TOP_LAYOUT ?= $(HANDOFF_LAYOUTS)/opn_top_eco
+HANDOFF_TOP_SDC    ?= $(HANDOFF_TOP_LAYOUT)/src/constraints
+HANDOFF_LAYOUT_opn_pair = $(HANDOFF_LAYOUTS)/opn_pair
+HANDOFF_LAYOUT_opn_top  = $(HANDOFF_TOP_LAYOUT)
+HANDOFF_SDC_opn_pair    = constraints
+HANDOFF_SDC_opn_top     = $(HANDOFF_TOP_SDC)
 
 HANDOFF_LIBS_slow    := $(SLOW_LIBS) $(SRAM_LIB)
 HANDOFF_LIBS_typical := $(TYPICAL_LIBS) $(SRAM_LIB)
@@ -22,7 +32,7 @@ HANDOFF_LIBS_fast    := $(FAST_LIBS) $(SRAM_LIB)
 # The final layouts are only read here. Their database and GDS have rules
 # whose checksums would start the layout again, so they are followed by
 # content through a checksum of their own.
-HANDOFF_SOURCES := $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb def v spef gds,$(HANDOFF_LAYOUTS)/$(level)/final.$(kind)))
+HANDOFF_SOURCES := $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb def v spef gds,$(HANDOFF_LAYOUT_$(level))/final.$(kind)))
 
 $(HANDOFF_WORK)/layouts.sum: FORCE
 	@for file in $(HANDOFF_SOURCES); do \
@@ -48,8 +58,8 @@ HANDOFF_TOP_VIEWS  := $(call handoff_views,opn_top,$(HANDOFF_TOP))
 # $(1) level, $(2) work folder
 define handoff_links
 	@mkdir -p $(2)
-	@ln -sfn $(abspath $(HANDOFF_LAYOUTS)/$(1)/final.odb) $(2)/final.odb
-	@ln -sfn $(abspath $(HANDOFF_LAYOUTS)/$(1)/final.spef) $(2)/final.spef
+	@ln -sfn $(abspath $(HANDOFF_LAYOUT_$(1))/final.odb) $(2)/final.odb
+	@ln -sfn $(abspath $(HANDOFF_LAYOUT_$(1))/final.spef) $(2)/final.spef
 endef
 
 $(HANDOFF_PAIR_VIEWS): private BUILD := $(HANDOFF_WORK)
@@ -63,12 +73,12 @@ $(HANDOFF_PAIR_VIEWS) &: $(HANDOFF_WORK)/layouts.sum $(PAIR_SDC) flow/views.tcl 
 HANDOFF_TOP_LEFS := $(LEFS) $(HANDOFF_PAIR)/opn_pair.lef
 
 $(HANDOFF_TOP_VIEWS): private BUILD := $(HANDOFF_WORK)
-$(HANDOFF_TOP_VIEWS) &: $(HANDOFF_WORK)/layouts.sum $(HANDOFF_PAIR_VIEWS) $(TOP_SDC) flow/views.tcl $(call LAYOUT_SCRIPTS,opn_top)
+$(HANDOFF_TOP_VIEWS) &: $(HANDOFF_WORK)/layouts.sum $(HANDOFF_PAIR_VIEWS) $(HANDOFF_TOP_SDC)/opn_top.func.sdc flow/views.tcl $(call LAYOUT_SCRIPTS,opn_top)
 	@rm -f $(HANDOFF_TOP_VIEWS)
 	$(call handoff_links,opn_top,$(HANDOFF_TOP))
-	$(call run_layout,opn_top,views,$(HANDOFF_TOP_LEFS),$(HANDOFF_LIBS_slow) $(HANDOFF_PAIR)/opn_pair_slow.lib,$(TOP_SDC),FLOW_VIEW_STAGE=final FLOW_VIEW_CORNER=slow,views_slow)
-	$(call run_layout,opn_top,views,$(HANDOFF_TOP_LEFS),$(HANDOFF_LIBS_typical) $(HANDOFF_PAIR)/opn_pair_typical.lib,$(TOP_SDC),FLOW_VIEW_STAGE=final FLOW_VIEW_CORNER=typical,views_typical)
-	$(call run_layout,opn_top,views,$(HANDOFF_TOP_LEFS),$(HANDOFF_LIBS_fast) $(HANDOFF_PAIR)/opn_pair_fast.lib,$(TOP_SDC),FLOW_VIEW_STAGE=final FLOW_VIEW_CORNER=fast,views_fast)
+	$(call run_layout,opn_top,views,$(HANDOFF_TOP_LEFS),$(HANDOFF_LIBS_slow) $(HANDOFF_PAIR)/opn_pair_slow.lib,$(HANDOFF_TOP_SDC)/opn_top.func.sdc,FLOW_VIEW_STAGE=final FLOW_VIEW_CORNER=slow,views_slow)
+	$(call run_layout,opn_top,views,$(HANDOFF_TOP_LEFS),$(HANDOFF_LIBS_typical) $(HANDOFF_PAIR)/opn_pair_typical.lib,$(HANDOFF_TOP_SDC)/opn_top.func.sdc,FLOW_VIEW_STAGE=final FLOW_VIEW_CORNER=typical,views_typical)
+	$(call run_layout,opn_top,views,$(HANDOFF_TOP_LEFS),$(HANDOFF_LIBS_fast) $(HANDOFF_PAIR)/opn_pair_fast.lib,$(HANDOFF_TOP_SDC)/opn_top.func.sdc,FLOW_VIEW_STAGE=final FLOW_VIEW_CORNER=fast,views_fast)
 
 # --------------------------------------------------------------------------
 # Delivered views
@@ -76,15 +86,19 @@ $(HANDOFF_TOP_VIEWS) &: $(HANDOFF_WORK)/layouts.sum $(HANDOFF_PAIR_VIEWS) $(TOP_
 
 $(HANDOFF)/netlist/%.v: $(HANDOFF_WORK)/layouts.sum
 	@mkdir -p $(dir $@)
-	cp $(HANDOFF_LAYOUTS)/$*/final.v $@
+	cp $(HANDOFF_LAYOUT_$*)/final.v $@
 
 # One set of extraction rules serves every corner, so each level has one
 # file of parasitics.
 $(HANDOFF)/spef/%.spef: $(HANDOFF_WORK)/layouts.sum
 	@mkdir -p $(dir $@)
-	cp $(HANDOFF_LAYOUTS)/$*/final.spef $@
+	cp $(HANDOFF_LAYOUT_$*)/final.spef $@
 
-$(HANDOFF)/sdc/%.sdc: constraints/%.sdc
+$(HANDOFF)/sdc/opn_pair.%.sdc: $(HANDOFF_SDC_opn_pair)/opn_pair.%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/sdc/opn_top.%.sdc: $(HANDOFF_SDC_opn_top)/opn_top.%.sdc
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -98,7 +112,7 @@ $(HANDOFF)/lef/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(1)_
 	@cmp -s $(2)/$(1).v $(HANDOFF)/netlist/$(1).v \
 	  || { echo "handoff: the view session's netlist of $(1) is not its final netlist"; exit 1; }
 	python3 flow/handoff_views.py --module $(1) --netlist $(HANDOFF)/netlist/$(1).v \
-	  --def $(HANDOFF_LAYOUTS)/$(1)/final.def --lef $(2)/$(1).lef \
+	  --def $(HANDOFF_LAYOUT_$(1))/final.def --lef $(2)/$(1).lef \
 	  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib)
 	cp $(2)/$(1).lef $(HANDOFF)/lef/
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib) $(HANDOFF)/lib/
@@ -121,7 +135,7 @@ $(HANDOFF_GDS) &: $(HANDOFF_WORK)/layouts.sum flow/handoff_gds.py
 	@echo "handoff: GDS"
 	@$(STREAMER) -zz -r flow/handoff_gds.py \
 	  -rd pair_gds=$(PAIR)/final.gds \
-	  -rd top_gds=$(TOP)/final.gds \
+	  -rd top_gds=$(HANDOFF_TOP_LAYOUT)/final.gds \
 	  -rd pair_out=$(HANDOFF)/gds/opn_pair.gds \
 	  -rd top_out=$(HANDOFF)/gds/opn_top.gds \
 	  -rd instances=4 \
@@ -150,9 +164,9 @@ handoff-reports:
 	  rm -rf $(HANDOFF)/checks/$$check && mkdir -p $(HANDOFF)/checks/$$check \
 	    && cp $$source/*.txt $(HANDOFF)/checks/$$check/ || exit 1; \
 	  echo "handoff: $$check: $$(tail -1 $$source/result.txt)"; \
-	  for level in $(HANDOFF_LEVELS); do \
-	    if test $$source/result.txt -ot $(HANDOFF_LAYOUTS)/$$level/final.def; then \
-	      echo "handoff: note: $$check results are older than the final layout of $$level"; \
+	  for layout in $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_LAYOUT_$(level))); do \
+	    if test $$source/result.txt -ot $$layout/final.def; then \
+	      echo "handoff: note: $$check results are older than the final layout in $$layout"; \
 	    fi; \
 	  done; \
 	done
