@@ -144,13 +144,19 @@ buffers stays on the register's own output.
 ----------------------------
 
 Fillers are removed and put back after the change. Timing repair may change
-the new cells and nets alone: every release 1.0 cell and net is set
-``dont_touch`` first. Repair at the placement estimate, with the flow's
-margins of 20 ps for setup and 8 ps for hold, adds buffers and sizes on the
-counted credit's net, which drives the scoreboard. The changed nets lose their
-wires and are routed again incrementally, and detailed routing must end with
-no violation. The script writes the final database, DEF, netlist and SPEF of
-the ECO's top.
+the new cells and the nets that the change touches, that is the new nets and
+the release 1.0 nets that now also feed a new cell. Every other cell and net
+is set ``dont_touch`` first. Repair runs at the placement estimate, with the
+flow's margins of 20 ps for setup and 8 ps for hold. It sized the new gates
+(the two NOR2 and the counted credit's AO31 to SLVT) and added ten buffers:
+seven on the count register outputs, which now also drive the guard, two on
+station 0's answer registers and one on the error.
+Fourteen inputs of thirteen release 1.0 cells moved behind those buffers,
+among them the scan inputs of ``credit_count[2]`` to ``credit_count[4]`` and
+of ``plan_dest_beats[0]``. No release 1.0 cell moved or changed size. The
+changed nets lose their wires and are routed again incrementally, and
+detailed routing must end with no violation. The script writes the final
+database, DEF, netlist and SPEF of the ECO's top.
 
 4 Constraints
 =============
@@ -169,12 +175,14 @@ changes.
 
 ``signoff/opn_top_eco.toml`` includes the top's locked limits unchanged. Its
 ``[frozen]`` table compares the ECO's final layout with release 1.0's final
-database and keeps placement, pins, pin order, outline, ports and the clock
-tree. Netlist and logic are left out because the change is functional, and
-base layers and layers because the new cells and their wires use them. Its
-goals add that no release 1.0 cell moves and that at most 40 cells are
-added; the locked latency and widening group goals stand as they are. The
-partition's configuration is release 1.0's.
+DEF, because the check's own database reader does not take the router's
+newer database schema. It keeps placement, pins, pin order, outline, ports
+and the clock tree, with the three new registers excepted from the clock
+tree, whose sinks they are. Netlist and logic are left out because the
+change is functional, and base layers and layers because the new cells and
+their wires use them. Its goals add that no release 1.0 cell moves and that
+at most 40 cells are added; the locked latency and widening group goals
+stand as they are. The partition's configuration is release 1.0's.
 
 ``make signoff`` rebuilds release 1.0 and applies the ECO, and runs the
 partition's configuration, the ECO's configuration, and every own check on

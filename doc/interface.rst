@@ -197,7 +197,8 @@ accepts either outcome and checks that the result is consistent.
    reset                             ``CREDIT_ERROR`` is cleared.
    First cycle after a core reset    ``op_ready`` is low; an operation offered then is accepted
                                      once the partitions have left reset and the configuration
-                                     has arrived. ``fma_credit`` counts from this cycle.
+                                     has arrived. ``fma_credit`` is ignored until the core
+                                     leaves reset, two cycles after ``rst_n`` rises.
    First ring cycle after a ring     A frame entering ``ring_in`` at the first ``ring_clk`` edge
    reset                             after the synchronized reset has released is answered
                                      normally.
@@ -228,28 +229,37 @@ credits.
                                   it was extra, the last due credit
                                   is dropped later and sets
                                   ``CREDIT_ERROR``.
-   Extra credit while credits     Counted, and the oldest pending      The same, but the last due credit
-   are reserved                   write is released early. The last    lifts the count to 28.
-                                  due credit is dropped and sets
+   Extra credit while credits     Counted. Until a credit is dropped,  The same, but the last due credit
+   are reserved                   every pending write is released one  lifts the count to 28, and the
+                                  credit early and an operation can    offset never ends.
+                                  be accepted one credit short. Once
+                                  every reserved credit is back, the
+                                  last due one is dropped and sets
                                   ``CREDIT_ERROR``.
    Repeated extra credits at      Each is dropped. The count stays     The count rises to 31 and wraps to
    count 27                       27.                                  0; operations with more beats than
                                                                        the count are never accepted.
    Credit during a core reset     Ignored. ``CREDIT_ERROR`` is         The same, without the bit.
                                   cleared by the reset.
-   Credit in the first cycle      Judged in the next cycle at count    Counted: the count becomes 28.
-   after a core reset             27, so dropped, and
-                                  ``CREDIT_ERROR`` is set.
+   Credit in the two cycles       Ignored, as during the reset.        The same.
+   after ``rst_n`` rises
+   First credit after the core    Judged at count 27, so dropped, and  Counted: the count becomes 28.
+   leaves reset                   ``CREDIT_ERROR`` is set.
    ``CREDIT_ERROR`` set during a  In the snapshot if it was set by     Bit 7 reads as zero.
    snapshot in flight             the cycle in which the core copies
                                   the counters, else in the next
                                   snapshot. ``STATUS`` bit 7 changes
-                                  only when a snapshot completes.
+                                  only when the ring captures a
+                                  snapshot, a few ring cycles before
+                                  ``SNAP_DONE`` rises.
    Ring reset with                The ring reset clears bit 7. The     Bit 7 reads as zero.
    ``CREDIT_ERROR`` set           core keeps the error, and the next
                                   snapshot reads it as 1 again.
    Core reset with                The core's bit is cleared. Bit 7     Bit 7 reads as zero.
-   ``CREDIT_ERROR`` set           keeps the last snapshot's value
-                                  until a snapshot completes after
-                                  the reset.
+   ``CREDIT_ERROR`` set           keeps its value until the ring
+                                  captures a snapshot. One that the
+                                  ring started before it saw the
+                                  reset can capture the cleared bit
+                                  during the reset. A request made
+                                  during the reset fails.
    =============================  ===================================  ===================================

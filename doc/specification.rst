@@ -497,13 +497,23 @@ beats from ``FMA_CREDITS`` as if no credit had come. Only a core reset clears
 ``CREDIT_ERROR``.
 
 An extra credit that arrives while credits are reserved looks like a due one.
-It is counted and releases the oldest pending write, so the register of that
-beat can be read before the FMA lanes write it. The count then stands one
-above the credits really free, and the last due credit finds it at
-``FMA_CREDITS`` and is dropped, which sets ``CREDIT_ERROR``. The guard
-therefore keeps the count and the scoreboard in step and reports every extra
-credit once all reserved credits have returned, but it cannot protect the
-data of a beat released early.
+It is counted, and from then on the count stands one above the credits
+really free and the scoreboard releases each pending write one credit early.
+Until a credit is dropped, a register can be read before the FMA lanes write
+it, and an operation can be accepted one credit short, so that the FMA lanes
+receive a beat that they gave no credit for. The error shows only when the
+count would pass ``FMA_CREDITS``, which is once every reserved credit has
+returned: the last due credit is then dropped, which restores the count and
+the scoreboard and sets ``CREDIT_ERROR``. Under continuous traffic that can
+be long after the extra credit. The guard therefore bounds the count and
+reports every extra credit, but it cannot protect the beats between an extra
+credit and the drop that answers it.
+
+The core leaves reset two cycles after ``rst_n`` rises, through its reset
+synchronizer (section 6.2), and credits in those two cycles are ignored. The
+first credit that the core judges after a reset finds the count at
+``FMA_CREDITS``, because no operation can be accepted before the
+configuration has arrived, so it is dropped and sets ``CREDIT_ERROR``.
 
 ``CREDIT_ERROR`` reaches the ring in the counter snapshot (section 7.2) and
 reads as ``STATUS`` bit 7. The outcome of each case in which an extra credit
@@ -514,9 +524,9 @@ Release 1.0 counts every credit. An extra credit at a full count lifts the
 five-bit count above ``FMA_CREDITS``, and it also moves the scoreboard's read
 pointer one entry ahead of its writes. The sequencer then accepts operations
 without credits, and after four more extras with no acceptance between them
-the count wraps to zero, and
-operations with more destination beats than the count are never accepted
-again. Only the simulation assertion ``credit_overflow`` reports it.
+the count wraps to zero, and operations with more destination beats than the
+count are never accepted again. Only the simulation assertions
+``credit_overflow`` and ``credit_without_write`` report it.
 
 6 Clocks, resets and modes
 ==========================
@@ -628,11 +638,13 @@ in all four partitions in the same cycle.
 
 A write to ``SNAPSHOT`` requests, by the same kind of handshake, a copy of the
 four conflict counters, the mismatch bit and the credit error bit, which the
-core takes on the first synchronized request. Reads of ``CONFLICTS_0..3`` and
-of ``PLAN_MISMATCH`` and ``CREDIT_ERROR`` in ``STATUS`` return the values of
-the last completed snapshot. A ring reset clears them, and the next snapshot
-reads the core's bits again. A core reset clears the core's bits but leaves
-the ring's copy until the next snapshot completes.
+core takes on the first synchronized request. The ring captures the copy on
+the synchronized acknowledge, a few ring cycles before ``SNAP_DONE``
+rises, and reads of ``CONFLICTS_0..3`` and of ``PLAN_MISMATCH`` and
+``CREDIT_ERROR`` in ``STATUS`` return the last captured values. A ring reset
+clears them, and the next snapshot reads the core's bits again. A core reset
+clears the core's bits. A snapshot that the ring started before it saw the
+core reset can still complete during the reset and capture the cleared bits.
 
 8 Floorplan
 ===========
