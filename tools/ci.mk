@@ -2,7 +2,7 @@
 # ci.mk: the checks that every landing runs
 # ==========================================================================
 
-CI_STEPS := pair-bench top-bench top-mutants-coverage pair-place pair-check \
+CI_STEPS := pair-bench eco-bench eco-mutants-coverage pair-place pair-check \
   pair-eqcheck pair-early top-synth top-early
 
 # Every step runs, also after a failure, and the last line counts them.
@@ -29,18 +29,20 @@ ci:
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
-# Sign-off's lock, design and bench checks at both levels
+# Sign-off's lock, design and bench checks at the partition and on the
+# patched sources of the release 1.1 top, in place of release 1.0's top
 ci-pair-bench:
 	signoff run signoff/opn_pair.toml --only lock,design,bench --out $(BUILD)/signoff/opn_pair.bench
 
-ci-top-bench:
-	signoff run signoff/opn_top.toml --only lock,design,bench --out $(BUILD)/signoff/opn_top.bench
+ci-eco-bench:
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/opn_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/opn_top_eco.bench
 
-# Mutants drawn over every module of the design, the partition's modules
-# among them, tested where they stand; coverage of all runs since the RTL
-# freeze
-ci-top-mutants-coverage:
-	signoff run signoff/opn_top.toml --only mutants,coverage -j 6 --out $(BUILD)/signoff/opn_top.mutants
+# Mutants drawn over every module of the patched design, the partition's
+# modules among them, tested where they stand; coverage of all runs
+ci-eco-mutants-coverage:
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/opn_top_eco.toml --only mutants,coverage -j 6 --out $(BUILD)/signoff/opn_top_eco.mutants
 
 # The partition through global placement, and its floorplan and scan rules
 ci-pair-place:
