@@ -140,3 +140,47 @@ below.
    17   ``test=credits``                            Passed in both sign-off runs
    18   ``test=op_port``                            Passed in both sign-off runs
    ===  ==========================================  ==============================================
+
+5 Review of the release 1.1 change
+==================================
+
+The credit guard of release 1.1 (specification 5.4, ``doc/eco.rst``) was
+reviewed before its release by a reader who had no part in it and got the
+requirements, the changed sections and the ECO plan. The reader worked the
+cases of the change through the RTL patch, the change list and the budgets,
+with cycle-level simulation where behaviour was in question. The findings
+are given in the table below, with their fixes.
+
+.. table:: Review of the credit guard
+
+   ===  ==========================================  ========  ==============================================  ==================================
+   No.  Failing case                                Severity  Fix                                             Cover
+   ===  ==========================================  ========  ==============================================  ==================================
+   19   An extra credit while credits are reserved  serious   Specification 5.4 and the interface table give  ``test=credit_guard`` (extra
+        leaves every later pending write released             the whole outcome: writes released one credit   credit in mid-traffic, error after
+        one credit early and lets an operation in             early and acceptance one credit short until a   the traffic drains)
+        one credit short until a credit is                    credit is dropped
+        dropped; the documents named only the
+        oldest write
+   20   Credits in the two cycles after ``rst_n``   moderate  Both tables and specification 5.4 say that      ``test=credit_guard`` (credits
+        rises are ignored by the reset                        credits are ignored until the core leaves       around the end of a core reset)
+        synchronizer; both columns of the table               reset and that the first judged credit is
+        and an older row said otherwise                       dropped
+   21   The pending rows are keyed to ``opn_top``   moderate  Rows for ``opn_top_eco`` with the ECO run's     The ECO's sign-off verdict (OPEN
+        and do not cover the ECO's configuration,             figures                                         on the two tool rows)
+        so its run fails on the two tool rows
+   22   The bench patch was missing and the make    serious   ``eco/bench.patch`` with ``test=credit_guard``  Sign-off bench and mutants of the
+        include skipped it silently                           in the ECO's design file, listed in             ECO's configuration
+                                                              ``eco/eco.mk`` without a wildcard
+   23   ``STATUS`` bit 7 changes when the ring      minor     Specification 7.2 and the table say that the    ``test=credit_guard`` (bit 7 read
+        captures the snapshot, before                         bit follows the ring's capture, and that a      after each snapshot)
+        ``SNAP_DONE`` rises, and a snapshot in                snapshot started before a core reset can
+        flight at a core reset can capture the                capture the cleared bit
+        cleared bit; the table said otherwise
+   24   The ECO plan said the repair touched new    minor     ``doc/eco.rst`` 3.4 lists what the repair       Sign-off ``frozen`` check: 23
+        nets only, but it buffered the count                  changed: the count outputs' buffers and the 14  cells added, none moved or resized
+        outputs and moved 14 inputs of release 1.0            inputs moved behind them
+        cells behind the buffers
+   25   Release 1.0's outcome named one assertion;  minor     Specification 5.4 names both                    ``test=credit_guard`` fails on
+        ``credit_without_write`` fires as well                                                                release 1.0's RTL
+   ===  ==========================================  ========  ==============================================  ==================================
