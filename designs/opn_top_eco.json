@@ -86,7 +86,8 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=op_port"
+      "+test=op_port",
+      "+test=credit_guard"
     ]
   },
   "spec": "doc/specification.rst",

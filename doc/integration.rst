@@ -479,8 +479,20 @@ accepted. The FMA rows must therefore take up to 27 outstanding beats. With
 fewer credits in circulation, down to 8, every operation completes at a lower
 rate. The 27 credits sustain back-to-back widening operations with a return
 delay R of 2 cycles (O + R + 21 credits in general). Credits returned during a
-core reset are ignored, and ``fma_credit`` counts from the first cycle after
-it.
+core reset are ignored, and so are those in the two cycles after ``rst_n``
+rises, while the reset passes the core's synchronizer.
+
+From release 1.1 the count never exceeds 27. A credit that finds the count at
+27 has no reservation to return to: it is dropped, releases no pending write,
+and sets the sticky ``CREDIT_ERROR``, which a core reset alone clears and
+which reads as ``STATUS`` bit 7 after the next counter snapshot. An extra
+credit that comes while credits are reserved cannot be told from a due one.
+Until the count reaches 27 again, every pending write is then released one
+credit early and an operation can be accepted one credit short, and the last
+due credit is dropped and sets the bit (*eupheme-opn specification*, section
+5.4). The FMA rows must therefore never return more credits than beats, and
+``CREDIT_ERROR`` reports when they did. Release 1.0 counts every credit, so an
+extra one leaves the count and the scoreboard out of step for good.
 
 The FMA lanes return credits in the order of the destination beats, and must
 write each beat's result into the register file at most ``FMA_WRITE_DELAY``
@@ -611,8 +623,11 @@ top does not meet the release bars while they stand open.
 =================
 
 ``make handoff`` writes the views of both final layouts into
-``build/handoff/``, without running any layout stage again. The files are
-given in the table below.
+``build/handoff/``, without running any layout stage again. From release 1.1
+the top's views are those of the ECO's top (``build/opn_top_eco/``), with its
+constraints from the patched copy of the sources; release 1.0's top is
+handed off with ``HANDOFF_TOP_LAYOUT=build/opn_top HANDOFF_TOP_SDC=constraints
+HANDOFF_CHECKS=build/checks``. The files are given in the table below.
 
 .. table:: Hand-off views
 

@@ -207,11 +207,12 @@ accepts either outcome and checks that the result is consistent.
 An FMA credit that no operation has reserved is extra. The count never
 exceeds ``FMA_CREDITS`` (specification 5.4): a credit is judged in the cycle
 after it is on ``fma_credit``, against the count before that cycle's
-acceptance, and is dropped if the count stands at ``FMA_CREDITS``. The cases
+reservation, and is dropped if the count stands at ``FMA_CREDITS``. The cases
 in which an extra credit meets another request are given in the table below,
-with the outcome in release 1.0 beside each. Credits and counts are those of
-the check cycle, and the count is ``FMA_CREDITS`` (27) less the reserved
-credits.
+with the outcome in release 1.0 beside each. An operation accepted in cycle a
+takes its credits in a+1, and "the same cycle" below means a credit judged in
+a+1, which is one driven on ``fma_credit`` in a. The count is
+``FMA_CREDITS`` (27) less the reserved credits.
 
 .. table:: Extra FMA credits
 

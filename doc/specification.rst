@@ -488,12 +488,16 @@ operation completes correctly at a lower rate.
 5.4 Credit guard
 ----------------
 
-The count never exceeds ``FMA_CREDITS``. A credit on ``fma_credit`` in cycle
-x is judged in x+1 against the count before that cycle's acceptance. If the
-count stands at ``FMA_CREDITS`` then, no credit is reserved and the credit is
-extra: it is dropped, it releases no pending write, and it sets the sticky
-``CREDIT_ERROR`` bit at the end of x+1. An acceptance in x+1 reserves its
-beats from ``FMA_CREDITS`` as if no credit had come. Only a core reset clears
+The count never exceeds ``FMA_CREDITS``. An operation accepted in cycle a
+takes its credits from the count at the end of a+1. A credit on
+``fma_credit`` in cycle x is judged in x+1 against the count at the start of
+that cycle, before any reservation that x+1 makes. If the count stands at
+``FMA_CREDITS`` then, no credit is reserved and the credit is extra: it is
+dropped, it releases no pending write, and it sets the sticky
+``CREDIT_ERROR`` bit at the end of x+1. An operation whose credits are taken
+in x+1 reserves its beats from ``FMA_CREDITS`` as if no credit had come. A
+credit driven in the acceptance cycle a, or in a-1, is therefore judged
+before that operation's reservation. Only a core reset clears
 ``CREDIT_ERROR``.
 
 An extra credit that arrives while credits are reserved looks like a due one.

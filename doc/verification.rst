@@ -55,7 +55,34 @@ back to put fewer than ``FMA_CREDITS`` in circulation. A written register
 takes a new value, so a read that comes before the write returns the old
 one.
 
-1.2 Configuration candidates
+The FMA lanes can also return extra credits, which no operation has
+reserved. An extra credit takes its cycle on ``fma_credit``, and a due credit
+waits for the next cycle.
+
+1.2 Credit count
+----------------
+
+The bench keeps the credit count of specification 5.4 from the credits that
+it returns. Each cycle judges the credit of the cycle before. At a count of
+``FMA_CREDITS`` the credit is dropped and sets ``CREDIT_ERROR``, and
+otherwise it is counted and releases the oldest pending FMA write. An
+operation reserves its beats in its check cycle, one cycle before
+``op_ready``, and must not have more beats than the count. The core sees the
+reset port through its two-stage synchronizer, so the bench takes the core
+to be in reset from the second cycle after ``rst_n`` falls to the first
+cycle after it rises, and ignores the credits of those cycles. The
+specification takes an operation's credits from the count in the cycle after
+its acceptance, two cycles after its check cycle (section 5.4), but the bench
+reserves them in the check cycle. In the two cycles between, it allows the
+higher count and either outcome for the error of a credit that meets a count
+full before the acceptance. The RTL drops such a credit and sets
+``CREDIT_ERROR`` at once, as the specification says, and the bench does not
+hold it to that.
+
+The count gives the cycles from which ``CREDIT_ERROR`` may and must be set
+in the core. A core reset clears both.
+
+1.3 Configuration candidates
 ----------------------------
 
 The configuration that an operation uses is fixed at acceptance but reaches
@@ -101,9 +128,11 @@ state (section 6).
 
 At each acceptance the bench checks that the operation's first source beat
 follows every earlier operation's source cycles, that no two source beats
-share a cycle, and that the credits reserved do not exceed ``FMA_CREDITS``
-(specification, sections 5.2 and 5.3). At each source beat it checks that no
-register read has a pending FMA write (5.3). At the end of each operation it
+share a cycle, and that the operation has no more beats than the credit
+count of section 1.2 (specification, sections 5.2 to 5.4). At each source
+beat it checks that no register read has a pending FMA write, where a write
+ends ``FMA_WRITE_DELAY`` + 1 cycles after the credit that released it (5.3,
+5.4). At the end of each operation it
 checks its first read against the last read of the operation before, its
 first staging write against the last read of the operation two before (the
 same group), and that a changed bank map was applied only after the earlier
@@ -115,10 +144,18 @@ station and frames already answered pass unchanged, every other command byte
 comes back with done set and the expected not-ready bit, the data byte of a
 write passes unchanged, and ``ring_out`` is zero through a ring reset. Reads
 of ``BANK_MAP`` and ``ROUND_MODE`` must return the register model, and
-``STATUS`` bit 7 and ``MAP_REFUSED`` are checked at every ``STATUS`` read.
+``CREDIT_ERROR`` and ``MAP_REFUSED`` are checked at every ``STATUS`` read.
+A ring reset clears the bench's copy of ``CREDIT_ERROR``, and each completed
+snapshot sets it to the value that the core held when it copied the
+counters. The copy falls between the cycle in which the ``SNAPSHOT`` data
+byte entered the ring and the cycle in which ``SNAP_DONE`` is read, and the
+bit must be 1 if the error was set before that interval and 0 if it was set
+after it.
 During a snapshot the bench reads ``STATUS`` in back-to-back frames and
 fails a read that shows ``SNAP_DONE`` beside ``SNAP_BUSY``, or loses
-``SNAP_DONE`` once set. The four ``CONFLICTS`` registers must be equal and
+``SNAP_DONE`` once set. ``CREDIT_ERROR`` may change once in these reads, from
+the old value to the copied one, and every read with ``SNAP_DONE`` must show
+the copied value. The four ``CONFLICTS`` registers must be equal and
 lie between the conflict cycles of the operations completed and of those
 accepted before the snapshot.
 
@@ -132,43 +169,47 @@ review (*Design review findings*, sections 2 and 3) that each one covers.
 
 .. table:: Bench runs
 
-   ====================  ======  ===============================================================  ========
-   Run                   Cycles  Contents                                                         Findings
-   ====================  ======  ===============================================================  ========
-   ``test=workload``     2,553   300 widening multiply-accumulates on four-register groups with   1, 3, 11
-                                 27 credits; the south port must be busy in every cycle of the
-                                 steady state; prints ``FIGURE latency_cycles``,
-                                 ``FIGURE widen_group_cycles`` and ``FIGURE cycles``
-   ``test=classes``      4,280   Every function code (reserved codes included), size, element     12, 15
-                                 width and rounding-mode field, on edge-biased values, with
-                                 random gaps, credit delays and early FMA writes
-   ``test=edges``        6,656   Directed FP and integer edge words for every function, mode and
-                                 width; FP narrowing with the ring's default of every mode;
-                                 results below the normal range for every shift distance and
-                                 every bit position of the shifted field, in every lane and
-                                 operand, under round-to-odd
-   ``test=conflicts``    6,564   Seven bank maps with conflicts, and seven that put two slots in  3
-                                 each bank with each of slots 0 to 2 as the lower one; refused
-                                 maps; counter saturation at 255
-   ``test=credits``      2,326   Random credit delays of 1 to 14 cycles; 8 credits in             11, 17
-                                 circulation; operations three cycles apart up to the credit
-                                 limit, each short by one credit; one to three credits
-                                 circulating
-   ``test=hazards``      11,082  Writer and reader pairs (wrapping groups, narrow shift           16
-                                 operands, in-place groups); chained traffic on shared
-                                 registers; one pending register in a group of two, four or
-                                 eight from every start, through both operands
-   ``test=ring``         2,152   Register reads, snapshots and map and mode changes under         4, 10
-                                 traffic; frames for no station and frames already answered
-   ``test=core_reset``   15,735  Core resets of 1 to 300 cycles under traffic; ring accesses and  5, 6, 9,
-                                 a refused snapshot in reset; reset with bank maps one bit from   14
-                                 the reset value; resets while a transfer is in flight; writes
-                                 that land in a reset; resets across a write
-   ``test=ring_reset``   831     Ring resets with a map and a mode write in flight; a frame in    5, 6
-                                 the reset and one in the first cycle after it
-   ``test=op_port``      1,254   Operations withdrawn after one and two cycles; back-to-back      2, 18
-                                 operations; reserved codes; every size of every class
-   ====================  ======  ===============================================================  ========
+   ======================  ======  ===============================================================  ========
+   Run                     Cycles  Contents                                                         Findings
+   ======================  ======  ===============================================================  ========
+   ``test=workload``       2,553   300 widening multiply-accumulates on four-register groups with   1, 3, 11
+                                   27 credits; the south port must be busy in every cycle of the
+                                   steady state; prints ``FIGURE latency_cycles``,
+                                   ``FIGURE widen_group_cycles`` and ``FIGURE cycles``
+   ``test=classes``        4,280   Every function code (reserved codes included), size, element     12, 15
+                                   width and rounding-mode field, on edge-biased values, with
+                                   random gaps, credit delays and early FMA writes
+   ``test=edges``          6,656   Directed FP and integer edge words for every function, mode and
+                                   width; FP narrowing with the ring's default of every mode;
+                                   results below the normal range for every shift distance and
+                                   every bit position of the shifted field, in every lane and
+                                   operand, under round-to-odd
+   ``test=conflicts``      6,564   Seven bank maps with conflicts, and seven that put two slots in  3
+                                   each bank with each of slots 0 to 2 as the lower one; refused
+                                   maps; counter saturation at 255
+   ``test=credits``        2,326   Random credit delays of 1 to 14 cycles; 8 credits in             11, 17
+                                   circulation; operations three cycles apart up to the credit
+                                   limit, each short by one credit; one to three credits
+                                   circulating
+   ``test=hazards``        11,082  Writer and reader pairs (wrapping groups, narrow shift           16
+                                   operands, in-place groups); chained traffic on shared
+                                   registers; one pending register in a group of two, four or
+                                   eight from every start, through both operands
+   ``test=ring``           2,152   Register reads, snapshots and map and mode changes under         4, 10
+                                   traffic; frames for no station and frames already answered
+   ``test=core_reset``     15,735  Core resets of 1 to 300 cycles under traffic; ring accesses and  5, 6, 9,
+                                   a refused snapshot in reset; reset with bank maps one bit from   14
+                                   the reset value; resets while a transfer is in flight; writes
+                                   that land in a reset; resets across a write
+   ``test=ring_reset``     831     Ring resets with a map and a mode write in flight; a frame in    5, 6
+                                   the reset and one in the first cycle after it
+   ``test=op_port``        1,254   Operations withdrawn after one and two cycles; back-to-back      2, 18
+                                   operations; reserved codes; every size of every class
+   ``test=credit_guard``   15,248  Extra FMA credits at the full count, around the check cycle of
+                                   an acceptance, while credits are reserved, in and after a core
+                                   reset and while a snapshot is in flight; ``CREDIT_ERROR``
+                                   through snapshots, ring and core resets (section 3.2)
+   ======================  ======  ===============================================================  ========
 
 Findings 7, 8 and 13 are timing and floorplan findings, which the bench does
 not cover. The cycle counts are those of the two-state runs.
@@ -222,6 +263,64 @@ high when the core's reset ends. The design meets it. The other cases need
 no such assumption, because a reset of eight core cycles or more is longer
 than a ring cycle, so the ring must see it, and only a transfer loaded after
 that may make the configuration valid.
+
+3.2 Credit guard
+----------------
+
+The ``credit_guard`` run holds the credit guard of specification 5.4 to the
+table of extra FMA credits (*eupheme-opn interface*, section 4). Besides the
+checks of section 2, it measures the credit count at the ports: with every
+credit held back, one-beat operations are offered until the count is used
+up, and exactly ``FMA_CREDITS`` of them must be accepted. Each ``STATUS``
+bit 7 named below is read after a snapshot. The cases are listed in the table
+below, in the order of the run.
+
+.. table:: Credit guard cases
+
+   ======================  ===============================================  ==========================================
+   Case                    Stimulus                                         Expected
+   ======================  ===============================================  ==========================================
+   Due credit in the       A held-back credit returned in the check         Accepted in the cycle after the check;
+   check cycle             cycle of an eight-beat operation, at counts 7    bit 7 clear
+                           and 26
+   Extra credit, count 26  Extra credit in the check cycle, the due         Accepted in the cycle after the check;
+                           credits held back                                bit 7 clear until the due credits return,
+                                                                            then set, count 27
+   Extra credit, count 27  Extra credit from one cycle before to two        Accepted in the cycle after the check;
+                           cycles after the check cycle, the due credits    bit 7 set at once up to the check cycle,
+                           held back, each after a core reset               count 27
+   Core reset              Core reset with the error set                    Bit 7 stays 1 until the first snapshot
+                                                                            after the reset, which reads 0
+   Full count              One extra credit at the idle port, then two      Count 27; bit 7 set and kept through a
+                           writer and reader pairs                          later snapshot; no early read
+   Ring reset              Ring reset with the error set                    Bit 7 reads 0 until the next snapshot,
+                                                                            which reads 1
+   Repeated                Six extra credits in consecutive cycles, then    Count 27; 30 widening groups keep the
+                           four every second cycle                          south port busy
+   Credits reserved        Extra credit while both credits of a             A reader of the first register is
+                           two-register write are held back                 accepted and one of the second is not;
+                                                                            bit 7 clear until the due credits return
+   Traffic                 Six extra credits at random times in traffic,    Count 27 and bit 7 set after the traffic
+                           credit delays of 1 to 8 cycles
+   In a core reset         Extra credits in cycles 0, 1, 2, 6 and 11 of a   Bit 7 clear after the reset; count 27
+                           reset of 12 cycles
+   After a core reset      One extra credit 0 to 3 cycles after ``rst_n``   Ignored at 0 and 1, where the core is
+                           rises                                            still in reset; bit 7 set at 2 and 3;
+                                                                            count 27
+   Snapshot in flight      One extra credit at the full count 4 to 24       Bit 7 set in this snapshot or else in
+                           cycles after the ``SNAPSHOT`` data byte          the next; both outcomes must occur
+                           entered the ring, after a core reset
+   ======================  ===============================================  ==========================================
+
+The run ends with 30 widening groups that must keep the south port busy,
+as in the workload run, and prints how many extra credits the count model
+dropped, counted or left open, and how many ``STATUS`` reads showed the new
+bit 7 beside ``SNAP_BUSY``.
+
+The run was seen to fail on the release 1.0 RTL (commit f3423d2), where the
+first snapshot after an extra credit reads bit 7 as 0, an operation of one
+beat is accepted with 28 beats outstanding, and 28 one-beat operations are
+accepted on 27 credits.
 
 4 Mutants
 =========
@@ -308,6 +407,46 @@ changes a port of the top in a way that the specification determines.
                                                          gives no cycle after which they must stop.
    ========  ===  =====================================  =======================================================
 
+4.1 Credit guard mutants
+------------------------
+
+The mutants of the credit guard are unified diffs against ``rtl/`` in
+``tests/cases/credit_guard_mutants/``. ``make -f eco/mutants.mk
+credit-guard-mutants`` copies the sources once unchanged and once for each
+mutant, applies the patch and runs ``test=credit_guard`` alone in the
+four-state simulator (``MUTANT_TARGET=bench-verilator`` selects the
+two-state one). The unchanged copy must pass, and every mutant must end with
+BENCH FAIL from the bench's own checks. A patch that does not apply, a build
+that fails, a run without a verdict, or a mutant seen only by an assertion
+of the RTL fails the target. The mutants and the first check that failed
+on each are listed in the table below.
+
+.. table:: Credit guard mutants
+
+   ======================================  ===================================  ==================================
+   Mutant                                  Change                               First failing check
+   ======================================  ===================================  ==================================
+   ``01_guard_removed``                    Every credit counted and popped,     Operation of one beat accepted at
+                                           the error still set                  a count of 0, probe 28
+   ``02_dropped_credit_pops_scoreboard``   A dropped credit pops the            Reader never accepted, no idle
+                                           scoreboard
+   ``03_error_not_sticky``                 The error follows the last credit    Bit 7 reads 0 after the due
+                                                                                credits return
+   ``04_error_kept_in_core_reset``         A core reset keeps the error         First snapshot after a core reset
+                                                                                reads 1
+   ``05_hold_bit_not_loaded``              The snapshot's hold bit is never     Unknown ``ring_out`` (four-state);
+                                           loaded                               bit 7 reads 0 (two-state)
+   ``06_status_bit_reads_mismatch``        Bit 7 shows the copied               Bit 7 reads 0 after the due
+                                           ``PLAN_MISMATCH``                    credits return
+   ``07_compare_credits_minus_one``        Credits dropped at 26                Bit 7 reads 1 after due credits
+                                                                                only
+   ``08_ring_reset_keeps_bit``             A ring reset keeps bit 7             ``STATUS`` after a ring reset
+   ``09_bit_follows_hold_register``        Bit 7 loads from the hold register   ``STATUS`` after a ring reset
+                                           in every ring cycle
+   ======================================  ===================================  ==================================
+
+All nine were caught and the unchanged copy passed. The target took 52 s.
+
 5 Coverage
 ==========
 
@@ -362,10 +501,12 @@ The results are given in the table below.
 7 Run time
 ==========
 
-The ten runs take 2.9 s together in the two-state simulator on this
-machine, against the 40 s allowed, and 5.1 s as the sign-off command
-measures them (figure ``rtl_simulation_s`` of the whole sign-off run of
-``opn_top``). The ``core_reset`` run is the longest, at 0.8 s.
+The eleven runs take 3.6 s together in the two-state simulator on this
+machine (``make bench-verilator``), against the 40 s allowed. The
+``core_reset`` run is the longest, at 0.8 s, and ``credit_guard`` takes
+0.7 s. The ten runs before ``credit_guard`` took 5.1 s as the sign-off
+command measures them (figure ``rtl_simulation_s`` of the whole sign-off run
+of ``opn_top``), and the eleven have not been measured that way.
 
 8 What the bench does not check
 ===============================
@@ -396,3 +537,24 @@ only when it has stopped.
 Beats of operations cancelled by a core reset are not judged in the first
 eight cycles of the reset, where the specification lets the FMA lanes
 discard them (survivor 105 of the partition).
+
+The cycle in which the core copies the counters for a snapshot is not seen
+at the ports. An error set between the ``SNAPSHOT`` write and ``SNAP_DONE``
+may therefore be in either snapshot, and a hold register that took the
+error a few cycles later than the counters would not be found.
+
+``STATUS`` bit 7 takes the copied value while ``SNAP_BUSY`` still reads 1,
+in the first read after the ``SNAPSHOT`` write (0x85 before 0x89), when the
+ring captures the snapshot (specification 7.2). The bench accepts the change
+from the first read of the snapshot on and prints the number of such reads,
+but it does not require the change before ``SNAP_DONE``.
+
+A credit judged in the cycle in which an operation's credits are taken, at
+a count that was full before the acceptance, is dropped at once by the
+design, as specification 5.4 gives it. The bench accepts that or a counted
+credit (section 1.2), and prints which it saw.
+
+A credit in the cycle in which ``rst_n`` rises or in the next one is ignored
+by the design, because the core is still in reset behind its synchronizer,
+and the first credit after that is dropped. The bench requires both, as the
+table of extra FMA credits gives them.

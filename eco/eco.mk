@@ -6,7 +6,7 @@ ECO     := $(BUILD)/opn_top_eco
 ECO_SRC := $(ECO)/src
 
 # The frozen sources stay as they are: the patches apply to a copy.
-ECO_PATCHES := eco/rtl.patch eco/constraints.patch $(wildcard eco/bench.patch)
+ECO_PATCHES := eco/rtl.patch eco/constraints.patch eco/bench.patch
 ECO_COPIED  := rtl tb model sim constraints
 
 ECO_RTL := $(ECO_SRC)/rtl/opn_pkg.sv \
@@ -14,7 +14,7 @@ ECO_RTL := $(ECO_SRC)/rtl/opn_pkg.sv \
 ECO_SDC       := $(ECO_SRC)/constraints/opn_top.func.sdc
 ECO_SHIFT_SDC := $(ECO_SRC)/constraints/opn_top.shift.sdc
 
-.PHONY: eco-sources eco-synth eco-final eco-signoff eco-checks
+.PHONY: eco-sources eco-synth eco-final eco-signoff eco-checks eco-mutants
 
 eco-sources: $(ECO_SRC)/applied
 eco-synth:
@@ -94,7 +94,19 @@ ECO_CHECK_VARS = TOP_DB_DIR=$(ECO) TOP_SDC=$(ECO_SDC) TOP_SIGNOFF=$(SIGNOFF_OUT)
 
 eco-checks:
 	@status=0; \
+	$(MAKE) --no-print-directory eco-mutants || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final $(ECO_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory top-grid-share $(ECO_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory port-buffers $(ECO_CHECK_VARS) || status=1; \
 	exit $$status
+
+# Hand-written mutants of the change, each of which the bench's credit
+# guard run must fail on a copy of the patched sources
+MUTANT_CASES  ?= tests/cases/credit_guard_mutants
+MUTANT_BUILD  ?= $(ECO)/mutants
+MUTANT_TARGET ?= bench-sim
+MUTANT_RUN    ?= credit_guard
+
+eco-mutants: $(ECO_SRC)/applied
+	@MAKE="$(MAKE)" timeout $(CHECK_TIMEOUT) bash checks/credit_guard_mutants.sh $(ECO_SRC) \
+	  $(MUTANT_CASES) $(MUTANT_BUILD) $(MUTANT_TARGET) $(MUTANT_RUN)

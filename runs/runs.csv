@@ -44,3 +44,6 @@ r27_flat_timing,2026-12-20,41dd2e6,both,final,63.8,0.0,3.4,0,0,,
 r28_pair_signoff,2026-12-20,f3423d2,opn_pair,signoff,19.1,,4.5,0,0,2869.7,20989
 r28_top_signoff,2026-12-20,f3423d2,opn_top,signoff,87.2,,7.0,0,0,2287.8,14623
 r28_flat_timing,2026-12-20,f3423d2,both,final,63.8,0.0,3.4,0,0,,
+r29_eco_stage,2026-12-21,3a6c6c8,opn_top_eco,eco,37.9,0.0,7.2,0,0,2291.4,14646
+r29_eco_signoff,2026-12-21,3a6c6c8,opn_top_eco,signoff,50.5,,7.1,0,0,2291.4,14646
+r29_flat_timing,2026-12-21,3a6c6c8,both,final,50.5,0.0,3.7,0,0,,
