@@ -14,7 +14,7 @@ ECO_RTL := $(ECO_SRC)/rtl/opn_pkg.sv \
 ECO_SDC       := $(ECO_SRC)/constraints/opn_top.func.sdc
 ECO_SHIFT_SDC := $(ECO_SRC)/constraints/opn_top.shift.sdc
 
-.PHONY: eco-sources eco-synth eco-final eco-signoff eco-checks eco-mutants
+.PHONY: eco-sources eco-synth eco-final eco-signoff eco-checks eco-checks-faults eco-mutants
 
 eco-sources: $(ECO_SRC)/applied
 eco-synth:
@@ -99,6 +99,13 @@ eco-checks:
 	$(MAKE) --no-print-directory top-grid-share $(ECO_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory port-buffers $(ECO_CHECK_VARS) || status=1; \
 	exit $$status
+
+# The own checks' fault runs with the ECO's sign-off run and final DEF. The
+# stock-tree fault builds its trees on release 1.0's placed top, which the
+# ECO shares.
+eco-checks-faults:
+	@$(MAKE) --no-print-directory checks-faults TOP_SDC=$(ECO_SDC) TOP_SIGNOFF=$(SIGNOFF_OUT)/opn_top_eco \
+	  CHECKS=$(BUILD)/checks_eco GRID_TOP_DEF=$(ECO)/final.def
 
 # Hand-written mutants of the change, each of which the bench's credit
 # guard run must fail on a copy of the patched sources
