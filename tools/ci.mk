@@ -42,7 +42,7 @@ ci-eco-bench:
 # modules among them, tested where they stand; coverage of all runs
 ci-eco-mutants-coverage:
 	$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/opn_top_eco.toml --only mutants,coverage -j 6 --out $(BUILD)/signoff/opn_top_eco.mutants
+	signoff run signoff/opn_top_eco.toml --only mutants,coverage -j 12 --out $(BUILD)/signoff/opn_top_eco.mutants
 
 # The partition through global placement, and its floorplan and scan rules
 ci-pair-place:
