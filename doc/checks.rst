@@ -624,3 +624,66 @@ its pins. Behind those pins stand 2,016 ``BUFx2_ASAP7_75t_R`` and 36
 meet the buffers that the ECO stage puts beside them, so they count among
 the ports on top cells (96 in r25, 288 in r28) and not among the 2,244 on
 partition pins of r25.
+
+11 Release 1.1
+==============
+
+11.1 Checks on the ECO's top
+----------------------------
+
+From release 1.1 the checks run on the ECO's top (``doc/eco.rst``).
+``make eco-checks`` runs the six checks of ``make checks`` with
+``CHECK_STAGE=final``, ``top-grid-share`` and ``port-buffers`` with the ECO's
+database, final DEF, constraints from the patched sources, patched RTL for
+the reset simulation, and the netlist and parasitics of the ECO's sign-off
+run, and writes into ``build/checks_eco/``. ``make eco-checks-faults`` runs
+the fault runs of section 9 against the ECO's sign-off run and final DEF.
+
+``make eco-mutants`` is a ninth check, on the bench rather than the design.
+Nine mutants of the change, one patch each in
+``tests/cases/credit_guard_mutants/``, are applied in turn to a copy of the
+patched sources, and the bench's ``test=credit_guard`` run
+(``checks/credit_guard_mutants.sh``) must end with ``BENCH FAIL`` on each.
+The unchanged copy must pass first. A survivor, a patch that does not apply,
+a build or run without a verdict, and a catch by an RTL assertion alone are
+failures, and the closing line counts the mutants caught. The mutants remove
+the guard, let the dropped credit pop the scoreboard, make the error
+non-sticky, keep it through a core reset, leave the hold bit unloaded, read
+``PLAN_MISMATCH`` into bit 7, compare the count against 26, keep bit 7
+through a ring reset, and reload bit 7 from the hold register in every ring
+cycle.
+
+11.2 Results of the release 1.1 run
+-----------------------------------
+
+The release run r30 ran ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit 7dfcf9d. After the sign-off runs of the partition and of
+the ECO's top, ``make eco-checks`` ran the mutants of section 11.1 and every
+check of sections 2 to 8 on the ECO's top. Every item passed, as the closing
+lines in the table below show.
+
+.. table:: Own checks on release 1.1, run r30
+
+   ====================  =====================  ==================================================
+   Target                Closing line           Main figures
+   ====================  =====================  ==================================================
+   ``eco-mutants``       9 of 9 mutants caught  The unchanged sources pass first             
+   ``pair-scan-sim``     28 passed, 0 failed    24 chains, 3,244 flip-flops
+   ``top-scan-sim``      118 passed, 0 failed   114 chains, 16,084 flip-flops, longest 188
+   ``reset-xcheck``      11 passed, 0 failed    No unknown control output after reset, on the
+                                                patched RTL
+   ``flat-timing``       400 passed, 0 failed   Setup +50.5 ps (SS), hold +3.7 ps (FF)
+   ``clock-check``       38 passed, 0 failed    Insertion 317.6 ps, skew 60.3 ps (SS); pins
+                                                1.9 ps apart (SS), 6.0 ps (FF)
+   ``cell-shares``       4 passed, 0 failed     Hold buffers 7.2% and 1.6%, SLVT 6.4% and 0.3%
+   ``top-grid-share``    22 passed, 0 failed    Top share 1.113% VDD, 1.048% VSS at worst; with
+                                                the partition's drop 1.428% and 1.485%
+   ``port-buffers``      11 passed, 0 failed    2,052 ports on one partition pin each
+   ====================  =====================  ==================================================
+
+The ECO changed flat setup from +63.8 ps to +50.5 ps, on the path from the
+credit count through the guard, and hold from +3.4 ps to +3.7 ps. The clock
+figures moved by 0.1 ps at most (skew 60.4 to 60.3 ps, partition pins 1.8 to
+1.9 ps apart), and the other figures are those of release 1.0 in r28. The fault
+runs of section 9 were run afterwards in r30's folder with
+``make eco-checks-faults``, as ``runs/r30_release_1_1.rst`` records.

@@ -135,10 +135,11 @@ Each new register joins the spine chain of its clock, right after an existing
 register: the error register after ``credit_returned``, the hold bit after
 ``hold_mismatch``, and the ring copy after ``mismatch``. The new register
 takes over the scan input that the existing register fed, and feeds that
-scan input itself, so no chain changes clock and each grows by one register,
-to at most 189 of the 250 allowed. The counted credit takes the returned
-credit's loads, but a scan input that the returned credit reached through
-buffers stays on the register's own output.
+scan input itself, so no chain changes clock and three chains grow by one
+register. The top's chains hold 16,084 registers, three more than in release
+1.0, and the longest is still 188 of the 250 allowed (run r30). The counted
+credit takes the returned credit's loads, but a scan input that the returned
+credit reached through buffers stays on the register's own output.
 
 3.4 Repair, routing and fill
 ----------------------------

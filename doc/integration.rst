@@ -18,14 +18,18 @@ station, the sequencer and the control ring, with four placed copies of the
 hardened partition ``opn_pair``. Each partition serves one lane pair and holds
 four 64 x 64 SRAM banks (``fakeregfile_64x64``).
 
-The measured figures in this datasheet come from the release run r28,
-which built both levels from a clean checkout of commit f3423d2 and judged
-them with the whole sign-off runs and the project's own checks. A figure
-that r28 did not measure names the run that did. The partition is signed off
-(``SIGNOFF PASS opn_pair``). The top's sign-off run is OPEN on the two items
-of section 9.2, where the sign-off command stops at a partition's pins and a
-check of the project's stands in, and the top fails the release bars on
-them.
+The current release is 1.1: release 1.0 with the credit guard of section
+7.3 added to the top as an ECO (*eupheme-opn release 1.1: credit guard*). Its release run
+r30 built both levels and the ECO from a clean checkout of commit 7dfcf9d and
+judged them with the whole sign-off runs of the partition and of the ECO's
+top and with the project's own checks. Figures of the top's timing name r30.
+Figures named r28 come from release 1.0's run of commit f3423d2 and hold for
+release 1.1 too, because the ECO leaves the partition, the outline, the pins,
+the clock tree and the power grid as they were, and r30 gave the same
+values or values within 0.1 ps of them. The partition is signed off (``SIGNOFF PASS opn_pair``). The ECO's
+sign-off run is OPEN on the two items of section 9.2, where the sign-off
+command stops at a partition's pins and a check of the project's stands in,
+and the top fails the release bars on them.
 
 2 Outline
 =========
@@ -198,9 +202,11 @@ drive 4 fF.
 In ``shift`` the scan ports get 4000 ps each way and the functional ports keep
 these budgets. The mean clock arrival at the top's registers, from which the
 budgets count, is 301.4 ps at the slow corner, 220.7 ps at the typical one and
-175.2 ps at the fast one (r28). Timed so, the top meets setup by +87.2 ps at
-the slow corner and hold by +7.0 ps at the fast one, with the partitions as
-their views (r28).
+175.2 ps at the fast one (r28). Timed so, the ECO's top meets setup by
++50.5 ps at the slow corner and hold by +7.1 ps at the fast one, with the
+partitions as their views (r30). Its worst setup path runs from the credit
+count through the guard to the scoreboard. Release 1.0's top met +87.2 ps
+and +7.0 ps (r28).
 
 4.3 Partition budgets
 ---------------------
@@ -232,7 +238,8 @@ has 718 ps after uncertainty, skew and variation, 251 ps of them inside the
 partition.
 
 On the layouts of r28 flat timing met every budget at both corners
-(*eupheme-opn project checks*, section 10.3). The margins are smallest at the
+(*eupheme-opn project checks*, section 10.3), and so it did on the ECO's top
+in r30, with setup at +50.5 ps and hold at +3.7 ps. The margins are smallest at the
 minima of the north and south edges, 3.8 ps at the north inputs of
 ``u_pair_a`` and 5.3 ps at the south outputs of ``u_pair_b``, both at the
 slow corner and less than the 6 ps of the derivation. The smallest margin at
@@ -301,7 +308,7 @@ top's clock port and without derates, are given in the table below.
    =======================================  ==========  ==========  ========
 
 The sinks are every flip-flop clock pin and every SRAM clock pin on ``clk``,
-16,005 in all (r28). Skew is the spread of the arrivals at one bound, early
+16,005 in all (r28), and 16,008 with the three registers of release 1.1. Skew is the spread of the arrivals at one bound, early
 or late, whichever is wider (*eupheme-opn specification*, section 9.2). The two bounds
 of one pin differ by up to 23 ps at the slow corner, because the kit's
 Liberty gives each pin a range of capacitance, and the timing checks carry
@@ -567,16 +574,16 @@ with what was done about each.
    read past its last entry as a don't-care    reference leaves those reads unknown. The job fails on any other
                                                unknown, the placed partition was proved equal, and three
                                                netlists with one gate changed were seen to fail.
-   Surviving mutants                           Three survivors of the top (28, 103, 104) and six of the partition
-                                               (13, 16, 92, 96, 101, 105) change no port in a way that the
-                                               specification determines (*eupheme-opn verification*, section 4).
-                                               The catch rates stand above the bars: 29 of 30 and 18 of 20 in
-                                               the top, 28 of 30 and 16 of 20 in the partition (r28).
+   Surviving mutants                           Three survivors of the ECO's top (28, 104, 105) and six of the
+                                               partition (13, 16, 92, 96, 101, 105) change no port in a way that
+                                               the specification determines (*eupheme-opn verification*, section
+                                               4). The catch rates stand above the bars: 29 of 30 and 18 of 20
+                                               in the top, 28 of 30 and 16 of 20 in the partition (r30).
    Hold margins at the north and south edges   The budgets' minima were set at least 6 ps below the earliest
                                                flat figures (r26), because hold inside a block reads 4 to 6 ps
                                                worse flat than alone. On the layouts of r28 the north and
                                                south minima lie only 3.8 ps and 5.3 ps below them. Flat hold
-                                               is met with +3.4 ps at the fast corner (r28), but a changed
+                                               is met with +3.7 ps at the fast corner (r30), but a changed
                                                layout at either level can take the rest of the margin.
    The router's parasitics have no via         The hand-off's SPEF files leave out the vias' resistance, which
    resistance                                  the sign-off timing and the flat checks include. The difference
@@ -590,25 +597,26 @@ Every item that stands open is given in the table below with its figure.
 Each is a row of ``signoff/pending``, where the sign-off command stops at a
 partition's pins and a check of the project's stands in and passes. Every
 other check of both sign-off runs and every one of the project's own checks
-passed in r28.
+passed in r30. The rows are ``opn_top_eco``'s; release 1.0's top has the same
+rows under ``opn_top``.
 
 .. table:: Open items
 
    ==========================================  ==============================================  =====
    Item                                        Figure                                          Run
    ==========================================  ==============================================  =====
-   Port buffers at the top, sign-off check     2,052 top ports wired straight to partition     r28
+   Port buffers at the top, sign-off check     2,052 top ports wired straight to partition     r30
                                                pins have no top buffer. ``make port-buffers``
                                                finds a buffer inside behind each of them
                                                (11 passed, 0 failed). The scan ports meet
                                                the buffers of the top's ECO stage and are
                                                not among them.
-   Static drop, ``VDD``, sign-off check        3.95% (27.7 mV) at the centre node of           r28
+   Static drop, ``VDD``, sign-off check        3.95% (27.7 mV) at the centre node of           r30
                                                ``u_pair_b``, where the check puts the
                                                partition's whole current. ``make
                                                top-grid-share`` stands in and reads 1.113%,
                                                or 1.428% with the partition's own drop.
-   Static drop, ``VSS``, sign-off check        3.90% (27.3 mV) at the centre node of           r28
+   Static drop, ``VSS``, sign-off check        3.90% (27.3 mV) at the centre node of           r30
                                                ``u_pair_b_mirror``, as for ``VDD``. ``make
                                                top-grid-share`` reads 1.048%, or 1.485%.
    ==========================================  ==============================================  =====

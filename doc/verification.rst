@@ -371,6 +371,13 @@ of the draw.
 The survivors that remain are listed in the table below. None of them
 changes a port of the top in a way that the specification determines.
 
+Release 1.1's configuration draws its mutants over the patched RTL
+(``signoff/opn_top_eco.toml``). Before the ``credit_guard`` run was written,
+the draw left one survivor in the change itself, ``!credit_dropped`` stuck
+at 1, which removes the guard (run r29). With the run, the release run r30
+caught 29 of 30 and 18 of 20, and its three survivors are the top's three
+below, numbered 28, 104 and 105 in that draw.
+
 .. table:: Survivors left
 
    ========  ===  =====================================  =======================================================

@@ -47,3 +47,6 @@ r28_flat_timing,2026-12-20,f3423d2,both,final,63.8,0.0,3.4,0,0,,
 r29_eco_stage,2026-12-21,3a6c6c8,opn_top_eco,eco,37.9,0.0,7.2,0,0,2291.4,14646
 r29_eco_signoff,2026-12-21,3a6c6c8,opn_top_eco,signoff,50.5,,7.1,0,0,2291.4,14646
 r29_flat_timing,2026-12-21,3a6c6c8,both,final,50.5,0.0,3.7,0,0,,
+r30_pair_signoff,2026-12-21,7dfcf9d,opn_pair,signoff,19.1,,4.5,0,0,2869.7,20989
+r30_eco_signoff,2026-12-21,7dfcf9d,opn_top_eco,signoff,50.5,,7.1,0,0,2291.4,14646
+r30_flat_timing,2026-12-21,7dfcf9d,both,final,50.5,0.0,3.7,0,0,,

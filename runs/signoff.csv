@@ -30,3 +30,19 @@ opn_top,setup_slack_ns,0.087159
 opn_top,synth_cells,9397
 opn_top,timed_endpoints,19298
 opn_top,wire_length_um,237882
+opn_top_eco,bench_cycles,2529
+opn_top_eco,bench_latency_cycles,13
+opn_top_eco,bench_widen_group_cycles,8
+opn_top_eco,cell_area_um2,2291.38
+opn_top_eco,core_area_um2,21080.3
+opn_top_eco,die_area_um2,34891.2
+opn_top_eco,excepted_endpoints,1144
+opn_top_eco,exceptions,28
+opn_top_eco,hold_slack_ns,0.007081
+opn_top_eco,max_delays_ns,10.893
+opn_top_eco,period_ns,0.893
+opn_top_eco,power_mw,177.006
+opn_top_eco,setup_slack_ns,0.050497
+opn_top_eco,synth_cells,9240
+opn_top_eco,timed_endpoints,19310
+opn_top_eco,wire_length_um,238111
