@@ -329,6 +329,13 @@ the table below.
    ``hold_mismatch``
    ==============================================  ======================================================  ============
 
+From release 1.1 the snapshot's hold register also holds
+``hold_credit_error``, which the ring captures into its own
+``credit_error``. The constraint patch of the ECO (``eco/constraints.patch``)
+adds both to the snapshot's existing exception in both modes, with the same
+bound and the same reason (*eupheme-opn release 1.1: credit guard*,
+section 4).
+
 In ``func`` each bound is one core clock period, 893 ps. A qualified word is
 loaded at least one ring cycle before its request rises, and is taken only
 after the request has passed two stages of the receiving clock, so a bound of
