@@ -2,7 +2,7 @@
 # ci.mk: the checks that every landing runs
 # ==========================================================================
 
-CI_STEPS := pair-bench eco-bench eco-mutants-coverage pair-place pair-check \
+CI_STEPS := benches eco-mutants-coverage pair-place pair-check \
   pair-eqcheck pair-early top-synth top-early
 
 # Every step runs, also after a failure, and the last line counts them.
@@ -27,10 +27,20 @@ ci:
 # Steps
 # --------------------------------------------------------------------------
 
-.PHONY: $(addprefix ci-,$(CI_STEPS))
+.PHONY: $(addprefix ci-,$(CI_STEPS)) ci-pair-bench ci-eco-bench
 
 # Sign-off's lock, design and bench checks at the partition and on the
-# patched sources of the release 1.1 top, in place of release 1.0's top
+# patched sources of the release 1.1 top, in place of release 1.0's top.
+# The two build their benches side by side, and each keeps its own log.
+ci-benches:
+	@$(MAKE) --no-print-directory eco-sources
+	@mkdir -p $(BUILD)/ci
+	@$(MAKE) --no-print-directory ci-pair-bench > $(BUILD)/ci/pair-bench.log 2>&1 & pair=$$!; \
+	$(MAKE) --no-print-directory ci-eco-bench > $(BUILD)/ci/eco-bench.log 2>&1; eco=$$?; \
+	wait $$pair; pair=$$?; \
+	cat $(BUILD)/ci/pair-bench.log $(BUILD)/ci/eco-bench.log; \
+	test $$pair -eq 0 && test $$eco -eq 0
+
 ci-pair-bench:
 	signoff run signoff/opn_pair.toml --only lock,design,bench --out $(BUILD)/signoff/opn_pair.bench
 
