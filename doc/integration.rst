@@ -622,10 +622,11 @@ rows under ``opn_top``.
    ==========================================  ==============================================  =====
 
 The release bars of ``make release`` run the sign-off command again with
-every open item counted as a failure. In r28 they passed at the partition
-(``SIGNOFF PASS opn_pair: 29 passed``) and failed at the top on these two
-items (``SIGNOFF FAIL opn_top: 28 passed; failed: ir, electrical``), so the
-top does not meet the release bars while they stand open.
+every open item counted as a failure. In r30 they passed at the partition
+(``SIGNOFF PASS opn_pair: 29 passed``) and failed at the ECO's top on these
+two items (``SIGNOFF FAIL opn_top_eco: 29 passed; failed: ir, electrical``),
+as release 1.0's top did in r28, so the top does not meet the release bars
+while they stand open.
 
 10 Hand-off views
 =================
@@ -689,8 +690,8 @@ partition's GDS, and when a final layout changes while the hand-off is made.
 The reports of the checks are copied with their failures as they stand, and
 results older than a final layout are noted in its output.
 
-In r28 ``make handoff`` wrote the 28 files that its manifest lists in 293 s,
-of which the six view sessions took 260 s. It copied the flat timing results
+In r30 ``make handoff`` wrote the 28 files that its manifest lists in 280 s,
+the top's from the ECO's final layout. It copied the flat timing results
 (400 passed, 0 failed) and the clock results (38 passed, 0 failed) of the
-same run. Its manifest names commit f3423d2 with uncommitted changes, which
+same run. Its manifest names commit 7dfcf9d with uncommitted changes, which
 are the figures that the sign-off runs recorded in ``runs/signoff.csv``.
