@@ -4,6 +4,14 @@
 
 BUILD := build
 
+# Speed grade: empty for 1.12 GHz (releases 1.0 and 1.1), 1200 for the
+# 1.20 GHz grade, whose levels, constraints and sign-off runs carry the
+# suffix _1200 and whose sources are release 1.1's (grade/grade.mk).
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+PAIR_NAME    := opn_pair$(GRADE_SUFFIX)
+TOP_NAME     := opn_top$(GRADE_SUFFIX)
+
 include tools/tools.mk
 include tools/bench.mk
 
@@ -53,11 +61,17 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 # resynthesizes the partition, but its netlist and so its layout stay.
 RTL := rtl/opn_pkg.sv $(filter-out rtl/opn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-PAIR_SDC ?= constraints/opn_pair.func.sdc
-TOP_SDC  ?= constraints/opn_top.func.sdc
+PAIR_SDC ?= constraints/$(PAIR_NAME).func.sdc
+TOP_SDC  ?= constraints/$(TOP_NAME).func.sdc
 
-PAIR := $(BUILD)/opn_pair
-TOP  := $(BUILD)/opn_top
+PAIR := $(BUILD)/$(PAIR_NAME)
+TOP  := $(BUILD)/$(TOP_NAME)
+
+# Layout settings of a speed grade, read after the level's own
+GRADE_ENV :=
+ifneq ($(GRADE),)
+include grade/grade.mk
+endif
 
 # Views of the partition for the top: LEF, netlist and a timing view a
 # corner. They are written from the placed database unless
@@ -69,7 +83,7 @@ PAIR_VIEWS := $(PAIR)/opn_pair.lef $(PAIR)/opn_pair.v \
 TOP_LEFS   := $(LEFS) $(PAIR)/opn_pair.lef
 TOP_LIBS   := $(SLOW_LIBS) $(SRAM_LIB) $(PAIR)/opn_pair_slow.lib
 
-LAYOUT_SCRIPTS = flow/common.tcl flow/$(1).tcl flow/picture.tcl
+LAYOUT_SCRIPTS = flow/common.tcl flow/$(1).tcl flow/picture.tcl $(if $(GRADE),flow/$(1)$(GRADE_SUFFIX).tcl)
 
 # --------------------------------------------------------------------------
 # Stage checksums
@@ -118,7 +132,7 @@ pair-views: $(PAIR)/final.gds
 SIGNOFF_FLAGS ?=
 
 pair-signoff: $(PAIR)/final.gds
-	signoff run signoff/opn_pair.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/opn_pair
+	signoff run signoff/$(PAIR_NAME).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PAIR_NAME)
 
 top-synth:      $(TOP)/synth.v
 top-floorplan:  $(TOP)/floorplan.odb
@@ -136,11 +150,11 @@ top-check: $(TOP)/place.odb
 # Partition
 # --------------------------------------------------------------------------
 
-$(PAIR)/synth.sum: tools/synth.tcl $(RTL) $(PAIR_SDC) FORCE
+$(PAIR)/synth.sum: tools/synth.tcl $(RTL) $(PAIR_SDC) $(RTL_READY) FORCE
 	$(call update_sum,$@,tools/synth.tcl $(RTL) $(PAIR_SDC),$(SLOW_LIBS) $(SRAM_LIB) $(DONT_USE))
 
 $(PAIR)/synth.v: $(PAIR)/synth.sum
-	$(call run_synthesis,opn_pair,$(RTL),$(PAIR_SDC),$(SRAM_LIB))
+	$(call run_synthesis,opn_pair,$(RTL),$(PAIR_SDC),$(SRAM_LIB),$(PAIR))
 
 # Stages from the clock tree on repair hold at the fast corner too.
 TWO_CORNERS := FLOW_FAST_LIBS="$(FAST_LIBS) $(SRAM_LIB)"
@@ -153,8 +167,8 @@ $(PAIR)/$(1).sum: $(2) $(PAIR_SDC) $(call LAYOUT_SCRIPTS,opn_pair) flow/$(1).tcl
 
 $(PAIR)/$(1).odb: $(PAIR)/$(1).sum
 	@rm -f $$@
-	$$(call run_layout,opn_pair,$(1),$(LEFS),$(SLOW_LIBS) $(SRAM_LIB),$(PAIR_SDC),$(5))
-	$$(call run_pictures,opn_pair,$(4),$(LEFS),0.05)
+	$$(call run_layout,opn_pair,$(1),$(LEFS),$(SLOW_LIBS) $(SRAM_LIB),$(PAIR_SDC),$(5) $(GRADE_ENV),,$(PAIR))
+	$$(call run_pictures,opn_pair,$(4),$(LEFS),0.05,$(PAIR))
 endef
 
 $(eval $(call pair_stage,floorplan,$(PAIR)/synth.v,,floorplan))
@@ -171,7 +185,7 @@ $(PAIR)/stream.sum: $(PAIR)/final.odb flow/stream.py FORCE
 
 $(PAIR)/final.gds: $(PAIR)/stream.sum
 	@rm -f $@
-	$(call run_stream,opn_pair,$(PAIR)/final.def,$(LEFS),$(EMPTY_CELLS))
+	$(call run_stream,opn_pair,$(PAIR)/final.def,$(LEFS),$(EMPTY_CELLS),$(PAIR))
 
 # Views, each corner in a session of its own
 $(PAIR)/views.sum: $(PAIR)/$(PAIR_VIEWS_FROM).odb $(PAIR_SDC) $(call LAYOUT_SCRIPTS,opn_pair) flow/views.tcl FORCE
@@ -179,21 +193,21 @@ $(PAIR)/views.sum: $(PAIR)/$(PAIR_VIEWS_FROM).odb $(PAIR_SDC) $(call LAYOUT_SCRI
 
 $(PAIR_VIEWS) &: $(PAIR)/views.sum
 	@rm -f $(PAIR_VIEWS)
-	$(call run_layout,opn_pair,views,$(LEFS),$(SLOW_LIBS) $(SRAM_LIB),$(PAIR_SDC),FLOW_VIEW_STAGE=$(PAIR_VIEWS_FROM) FLOW_VIEW_CORNER=slow,views_slow)
-	$(call run_layout,opn_pair,views,$(LEFS),$(TYPICAL_LIBS) $(SRAM_LIB),$(PAIR_SDC),FLOW_VIEW_STAGE=$(PAIR_VIEWS_FROM) FLOW_VIEW_CORNER=typical,views_typical)
-	$(call run_layout,opn_pair,views,$(LEFS),$(FAST_LIBS) $(SRAM_LIB),$(PAIR_SDC),FLOW_VIEW_STAGE=$(PAIR_VIEWS_FROM) FLOW_VIEW_CORNER=fast,views_fast)
+	$(call run_layout,opn_pair,views,$(LEFS),$(SLOW_LIBS) $(SRAM_LIB),$(PAIR_SDC),FLOW_VIEW_STAGE=$(PAIR_VIEWS_FROM) FLOW_VIEW_CORNER=slow $(GRADE_ENV),views_slow,$(PAIR))
+	$(call run_layout,opn_pair,views,$(LEFS),$(TYPICAL_LIBS) $(SRAM_LIB),$(PAIR_SDC),FLOW_VIEW_STAGE=$(PAIR_VIEWS_FROM) FLOW_VIEW_CORNER=typical $(GRADE_ENV),views_typical,$(PAIR))
+	$(call run_layout,opn_pair,views,$(LEFS),$(FAST_LIBS) $(SRAM_LIB),$(PAIR_SDC),FLOW_VIEW_STAGE=$(PAIR_VIEWS_FROM) FLOW_VIEW_CORNER=fast $(GRADE_ENV),views_fast,$(PAIR))
 
 # --------------------------------------------------------------------------
 # Top
 # --------------------------------------------------------------------------
 
-$(TOP)/synth.sum: tools/synth.tcl $(RTL) $(TOP_SDC) $(PAIR_VIEWS) FORCE
+$(TOP)/synth.sum: tools/synth.tcl $(RTL) $(TOP_SDC) $(PAIR_VIEWS) $(RTL_READY) FORCE
 	$(call update_sum,$@,tools/synth.tcl $(RTL) $(TOP_SDC) $(PAIR_VIEWS),$(SLOW_LIBS) $(SRAM_LIB) $(DONT_USE))
 
 # The partition's timing view stands for its RTL: the top's netlist is the
 # spine and four instances of the placed partition.
 $(TOP)/synth.v: $(TOP)/synth.sum
-	$(call run_synthesis,opn_top,$(RTL),$(TOP_SDC),$(SRAM_LIB) $(PAIR)/opn_pair_slow.lib)
+	$(call run_synthesis,opn_top,$(RTL),$(TOP_SDC),$(SRAM_LIB) $(PAIR)/opn_pair_slow.lib,$(TOP))
 
 define top_stage
 $(TOP)/$(1).sum: $(2) $(TOP_SDC) $(PAIR_VIEWS) $(call LAYOUT_SCRIPTS,opn_top) flow/$(1).tcl $(3) FORCE
@@ -201,25 +215,59 @@ $(TOP)/$(1).sum: $(2) $(TOP_SDC) $(PAIR_VIEWS) $(call LAYOUT_SCRIPTS,opn_top) fl
 
 $(TOP)/$(1).odb: $(TOP)/$(1).sum
 	@rm -f $$@
-	$$(call run_layout,opn_top,$(1),$(TOP_LEFS),$(TOP_LIBS),$(TOP_SDC))
-	$$(call run_pictures,opn_top,$(4),$(TOP_LEFS),0.1)
+	$$(call run_layout,opn_top,$(1),$(TOP_LEFS),$(TOP_LIBS),$(TOP_SDC),$(GRADE_ENV),,$(TOP))
+	$$(call run_pictures,opn_top,$(4),$(TOP_LEFS),0.1,$(TOP))
 endef
 
 $(eval $(call top_stage,floorplan,$(TOP)/synth.v,,floorplan))
 $(eval $(call top_stage,pdn,$(TOP)/floorplan.odb,,pdn))
 $(eval $(call top_stage,scan_swap,$(TOP)/pdn.odb,,scan_swap))
 $(eval $(call top_stage,place,$(TOP)/scan_swap.odb,flow/scan_stitch.tcl,gplace place))
-# Every level from a clean checkout to GDS, release 1.0's top with the
-# release 1.1 ECO on it, the whole sign-off runs of the partition and of the
-# ECO's top, and the project's own checks on the routed partition and the
-# ECO's top. Each step runs after a failure too, and the target fails if any
-# did. make top-signoff signs off release 1.0's top alone.
-.PHONY: signoff
+# Both speed grades from a clean checkout. The layouts of both are built
+# side by side first; the whole sign-off runs then go one at a time, since
+# each takes 8 threads and a top's run most of the memory:
+#   1.12 GHz: the partition, release 1.0's top with the release 1.1 ECO on
+#             it, and the own checks on the ECO's top
+#   1.20 GHz: the partition, the top, and the own checks on both
+# Each step runs after a failure too, and the target fails if any did.
+# make top-signoff signs off release 1.0's top alone.
+GRADE_1120 := GRADE=
+GRADE_1200 := GRADE=1200
+
+.PHONY: signoff signoff-layouts grade-signoff
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory pair-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-layouts || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1120) pair-signoff || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1120) eco-signoff || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1120) eco-checks || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	exit $$status
+
+# Final layouts and views of both grades, the two grades side by side
+signoff-layouts: layouts-1120 layouts-1200
+.PHONY: layouts-1120 layouts-1200
+layouts-1120:
+	@$(MAKE) --no-print-directory -j1 $(GRADE_1120) eco-final
+	@$(MAKE) --no-print-directory -j1 $(GRADE_1120) eco-synth
+layouts-1200:
+	@$(MAKE) --no-print-directory -j1 $(GRADE_1200) top-final
+
+# The own checks' fault runs of both grades, after make signoff: each check
+# is seen to fail on a bad input made from what make signoff built.
+.PHONY: checks-faults
+checks-faults:
+	@status=0; \
+	$(MAKE) --no-print-directory $(GRADE_1120) eco-checks-faults || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1200) grade-checks-faults || status=1; \
+	exit $$status
+
+# The 1.20 GHz grade alone: both sign-off runs and the own checks
+grade-signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory $(GRADE_1200) pair-signoff || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1200) top-signoff || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1200) grade-checks || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------
@@ -231,7 +279,7 @@ signoff:
 # M9, so they take M7's sheet resistance, as the sign-off drop check does.
 GRID_OUT      ?= $(CHECKS)/grid_share
 GRID_TOP_DEF  ?= $(TOP)/final.def
-GRID_PAIR_RUN ?= $(SIGNOFF_OUT)/opn_pair
+GRID_PAIR_RUN ?= $(PAIR_SIGNOFF)
 GRID_UPPER    := M8=0.401 M9=0.401
 
 .PHONY: top-grid-share check-fault-grid
@@ -248,7 +296,7 @@ top-grid-share:
 check-fault-grid:
 	@rm -rf $(FAULTS)/grid
 	@mkdir -p $(FAULTS)/grid
-	@python3 tests/cases/grid_share/scale_currents.py $(SIGNOFF_OUT)/opn_pair $(FAULTS)/grid/opn_pair \
+	@python3 tests/cases/grid_share/scale_currents.py $(PAIR_SIGNOFF) $(FAULTS)/grid/opn_pair \
 	  --net VDD --factor 1.25
 	@$(MAKE) --no-print-directory top-grid-share GRID_PAIR_RUN=$(FAULTS)/grid/opn_pair \
 	  GRID_OUT=$(FAULTS)/grid/result > $(FAULTS)/grid/make.log 2>&1 || true
@@ -261,8 +309,8 @@ check-fault-grid:
 # Buffers behind the top ports wired straight to partition pins, from the
 # sign-off runs' netlists
 PORT_BUFFERS_TOP    ?= $(TOP_SIGNOFF)/layout/final.v
-PORT_BUFFERS_PAIR   ?= $(SIGNOFF_OUT)/opn_pair/layout/final.v
-PORT_BUFFERS_CONFIG ?= signoff/opn_top.toml
+PORT_BUFFERS_PAIR   ?= $(PAIR_SIGNOFF)/layout/final.v
+PORT_BUFFERS_CONFIG ?= signoff/$(TOP_NAME).toml
 PORT_BUFFERS_OUT    ?= $(CHECKS)/port_buffers
 
 .PHONY: port-buffers check-fault-port-buffers
@@ -308,13 +356,23 @@ check-fault-port-buffers:
 
 FAULT_CHECKS += check-fault-grid check-fault-port-buffers
 
-# The release bars at both levels of the current release, after make
-# signoff and make handoff: nothing may be open.
+# Hand-off views of both grades: build/handoff for 1.12 GHz and
+# build/handoff_1200 for 1.20 GHz (flow/handoff.mk)
+.PHONY: handoff
+handoff:
+	@status=0; \
+	$(MAKE) --no-print-directory $(GRADE_1120) handoff-grade || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1200) handoff-grade || status=1; \
+	exit $$status
+
+# The release bars of both grades, after make signoff and make handoff:
+# nothing may be open.
 .PHONY: release
 release:
 	@status=0; \
-	signoff run signoff/opn_pair.toml -j 8 --release --out $(BUILD)/signoff/opn_pair.release || status=1; \
-	signoff run signoff/opn_top_eco.toml -j 8 --release --out $(BUILD)/signoff/opn_top_eco.release || status=1; \
+	for config in opn_pair opn_top_eco opn_pair_1200 opn_top_1200; do \
+	  signoff run signoff/$$config.toml -j 8 --release --out $(BUILD)/signoff/$$config.release || status=1; \
+	done; \
 	exit $$status
 
 include flow/top_backend.mk

@@ -104,7 +104,7 @@ eco-checks:
 # stock-tree fault builds its trees on release 1.0's placed top, which the
 # ECO shares.
 eco-checks-faults:
-	@$(MAKE) --no-print-directory checks-faults TOP_SDC=$(ECO_SDC) TOP_SIGNOFF=$(SIGNOFF_OUT)/opn_top_eco \
+	@$(MAKE) --no-print-directory fault-runs TOP_SDC=$(ECO_SDC) TOP_SIGNOFF=$(SIGNOFF_OUT)/opn_top_eco \
 	  CHECKS=$(BUILD)/checks_eco GRID_TOP_DEF=$(ECO)/final.def
 
 # Hand-written mutants of the change, each of which the bench's credit

@@ -48,6 +48,11 @@ if {[info exists ::env(FLOW_FAST_LIBS)] && $::env(FLOW_FAST_LIBS) ne ""} {
 
 source flow/$level.tcl
 
+# A speed grade's settings over the level's own
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source flow/${level}_$::env(FLOW_GRADE).tcl
+}
+
 # --------------------------------------------------------------------------
 # Stage databases
 # --------------------------------------------------------------------------

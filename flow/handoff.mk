@@ -2,21 +2,28 @@
 # handoff.mk: integration views of both final layouts
 # ==========================================================================
 
-.PHONY: handoff handoff-reports
+.PHONY: handoff-grade handoff-reports
 
 HANDOFF_LAYOUTS := $(BUILD)
-HANDOFF         := $(HANDOFF_LAYOUTS)/handoff
+HANDOFF         := $(HANDOFF_LAYOUTS)/handoff$(GRADE_SUFFIX)
 HANDOFF_WORK    := $(HANDOFF)/work
-HANDOFF_CHECKS  ?= $(HANDOFF_LAYOUTS)/checks_eco
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_LEVELS  := opn_pair opn_top
 
-# The top of the current release is the ECO's. Release 1.0's top is handed
-# off with HANDOFF_TOP_LAYOUT=$(BUILD)/opn_top HANDOFF_TOP_SDC=constraints
-# HANDOFF_CHECKS=$(BUILD)/checks.
+# The 1.12 GHz top of the current release is the ECO's. Release 1.0's top
+# is handed off with HANDOFF_TOP_LAYOUT=$(BUILD)/opn_top
+# HANDOFF_TOP_SDC=constraints HANDOFF_CHECKS=$(BUILD)/checks. The 1.20 GHz
+# grade (make GRADE=1200 handoff) hands off its own two levels.
+ifeq ($(GRADE),)
+HANDOFF_CHECKS     ?= $(HANDOFF_LAYOUTS)/checks_eco
 HANDOFF_TOP_LAYOUT ?= $(HANDOFF_LAYOUTS)/opn_top_eco
 HANDOFF_TOP_SDC    ?= $(HANDOFF_TOP_LAYOUT)/src/constraints
-HANDOFF_LAYOUT_opn_pair = $(HANDOFF_LAYOUTS)/opn_pair
+else
+HANDOFF_CHECKS     ?= $(HANDOFF_LAYOUTS)/checks$(GRADE_SUFFIX)
+HANDOFF_TOP_LAYOUT ?= $(TOP)
+HANDOFF_TOP_SDC    ?= constraints
+endif
+HANDOFF_LAYOUT_opn_pair = $(PAIR)
 HANDOFF_LAYOUT_opn_top  = $(HANDOFF_TOP_LAYOUT)
 HANDOFF_SDC_opn_pair    = constraints
 HANDOFF_SDC_opn_top     = $(HANDOFF_TOP_SDC)
@@ -66,19 +73,19 @@ $(HANDOFF_PAIR_VIEWS): private BUILD := $(HANDOFF_WORK)
 $(HANDOFF_PAIR_VIEWS) &: $(HANDOFF_WORK)/layouts.sum $(PAIR_SDC) flow/views.tcl $(call LAYOUT_SCRIPTS,opn_pair)
 	@rm -f $(HANDOFF_PAIR_VIEWS)
 	$(call handoff_links,opn_pair,$(HANDOFF_PAIR))
-	$(call run_layout,opn_pair,views,$(LEFS),$(HANDOFF_LIBS_slow),$(PAIR_SDC),FLOW_VIEW_STAGE=final FLOW_VIEW_CORNER=slow,views_slow)
-	$(call run_layout,opn_pair,views,$(LEFS),$(HANDOFF_LIBS_typical),$(PAIR_SDC),FLOW_VIEW_STAGE=final FLOW_VIEW_CORNER=typical,views_typical)
-	$(call run_layout,opn_pair,views,$(LEFS),$(HANDOFF_LIBS_fast),$(PAIR_SDC),FLOW_VIEW_STAGE=final FLOW_VIEW_CORNER=fast,views_fast)
+	$(call run_layout,opn_pair,views,$(LEFS),$(HANDOFF_LIBS_slow),$(PAIR_SDC),FLOW_VIEW_STAGE=final FLOW_VIEW_CORNER=slow $(GRADE_ENV),views_slow)
+	$(call run_layout,opn_pair,views,$(LEFS),$(HANDOFF_LIBS_typical),$(PAIR_SDC),FLOW_VIEW_STAGE=final FLOW_VIEW_CORNER=typical $(GRADE_ENV),views_typical)
+	$(call run_layout,opn_pair,views,$(LEFS),$(HANDOFF_LIBS_fast),$(PAIR_SDC),FLOW_VIEW_STAGE=final FLOW_VIEW_CORNER=fast $(GRADE_ENV),views_fast)
 
 HANDOFF_TOP_LEFS := $(LEFS) $(HANDOFF_PAIR)/opn_pair.lef
 
 $(HANDOFF_TOP_VIEWS): private BUILD := $(HANDOFF_WORK)
-$(HANDOFF_TOP_VIEWS) &: $(HANDOFF_WORK)/layouts.sum $(HANDOFF_PAIR_VIEWS) $(HANDOFF_TOP_SDC)/opn_top.func.sdc flow/views.tcl $(call LAYOUT_SCRIPTS,opn_top)
+$(HANDOFF_TOP_VIEWS) &: $(HANDOFF_WORK)/layouts.sum $(HANDOFF_PAIR_VIEWS) $(HANDOFF_TOP_SDC)/$(TOP_NAME).func.sdc flow/views.tcl $(call LAYOUT_SCRIPTS,opn_top)
 	@rm -f $(HANDOFF_TOP_VIEWS)
 	$(call handoff_links,opn_top,$(HANDOFF_TOP))
-	$(call run_layout,opn_top,views,$(HANDOFF_TOP_LEFS),$(HANDOFF_LIBS_slow) $(HANDOFF_PAIR)/opn_pair_slow.lib,$(HANDOFF_TOP_SDC)/opn_top.func.sdc,FLOW_VIEW_STAGE=final FLOW_VIEW_CORNER=slow,views_slow)
-	$(call run_layout,opn_top,views,$(HANDOFF_TOP_LEFS),$(HANDOFF_LIBS_typical) $(HANDOFF_PAIR)/opn_pair_typical.lib,$(HANDOFF_TOP_SDC)/opn_top.func.sdc,FLOW_VIEW_STAGE=final FLOW_VIEW_CORNER=typical,views_typical)
-	$(call run_layout,opn_top,views,$(HANDOFF_TOP_LEFS),$(HANDOFF_LIBS_fast) $(HANDOFF_PAIR)/opn_pair_fast.lib,$(HANDOFF_TOP_SDC)/opn_top.func.sdc,FLOW_VIEW_STAGE=final FLOW_VIEW_CORNER=fast,views_fast)
+	$(call run_layout,opn_top,views,$(HANDOFF_TOP_LEFS),$(HANDOFF_LIBS_slow) $(HANDOFF_PAIR)/opn_pair_slow.lib,$(HANDOFF_TOP_SDC)/$(TOP_NAME).func.sdc,FLOW_VIEW_STAGE=final FLOW_VIEW_CORNER=slow $(GRADE_ENV),views_slow)
+	$(call run_layout,opn_top,views,$(HANDOFF_TOP_LEFS),$(HANDOFF_LIBS_typical) $(HANDOFF_PAIR)/opn_pair_typical.lib,$(HANDOFF_TOP_SDC)/$(TOP_NAME).func.sdc,FLOW_VIEW_STAGE=final FLOW_VIEW_CORNER=typical $(GRADE_ENV),views_typical)
+	$(call run_layout,opn_top,views,$(HANDOFF_TOP_LEFS),$(HANDOFF_LIBS_fast) $(HANDOFF_PAIR)/opn_pair_fast.lib,$(HANDOFF_TOP_SDC)/$(TOP_NAME).func.sdc,FLOW_VIEW_STAGE=final FLOW_VIEW_CORNER=fast $(GRADE_ENV),views_fast)
 
 # --------------------------------------------------------------------------
 # Delivered views
@@ -94,11 +101,11 @@ $(HANDOFF)/spef/%.spef: $(HANDOFF_WORK)/layouts.sum
 	@mkdir -p $(dir $@)
 	cp $(HANDOFF_LAYOUT_$*)/final.spef $@
 
-$(HANDOFF)/sdc/opn_pair.%.sdc: $(HANDOFF_SDC_opn_pair)/opn_pair.%.sdc
+$(HANDOFF)/sdc/opn_pair.%.sdc: $(HANDOFF_SDC_opn_pair)/$(PAIR_NAME).%.sdc
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/sdc/opn_top.%.sdc: $(HANDOFF_SDC_opn_top)/opn_top.%.sdc
+$(HANDOFF)/sdc/opn_top.%.sdc: $(HANDOFF_SDC_opn_top)/$(TOP_NAME).%.sdc
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -195,5 +202,5 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) handoff-reports
 	  done; } > $@.new
 	@mv $@.new $@
 
-handoff: $(HANDOFF)/MANIFEST.txt
+handoff-grade: $(HANDOFF)/MANIFEST.txt
 	@echo "handoff: $$(grep -vc '^#' $<) files in $(HANDOFF), listed in MANIFEST.txt"

@@ -27,7 +27,7 @@ top-final:
 
 # One whole sign-off run at a time on the machine: it takes 8 threads.
 top-signoff: top-final
-	signoff run signoff/opn_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/opn_top
+	signoff run signoff/$(TOP_NAME).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP_NAME)
 
 # --------------------------------------------------------------------------
 # Stages
@@ -40,8 +40,8 @@ $(TOP)/$(1).sum: $(3) $(TOP_SDC) $(PAIR_VIEWS) $(call LAYOUT_SCRIPTS,opn_top) fl
 
 $(TOP)/$(1).odb: $(TOP)/$(1).sum
 	@rm -f $$@
-	$$(call run_layout,opn_top,$(2),$(TOP_LEFS),$(TOP_LIBS),$(TOP_SDC),$(TOP_CORNERS),$(1))
-	$$(call run_pictures,opn_top,$(4),$(TOP_LEFS),0.1)
+	$$(call run_layout,opn_top,$(2),$(TOP_LEFS),$(TOP_LIBS),$(TOP_SDC),$(TOP_CORNERS) $(GRADE_ENV),$(1),$(TOP))
+	$$(call run_pictures,opn_top,$(4),$(TOP_LEFS),0.1,$(TOP))
 endef
 
 $(eval $(call top_backend_stage,cts,top_cts,$(TOP)/place.odb,cts))
@@ -61,4 +61,4 @@ $(TOP)/stream.sum: $(TOP)/final.odb $(PAIR)/final.gds flow/stream.py FORCE
 $(TOP)/final.gds: private CELL_GDS += $(PAIR)/final.gds
 $(TOP)/final.gds: $(TOP)/stream.sum
 	@rm -f $@
-	$(call run_stream,opn_top,$(TOP)/final.def,$(abspath $(TOP_LEFS)),$(EMPTY_CELLS))
+	$(call run_stream,opn_top,$(TOP)/final.def,$(abspath $(TOP_LEFS)),$(EMPTY_CELLS),$(TOP))
