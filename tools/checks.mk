@@ -10,7 +10,8 @@ CHECKS        := $(BUILD)/checks
 CHECK_STAGE   ?= place
 CHECK_TIMEOUT ?= 1800
 SIGNOFF_OUT   ?= $(BUILD)/signoff
-TOP_SIGNOFF   ?= $(SIGNOFF_OUT)/opn_top
+TOP_SIGNOFF   ?= $(SIGNOFF_OUT)/$(TOP_NAME)
+PAIR_SIGNOFF  ?= $(SIGNOFF_OUT)/$(PAIR_NAME)
 SIMULATOR     := poppy
 SIM_FLAGS     := --timescale 1ns/1ps --threads 1
 SRAM_MODEL    := sim/fakeregfile_64x64.sv
@@ -26,8 +27,8 @@ CELL_MODELS     = $(PLATFORM)/verilog/stdcell
 PAIR_CHAIN_COUNT := 24
 TOP_CHAIN_COUNT  := 114
 
-PAIR_DB_DIR ?= $(BUILD)/opn_pair
-TOP_DB_DIR  ?= $(BUILD)/opn_top
+PAIR_DB_DIR ?= $(PAIR)
+TOP_DB_DIR  ?= $(TOP)
 VIEWS       ?= $(CHECKS)/views/$(CHECK_STAGE)
 
 .PHONY: check-models check-views-pair check-views-top
@@ -125,10 +126,10 @@ reset-xcheck: check-models check-views-pair
 # earlier stages the estimates of their placement.
 ifeq ($(CHECK_STAGE),final)
 FLAT_TOP_NETLIST  ?= $(TOP_SIGNOFF)/layout/final.v
-FLAT_PAIR_NETLIST ?= $(SIGNOFF_OUT)/opn_pair/layout/final.v
+FLAT_PAIR_NETLIST ?= $(PAIR_SIGNOFF)/layout/final.v
 FLAT_PARASITICS   := extracted by the sign-off run
 FLAT_VIEWS        :=
-flat_spef          = $(if $(filter opn_top,$(1)),$(TOP_SIGNOFF),$(SIGNOFF_OUT)/$(1))/parasitics/$(2).spef
+flat_spef          = $(if $(filter opn_top,$(1)),$(TOP_SIGNOFF),$(PAIR_SIGNOFF))/parasitics/$(2).spef
 else
 FLAT_TOP_NETLIST  ?= $(VIEWS)/opn_top.v
 FLAT_PAIR_NETLIST ?= $(VIEWS)/opn_pair.v
@@ -233,7 +234,7 @@ define expect_failure
 	fi
 endef
 
-.PHONY: checks-faults $(FAULT_CHECKS)
+.PHONY: fault-runs $(FAULT_CHECKS)
 
 check-fault-scan: check-models check-views-pair
 	@rm -rf $(FAULTS)/scan
@@ -246,7 +247,7 @@ check-fault-scan: check-models check-views-pair
 check-fault-reset:
 	@rm -rf $(FAULTS)/reset
 	@mkdir -p $(FAULTS)/reset
-	@cp -r rtl $(FAULTS)/reset/rtl
+	@cp -r $(XCHECK_RTL_DIR) $(FAULTS)/reset/rtl
 	@patch -s -d $(FAULTS)/reset -p1 < tests/cases/reset_xcheck_fault.patch
 	@$(MAKE) --no-print-directory reset-xcheck XCHECK_RTL_DIR=$(FAULTS)/reset/rtl \
 	  XCHECK_OUT=$(FAULTS)/reset/result > $(FAULTS)/reset/make.log 2>&1 || true
@@ -256,8 +257,8 @@ check-fault-budget:
 	@rm -rf $(FAULTS)/budget
 	@mkdir -p $(FAULTS)/budget
 	@cp -r constraints $(FAULTS)/budget/constraints
-	@patch -s -d $(FAULTS)/budget -p1 < tests/cases/flat_budget_fault.patch
-	@$(MAKE) --no-print-directory flat-timing FLAT_PAIR_SDC=$(FAULTS)/budget/constraints/opn_pair.func.sdc \
+	@patch -s -d $(FAULTS)/budget -p1 < tests/cases/flat_budget_fault$(GRADE_SUFFIX).patch
+	@$(MAKE) --no-print-directory flat-timing FLAT_PAIR_SDC=$(FAULTS)/budget/constraints/$(PAIR_NAME).func.sdc \
 	  FLAT_OUT=$(FAULTS)/budget/result > $(FAULTS)/budget/make.log 2>&1 || true
 	$(call expect_failure,$(FAULTS)/budget/result/result.txt,^FAIL +u_pair_a spine_in arrival$(comma) latest)
 
@@ -291,7 +292,7 @@ check-fault-shares:
 	$(call expect_failure,$(FAULTS)/shares/result/result.txt,^FAIL +opn_pair SLVT share)
 	$(call expect_failure,$(FAULTS)/shares/result/result.txt,^FAIL +opn_pair hold-buffer share)
 
-checks-faults:
+fault-runs:
 	@passed=0; failed=0; \
 	for fault in $(FAULT_CHECKS); do \
 	  echo "== $$fault"; \

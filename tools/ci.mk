@@ -2,7 +2,7 @@
 # ci.mk: the checks that every landing runs
 # ==========================================================================
 
-CI_STEPS := benches eco-mutants-coverage pair-place pair-check \
+CI_STEPS := benches-grade eco-mutants-coverage pair-place pair-check \
   pair-eqcheck pair-early top-synth top-early
 
 # Every step runs, also after a failure, and the last line counts them.
@@ -27,19 +27,23 @@ ci:
 # Steps
 # --------------------------------------------------------------------------
 
-.PHONY: $(addprefix ci-,$(CI_STEPS)) ci-pair-bench ci-eco-bench
+.PHONY: $(addprefix ci-,$(CI_STEPS)) ci-pair-bench ci-eco-bench ci-grade
 
 # Sign-off's lock, design and bench checks at the partition and on the
-# patched sources of the release 1.1 top, in place of release 1.0's top.
-# The two build their benches side by side, and each keeps its own log.
-ci-benches:
+# patched sources of the release 1.1 top, in place of release 1.0's top,
+# and the 1.20 GHz grade's checks. The three run side by side, and each
+# keeps its own log.
+ci-benches-grade:
 	@$(MAKE) --no-print-directory eco-sources
+	@$(MAKE) --no-print-directory GRADE=1200 grade-sources
 	@mkdir -p $(BUILD)/ci
 	@$(MAKE) --no-print-directory ci-pair-bench > $(BUILD)/ci/pair-bench.log 2>&1 & pair=$$!; \
+	$(MAKE) --no-print-directory ci-grade > $(BUILD)/ci/grade.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory ci-eco-bench > $(BUILD)/ci/eco-bench.log 2>&1; eco=$$?; \
 	wait $$pair; pair=$$?; \
-	cat $(BUILD)/ci/pair-bench.log $(BUILD)/ci/eco-bench.log; \
-	test $$pair -eq 0 && test $$eco -eq 0
+	wait $$grade; grade=$$?; \
+	cat $(BUILD)/ci/pair-bench.log $(BUILD)/ci/eco-bench.log $(BUILD)/ci/grade.log; \
+	test $$pair -eq 0 && test $$eco -eq 0 && test $$grade -eq 0
 
 ci-pair-bench:
 	signoff run signoff/opn_pair.toml --only lock,design,bench --out $(BUILD)/signoff/opn_pair.bench
@@ -47,6 +51,18 @@ ci-pair-bench:
 ci-eco-bench:
 	$(MAKE) --no-print-directory eco-sources
 	signoff run signoff/opn_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/opn_top_eco.bench
+
+# The 1.20 GHz grade: lock and design at both levels, and the partition
+# through placement with its early run. Its bench is release 1.1's, which
+# ci-eco-bench runs on the same sources.
+ci-grade:
+	@status=0; \
+	$(MAKE) --no-print-directory GRADE=1200 grade-sources || status=1; \
+	signoff run signoff/opn_pair_1200.toml --only lock,design --out $(BUILD)/signoff/opn_pair_1200.design || status=1; \
+	signoff run signoff/opn_top_1200.toml --only lock,design --out $(BUILD)/signoff/opn_top_1200.design || status=1; \
+	$(MAKE) --no-print-directory GRADE=1200 pair-place || status=1; \
+	signoff run signoff/opn_pair_1200.toml --early $(BUILD)/opn_pair_1200/place.def || status=1; \
+	exit $$status
 
 # Mutants drawn over every module of the patched design, the partition's
 # modules among them, tested where they stand; coverage of all runs
