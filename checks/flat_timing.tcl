@@ -21,12 +21,26 @@ foreach {line name ports} [regexp -all -inline -line {^set\s+(\w+)\s+\[get_ports
   dict set budget $name ports $ports
   lappend groups $name
 }
+# A delay may also name a variable that the file sets to a number.
+set numbers {}
+foreach {line name value} [regexp -all -inline -line {^set\s+(\w+)\s+(-?[0-9.]+)\s*$} $pair_sdc] {
+  dict set numbers $name $value
+}
 foreach {line kind bound value name} [regexp -all -inline -line \
-    {^set_(input|output)_delay\s+\S+\s+-(max|min)\s+(-?[0-9.]+)\s+\$(\w+)\s*$} $pair_sdc] {
+    {^set_(input|output)_delay\s+\S+\s+-(max|min)\s+(-?[0-9.]+|\$\w+)\s+\$(\w+)\s*$} $pair_sdc] {
   if {![dict exists $budget $name]} {
     judge 0 "partition constraints" "unread" "delay on unknown group $name"
     finish
     exit 1
+  }
+  if {[string index $value 0] eq "\$"} {
+    set variable [string range $value 1 end]
+    if {![dict exists $numbers $variable]} {
+      judge 0 "partition constraints" "unread" "delay of group $name names $value, which the file does not set to a number"
+      finish
+      exit 1
+    }
+    set value [dict get $numbers $variable]
   }
   dict set budget $name direction [expr {$kind eq "input" ? "in" : "out"}]
   dict set budget $name $bound $value

@@ -61,3 +61,17 @@ grade-checks: $(RTL_READY)
 # The own checks' fault runs on the grade's placed levels and sign-off runs
 grade-checks-faults: $(RTL_READY)
 	@$(MAKE) --no-print-directory fault-runs $(GRADE_CHECK_VARS)
+
+# The grade's partition constraints give budgets by variable: flat timing
+# must fail where a budget names a variable that the file does not set.
+FAULT_CHECKS += check-fault-budget-variable
+
+.PHONY: check-fault-budget-variable
+check-fault-budget-variable:
+	@rm -rf $(FAULTS)/budget_variable
+	@mkdir -p $(FAULTS)/budget_variable
+	@cp -r constraints $(FAULTS)/budget_variable/constraints
+	@patch -s -d $(FAULTS)/budget_variable -p1 < tests/cases/flat_budget_unset$(GRADE_SUFFIX).patch
+	@$(MAKE) --no-print-directory flat-timing FLAT_PAIR_SDC=$(FAULTS)/budget_variable/constraints/$(PAIR_NAME).func.sdc \
+	  FLAT_OUT=$(FAULTS)/budget_variable/result > $(FAULTS)/budget_variable/make.log 2>&1 || true
+	$(call expect_failure,$(FAULTS)/budget_variable/result/result.txt,^FAIL +partition constraints +unread +delay of group spine_out names)
