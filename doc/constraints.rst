@@ -389,3 +389,163 @@ cell. Its consensus term keeps a timing arc from ``rst_n`` to the core reset
 while ``test_mode`` is held at 0, so the search finds ``rst_n`` at every core
 register. The bypass needs a structure that case analysis cuts. The miss
 stands in ``signoff/pending`` until then.
+
+9 Speed grade 1.20 GHz
+======================
+
+9.1 Files
+---------
+
+The 1.20 GHz speed grade (*eupheme-opn specification*, section 10) is timed
+with files of its own, listed in the table below, and the 1.12 GHz files
+stay as they are. Clocks, uncertainties, derates, modes, case analysis,
+drivers and loads are those of sections 2 to 6, with ``clk`` at 833 ps in
+``func``. The top-level port budgets of section 4 are unchanged.
+
+.. table:: Constraint files of the speed grade
+
+   ========================================  ========  =====  ==============================================
+   File                                      Level     Mode   Change from the 1.12 GHz file
+   ========================================  ========  =====  ==============================================
+   ``constraints/opn_pair_1200.func.sdc``    opn_pair  func   Period, spine-edge and scan maxima
+   ``constraints/opn_pair_1200.shift.sdc``   opn_pair  shift  Spine-edge maxima
+   ``constraints/opn_top_1200.func.sdc``     opn_top   func   Period and crossing bounds, and the credit
+                                                              error bit in the snapshot exception
+   ``constraints/opn_top_1200.shift.sdc``    opn_top   shift  Credit error bit in the snapshot exception
+   ========================================  ========  =====  ==============================================
+
+The sign-off configurations ``opn_pair_1200`` and ``opn_top_1200`` read
+these files, and the partition's configuration holds its constraints to the
+budgets of section 9.3. The top's files carry release 1.1's snapshot
+exception (section 7) in their own text, where release 1.1 takes it from the
+ECO's constraint patch. In ``func`` each crossing of the top is bounded to
+one core period, now 833 ps. The reasoning of section 7 is unchanged, since a
+qualified word is still loaded at least one ring cycle (5000 ps) before its
+request rises.
+
+9.2 Path across the spine edge
+------------------------------
+
+A path between a partition pin and a spine register carries no logic
+(section 5.1). At 833 ps the split of section 5.1 no longer fits. Its
+251 + 215 + 251 = 717 ps exceed the 661 ps that the period leaves after the
+uncertainty, the skew limit and 5% of the period for OCV (*Design review
+findings*, section 6, finding 26). The grade also counts OCV where the derate
+acts, on the data path and on the parts of the launch and capture clock paths
+that are not shared (finding 27). The data path of about 660 ps gives 33 ps. The
+clock paths are taken at the whole insertion that run r28 measured,
+317.6 ps each, which overstates them by the trunk of the tree that they
+share, and give 31.8 ps. The budget of the path in each direction is given in
+the table below, beside that of section 5.1. The column "in" is the path from
+the spine into the partition, and "out" the path from the partition to the
+spine.
+
+.. table:: Register-to-register path across the spine edge (ps)
+
+   ==============================================  ========  ==========  ===========
+   Item                                            893       833, in     833, out
+   ==============================================  ========  ==========  ===========
+   Period                                          893       833         833
+   Setup uncertainty                               -30       -30         -30
+   Skew across both levels                         -100      -100        -100
+   OCV on the data path                            -45       -33         -33
+   OCV on the unshared clock paths (2 x 317.6)     none      -32         -32
+   Left for logic and wire                         718       638         638
+   Inside the partition                            251       251         281
+   Top-level wire                                  215       215         215
+   Inside the spine                                251       172         142
+   ==============================================  ========  ==========  ===========
+
+Into the partition, the partition keeps its 251 ps, so the inputs at its
+spine edge get 833 - 30 - 251 = 552 ps.
+
+Out of the partition, ``exchange_out_data`` carries the hold padding that
+B's -70 ps minimum needs (section 5.3), and that padding does not shrink with
+the period. With 251 ps inside at 893 ps, global routing missed setup on
+``exchange_out_data`` by 21.5 ps (run r26), which is why the 1.12 GHz
+maximum was lowered from 612 to 450 ps, leaving 413 ps inside. At 833 ps the
+partition gets at least 281 ps on this side, 8.5 ps more than the padded path
+needed then, so the outputs at its spine edge get at most
+833 - 30 - 281 = 522 ps.
+
+The top-level wire keeps its 215 ps in both directions, because A's wire
+over B on M6 carries no repeaters and its delay does not fall with the
+period. The spine takes what is left, 172 ps where it sends and 142 ps where
+it receives.
+
+The skew term stays at the limit of 100 ps. The partition already takes
+42.6 ps of its 50 ps share (run r28), so the clock tree has little time to
+give back for the shorter period (finding 29).
+
+9.3 Budgets of the partition
+----------------------------
+
+The partition's budgets at 833 ps are given in the table below beside those
+of section 5.4, in both modes unless a mode is named.
+
+.. table:: Partition port budgets of the speed grade
+
+   ========================================  =====  ======  ==========  ==========  ================================
+   Ports                                     Dir    Min     Max, 893    Max, 833    Reason
+   ========================================  =====  ======  ==========  ==========  ================================
+   ``src_a_data``, ``src_b_data``            in     -25     400         400         Section 5.3, unchanged
+   ``src_valid``                             in     -5      505         505         Section 5.3, unchanged
+   ``fma_valid``, ``fma_a_data``,            out    -25     390         390         Section 5.3, unchanged
+   ``fma_b_data``
+   ``exchange_in_data``, ``seq_valid``,      in     -20     612         552         251 ps inside (section 9.2)
+   ``seq_command``, ``config_bank_map``,
+   ``rst_n``
+   ``exchange_out_data``,                    out    -70     450         522         281 ps inside, with the hold
+   ``status_conflict``                                                              padding for B (section 9.2)
+   ``scan_in`` (``func``)                    in     -25     612         552         Spine inputs' maximum
+   ``scan_out`` (``func``)                   out    -15     612         552         Spine inputs' maximum
+   ``scan_in`` (``shift``)                   in     -25     4500        4500        Top's 4000 and route
+   ``scan_out`` (``shift``)                  out    -15     4500        4500        Top's 4000 and route
+   ========================================  =====  ======  ==========  ==========  ================================
+
+One set of budgets serves all four instances, as at 1.12 GHz. The north and
+south budgets and every minimum are those of section 5.4. They stand for the
+top's port budgets, the routes to the partition pins and the spine
+registers' clock-to-output and hold figures, and none of these depends on the
+period. The spine outputs' maximum rises from 450 to 522 ps, because the
+partition can no longer be given 413 ps on that side. Drivers and loads are
+those of section 5.4.
+
+On release 1.0's layouts (run r28, *eupheme-opn project checks*,
+section 10.3) the new maxima keep more than the 8 ps of section 5.3 above
+the latest flat figures. The latest spine input and output lie 216.9 ps and
+348.4 ps below them, and the latest scan input and output in ``func``
+24.7 ps and 23.4 ps below 552 ps. The grade's layouts are new, so these
+margins are an indication only. Flat timing of all four instances at 833 ps
+against these budgets is what confirms the split (*eupheme-opn project
+checks*, section 4). The flat figures of the grade's release run are given in
+*eupheme-opn project checks*, section 12.
+
+9.4 Time behind the block ports
+-------------------------------
+
+The time left inside the partition behind a port is the period less the
+setup uncertainty and the partition's budget at that port. It is taken from
+the partition's budgets at 833 ps and not from the top's port budget, which
+leaves out the route between the top's pin and the partition's (finding 28).
+The figures are given in the table below, beside those at 893 ps.
+
+.. table:: Time inside the partition behind each port (ps)
+
+   ========================================  =====  ==========  =============  ==========  =============
+   Ports                                     Dir    Max, 893    Inside, 893    Max, 833    Inside, 833
+   ========================================  =====  ==========  =============  ==========  =============
+   ``src_valid``                             in     505         358            505         298
+   ``src_a_data``, ``src_b_data``            in     400         463            400         403
+   ``fma_valid``, ``fma_a_data``,            out    390         473            390         413
+   ``fma_b_data``
+   Spine-edge inputs, scan ports (``func``)  both   612         251            552         251
+   ``exchange_out_data``,                    out    450         413            522         281
+   ``status_conflict``
+   ========================================  =====  ==========  =============  ==========  =============
+
+``src_valid`` is the tightest. Its 833 - 30 - 505 = 298 ps also pay the
+setup of the intake clock gate (39 ps for ``ICGx1_ASAP7_75t_L`` at the slow
+corner), and the gate's clock pin stands ahead of the registers' mean arrival
+by the gated subtree (section 5.1). Less than 259 ps therefore remain for the
+path from the pin to the gate's enable.

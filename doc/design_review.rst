@@ -184,3 +184,56 @@ are given in the table below, with their fixes.
    25   Release 1.0's outcome named one assertion;  minor     Specification 5.4 names both                    ``test=credit_guard`` fails on
         ``credit_without_write`` fires as well                                                                release 1.0's RTL
    ===  ==========================================  ========  ==============================================  ==================================
+
+6 Review of the 1.20 GHz speed grade
+====================================
+
+The plan of the 1.20 GHz speed grade (specification 10) was reviewed for its
+budgets by one reader who had no part in it. The findings are given in the
+table below with their fixes. The review's own report numbers them 14 to 18;
+here they follow on from section 5 as 26 to 30. Two runs cover them. The trial at 833 ps (run
+r31) synthesizes and places both levels. The release 1.2 run (run r32) signs
+off both levels and runs flat timing and the project's own checks, the
+cell-share and grid-share checks among them.
+
+.. table:: Review of the speed grade
+
+   ===  ==========================================  ========  ==============================================  ==================================
+   No.  Failing case                                Severity  Fix                                             Cover
+   ===  ==========================================  ========  ==============================================  ==================================
+   26   The split of specification 9.1 (251,        serious   A split by direction: 251 ps inside on the      The grade's partition constraints
+        215 and 251 ps, 717 ps in all) exceeds                receive side (552 ps in), at least 281 ps       and their derivation (constraints
+        the 661 ps left at 833 ps. With 251 ps                inside on the send side (522 ps out), 215 ps    9.2, 9.3); flat timing of all four
+        inside, the padded send path of                       on A's unrepeated wire and the rest in the      instances at 833 ps, release 1.2
+        ``exchange_out_data`` already missed                  spine (specification 10.3)                      run (run r32)
+        setup by 21.5 ps at global routing (run
+        r26)
+   27   The OCV allowance covers the data path      minor     OCV counted on both, about 65 ps, which         Flat timing at 833 ps, which
+        alone. 5% of the unshared clock paths                 leaves about 638 ps for the path                derates both, release 1.2 run
+        (2 x 317.6 ps) adds 31.8 ps to the 33 ps              (specification 10.3, constraints 9.2)           (run r32)
+        on the data path, 65 ps against the
+        42 ps (5% of the period) planned
+   28   The time inside the partition behind        minor     The time is derived from the partition          The grade's partition sign-off and
+        the source ports came from the top's                  budgets at 833 ps, and ``src_valid`` is         flat timing, release 1.2 run (run
+        360 ps budget alone, as 473 ps, where                 named as the tightest (constraints 9.4)         r32)
+        833 - 30 - 360 = 443 ps remain before
+        the route to the partition pin, and
+        ``src_valid`` has 298 ps less the clock
+        gate's setup
+   29   The starting point is negative. Release     minor     Closure on Vt and sizing first, with hold in    The trial at 833 ps (run r31);
+        1.1's layouts, at +19.1 ps (run r28) and              B and the partition's drop watched (about       the cell-share check and the
+        +50.5 ps on the credit guard path (run                0.47% of 0.5% before upsizing); the credit      partition's drop, release 1.2 run
+        r30), give -40.9 ps in the partition and              guard path is the first candidate for           (run r32)
+        -9.5 ps at the top at 833 ps, and the                 retiming (specification 10.3)
+        partition's skew is 42.6 of its 50 ps
+        share
+   30   The plan said that the limits files of      minor     Specification 10.2 says that the top's limits   The top's grid-share check, which
+        both levels carry the SRAM power, but the             hold no SRAM figure and that the 1.93 mW        draws the partition run's
+        top's file has no SRAM figure                         reaches the top only through the partition      currents, release 1.2 run (run
+                                                              currents                                        r32)
+   ===  ==========================================  ========  ==============================================  ==================================
+
+Finding 30 concerned the plan's wording alone. The top's limits file holds
+no SRAM figure, and the 1.93 mW reaches the top's drop only through the
+partition currents that the top's grid-share check draws from the
+partition's sign-off run (*eupheme-opn project checks*, section 7).

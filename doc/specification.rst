@@ -14,7 +14,7 @@ vector unit with eight 64-bit lanes. It takes two 512-bit source operands per
 cycle from the register file, moves elements between lanes so that registers
 stay in memory order, extends or converts them, and delivers two 512-bit
 destination-width operands per cycle to the FMA lanes. The clock is 893 ps
-(1.12 GHz) in ASAP7.
+(1.12 GHz) in ASAP7, and 833 ps (1.20 GHz) in the speed grade of section 10.
 
 The design has two levels. The partition ``opn_pair`` serves one lane pair and
 is hardened once and placed four times. The top ``opn_top`` holds the spine
@@ -549,6 +549,8 @@ The clocks are listed in the table below. They are asynchronous to each other.
    ``ring_clk``  ``ring_clk``  5 ns                  10 ns                 ring stations
    ============  ============  ====================  ====================  ===========================
 
+In the speed grade of section 10 the ``func`` period of ``clk`` is 0.833 ns.
+
 6.2 Resets
 ----------
 
@@ -789,7 +791,129 @@ share of the skew.
 The SRAM Liberty view is typical only, so it carries a 10% derate, and every
 figure that rests on it is an estimate.
 
-10 Verification
+10 Speed grade 1.20 GHz
+=======================
+
+10.1 Function and implementation
+--------------------------------
+
+The speed grade runs ``clk`` at 833 ps (1.20 GHz) with the function of
+release 1.1, the credit guard of section 5.4 included. Sections 1 to 8 hold
+for it unchanged, apart from the period. The latency stays at 13
+cycles, a widening group on four registers still delivers its destination
+beats in 8 cycles, and the parameters, the partition and spine logic, the
+ring, the resets and modes, the outline, the floorplan, the pins and the four
+instances are those of release 1.1. Two core clock periods (1.67 ns) are
+still shorter than one ring clock period (5 ns), as the configuration
+handshake of section 7.2 requires.
+
+Both levels are implemented again from the RTL at the new period, not as an
+ECO on the layouts of release 1.1. The grade's sources are release 1.0's RTL
+and bench with the release 1.1 patches (``eco/rtl.patch`` and
+``eco/bench.patch``) applied by ``grade/grade.mk``, so the testbench and
+reference model that judged release 1.1 judge the grade unchanged. The levels
+are signed off as ``opn_pair_1200`` and ``opn_top_1200``. ``make GRADE=1200``
+builds them in ``build/opn_pair_1200`` and ``build/opn_top_1200``, beside the
+1.12 GHz releases, which build as before.
+
+10.2 Clock and power
+--------------------
+
+The values in which the grade differs from the 1.12 GHz releases, apart from
+the partition's port budgets of section 10.3, are given in the table below.
+
+.. table:: Speed grade values
+
+   ==================================  ============  =================
+   Item                                1.12 GHz      1.20 GHz
+   ==================================  ============  =================
+   ``clk`` period in ``func``          0.893 ns      0.833 ns
+   SRAM power at full activity, each   1.8 mW        1.93 mW
+   Partition sign-off configuration    ``opn_pair``  ``opn_pair_1200``
+   Top sign-off configuration          ``opn_top``   ``opn_top_1200``
+   ==================================  ============  =================
+
+The SRAM figure is the 1.8 mW of section 9.2 scaled with the clock from
+1.12 to 1.20 GHz, and it remains an estimate. Each sign-off configuration
+includes the locked limits file of its own name. The partition's limits
+differ from those of the 1.12 GHz releases in the period and the SRAM power
+alone. The top's limits differ in the period alone and hold no SRAM figure,
+because the top counts each partition with the power of the partition's own
+sign-off run. The 1.93 mW therefore reaches the top's drop only through the
+partition currents that the top's grid-share check draws from that run
+(*eupheme-opn project checks*, section 7).
+
+10.3 Budgets
+------------
+
+The clock, power and cell budgets of section 9.2 are unchanged. Clock
+insertion stays at 600 ps, split 300 ps top and 300 ps partition, skew at
+100 ps, split 50 ps partition, 30 ps top and 20 ps margin, and static IR drop
+at 2% per rail, split 0.5% partition and 1.5% top. Hold buffers stay under
+10% of the cell area and SLVT cells at most 35% of the cells at each level.
+
+The top-level port budgets (*eupheme-opn interface*, section 1) are
+unchanged as well: 360 ps at the register file and FMA ports, 400 ps at
+``fma_credit``, 450 ps at the operation port and 2.0 ns at the ring. A port
+budget stands for the neighbour's clock-to-output and its wire to the pin, or
+for the wire and setup behind the pin, and neither scales with the period.
+The 60 ps that the grade takes from the period therefore falls on the logic
+inside the blocks. For the same reason the partition keeps its budgets on the
+north and south edges and every minimum.
+
+A path between a partition pin and a spine register (section 9.1) has
+833 - 30 - 100 = 703 ps after uncertainty and skew. On-chip variation is
+counted at 5% on the data path and on the parts of the launch and capture
+clock paths that are not shared, these taken at the insertion of 317.6 ps
+measured in run r28. That is about 65 ps, and about 638 ps are left. The split of section 9.1 no longer
+fits, so the grade splits the path by direction, as given in the table below
+and derived in *eupheme-opn timing constraints*, section 9.
+
+.. table:: Partition-to-spine path at 833 ps
+
+   ====================  =========  ========  ============  ==========================
+   Direction             Partition  Top wire  Spine         Partition port maximum
+   ====================  =========  ========  ============  ==========================
+   Spine to partition    251 ps     215 ps    about 172 ps  552 ps in
+   Partition to spine    281 ps     215 ps    about 142 ps  522 ps out
+   ====================  =========  ========  ============  ==========================
+
+The input maximum of 552 ps applies to ``exchange_in_data``, ``seq_valid``,
+``seq_command``, ``config_bank_map`` and ``rst_n``, and in ``func`` to
+``scan_in``. The output maximum of 522 ps applies to ``exchange_out_data``
+and ``status_conflict``, and ``scan_out`` in ``func`` keeps the input side's
+552 ps. The send side needs at least 281 ps inside the partition, because
+``exchange_out_data`` carries the hold padding that its -70 ps minimum needs
+for B. The top-level wire keeps 215 ps in both directions, because A's wire
+over B on M6 carries no repeaters. The budgets follow the flat relation of
+section 9.1, and flat timing of all four instances at 833 ps checks them.
+
+Timed at 833 ps, release 1.1's layouts would miss setup. The partition's
+sign-off setup slack of +19.1 ps (run r28) and the top's +50.5 ps, on the
+path from the credit count through the guard to the scoreboard (run r30),
+fall by 60 ps to -40.9 ps and -9.5 ps. The partition's skew already takes
+42.6 ps of its 50 ps share (run r28), so the clock tree has little to give.
+The period is closed on the layout first, by Vt assignment within the SLVT
+share, sizing, placement and synthesis settings. The four instances share
+one netlist, so an SLVT swap made for A's setup lands in B too, where hold
+binds, and it raises the partition's drop toward its 0.5% share. The
+partition's drop of 0.436% in run r28, scaled with the clock, is about 0.47%
+before any upsizing. A path that the layout cannot close is retimed in the
+RTL without changing the latency, as a patch in ``grade/`` on release 1.1's
+sources with its timing report as the reason. The credit guard path is the
+first candidate.
+
+Both levels were implemented again from release 1.1's RTL at 833 ps (run
+r31). Every path class inside the partition kept over 27 ps except the
+send side of the spine edge, where the hold padding for B's -70 ps minimum
+takes most of the 281 ps. That padding is made of SLVT buffers at the grade,
+whose slow-corner delay is a smaller multiple of their fast-corner delay
+than that of RVT buffers. At the top, the credit guard path closed once the
+spine was placed from the RTL, and M6 and M7 over the partitions keep no
+global-route reserve, so that the exchange wires to A' cross B' without
+overflow. No RTL path needed retiming, so the grade's RTL is release 1.1's.
+
+11 Verification
 ===============
 
 The reference model (``model/``) gives the expected destination beats and

@@ -98,6 +98,7 @@ eco-checks:
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final $(ECO_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory top-grid-share $(ECO_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory port-buffers $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory PAIR_VIEWS_FROM=final pair-check top-check || status=1; \
 	exit $$status
 
 # The own checks' fault runs with the ECO's sign-off run and final DEF. The

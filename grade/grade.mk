@@ -46,8 +46,9 @@ $(RTL): $(RTL_READY) ;
 # --------------------------------------------------------------------------
 
 # The project's own checks on the grade's routed levels and their sign-off
-# runs, in a folder of their own. The grade's RTL is the ECO's, whose hand
-# mutants eco-checks runs.
+# runs, in a folder of their own, and the floorplan and scan rules on the
+# placed levels, read with the final partition views that the top was built
+# with. The grade's RTL is the ECO's, whose hand mutants eco-checks runs.
 GRADE_CHECK_VARS = CHECKS=$(BUILD)/checks$(GRADE_SUFFIX)
 
 .PHONY: grade-checks grade-checks-faults
@@ -56,6 +57,7 @@ grade-checks: $(RTL_READY)
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final $(GRADE_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory top-grid-share $(GRADE_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory port-buffers $(GRADE_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory PAIR_VIEWS_FROM=final pair-check top-check || status=1; \
 	exit $$status
 
 # The own checks' fault runs on the grade's placed levels and sign-off runs
