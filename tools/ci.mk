@@ -2,6 +2,9 @@
 # ci.mk: the checks that every landing runs
 # ==========================================================================
 
+# Jobs of the first step, side by side
+CI_JOBS := pair-bench eco-bench grade-bench grade-early
+
 CI_STEPS := benches-grade eco-mutants-coverage pair-place pair-check \
   pair-eqcheck pair-early top-synth top-early
 
@@ -27,23 +30,26 @@ ci:
 # Steps
 # --------------------------------------------------------------------------
 
-.PHONY: $(addprefix ci-,$(CI_STEPS)) ci-pair-bench ci-eco-bench ci-grade
+.PHONY: $(addprefix ci-,$(CI_STEPS)) $(addprefix ci-,$(CI_JOBS))
 
 # Sign-off's lock, design and bench checks at the partition and on the
 # patched sources of the release 1.1 top, in place of release 1.0's top,
-# and the 1.20 GHz grade's checks. The three run side by side, and each
+# and the 1.20 GHz grade's checks. The four jobs run side by side, and each
 # keeps its own log.
 ci-benches-grade:
 	@$(MAKE) --no-print-directory eco-sources
 	@$(MAKE) --no-print-directory GRADE=1200 grade-sources
 	@mkdir -p $(BUILD)/ci
-	@$(MAKE) --no-print-directory ci-pair-bench > $(BUILD)/ci/pair-bench.log 2>&1 & pair=$$!; \
-	$(MAKE) --no-print-directory ci-grade > $(BUILD)/ci/grade.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory ci-eco-bench > $(BUILD)/ci/eco-bench.log 2>&1; eco=$$?; \
-	wait $$pair; pair=$$?; \
-	wait $$grade; grade=$$?; \
-	cat $(BUILD)/ci/pair-bench.log $(BUILD)/ci/eco-bench.log $(BUILD)/ci/grade.log; \
-	test $$pair -eq 0 && test $$eco -eq 0 && test $$grade -eq 0
+	@for job in $(CI_JOBS); do \
+	  $(MAKE) --no-print-directory ci-$$job > $(BUILD)/ci/$$job.log 2>&1 & \
+	  echo $$! > $(BUILD)/ci/$$job.pid; \
+	done; \
+	status=0; \
+	for job in $(CI_JOBS); do \
+	  wait $$(cat $(BUILD)/ci/$$job.pid) || { status=1; echo "ci: $$job failed"; }; \
+	  cat $(BUILD)/ci/$$job.log; \
+	done; \
+	exit $$status
 
 ci-pair-bench:
 	signoff run signoff/opn_pair.toml --only lock,design,bench --out $(BUILD)/signoff/opn_pair.bench
@@ -52,17 +58,20 @@ ci-eco-bench:
 	$(MAKE) --no-print-directory eco-sources
 	signoff run signoff/opn_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/opn_top_eco.bench
 
-# The 1.20 GHz grade: lock and design at both levels, and the partition
-# through placement with its early run. Its bench is release 1.1's, which
-# ci-eco-bench runs on the same sources.
-ci-grade:
+# The 1.20 GHz grade: lock and design at both levels and the bench on the
+# grade's sources, whose RTL checks differ from release 1.1's in their
+# arming (grade/assertion_arming.patch); the partition through placement
+# with its early run
+ci-grade-bench:
 	@status=0; \
 	$(MAKE) --no-print-directory GRADE=1200 grade-sources || status=1; \
 	signoff run signoff/opn_pair_1200.toml --only lock,design --out $(BUILD)/signoff/opn_pair_1200.design || status=1; \
-	signoff run signoff/opn_top_1200.toml --only lock,design --out $(BUILD)/signoff/opn_top_1200.design || status=1; \
-	$(MAKE) --no-print-directory GRADE=1200 pair-place || status=1; \
-	signoff run signoff/opn_pair_1200.toml --early $(BUILD)/opn_pair_1200/place.def || status=1; \
+	signoff run signoff/opn_top_1200.toml --only lock,design,bench --out $(BUILD)/signoff/opn_top_1200.bench || status=1; \
 	exit $$status
+
+ci-grade-early:
+	$(MAKE) --no-print-directory GRADE=1200 pair-place
+	signoff run signoff/opn_pair_1200.toml --early $(BUILD)/opn_pair_1200/place.def
 
 # Mutants drawn over every module of the patched design, the partition's
 # modules among them, tested where they stand; coverage of all runs
