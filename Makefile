@@ -91,10 +91,12 @@ LAYOUT_SCRIPTS = flow/common.tcl flow/$(1).tcl flow/picture.tcl $(if $(GRADE),fl
 
 # A stage runs again when the checksum of its inputs changes, not their
 # dates: the sum file is rewritten only when its content differs.
+# Each make writes its own temporary file, so that two makes side by side
+# (as in CI) do not meet on it.
 define update_sum
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(TOOL_VERSIONS) $(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@new=$(1).new.$$$$; { sha256sum $(2); echo '$(TOOL_VERSIONS) $(3)'; } > $$new \
+	  && if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 .PHONY: FORCE
