@@ -64,7 +64,6 @@ ci-eco-bench:
 # with its early run
 ci-grade-bench:
 	@status=0; \
-	$(MAKE) --no-print-directory GRADE=1200 grade-sources || status=1; \
 	signoff run signoff/opn_pair_1200.toml --only lock,design --out $(BUILD)/signoff/opn_pair_1200.design || status=1; \
 	signoff run signoff/opn_top_1200.toml --only lock,design,bench --out $(BUILD)/signoff/opn_top_1200.bench || status=1; \
 	exit $$status
