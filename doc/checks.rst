@@ -687,3 +687,132 @@ figures moved by 0.1 ps at most (skew 60.4 to 60.3 ps, partition pins 1.8 to
 1.9 ps apart), and the other figures are those of release 1.0 in r28. The fault
 runs of section 9 were run afterwards in r30's folder with
 ``make eco-checks-faults``, as ``runs/r30_release_1_1.rst`` records.
+
+12 Release 1.2
+==============
+
+12.1 Checks on the speed grade
+------------------------------
+
+Release 1.2 adds the 1.20 GHz speed grade (*eupheme-opn specification*,
+section 10), whose levels, constraints and sign-off runs carry the suffix
+``_1200``. ``make GRADE=1200 grade-checks`` runs the six checks of ``make
+checks`` with ``CHECK_STAGE=final``, ``top-grid-share`` and ``port-buffers``
+on the grade, and writes into ``build/checks_1200/``. The checks read the
+grade's databases in ``build/opn_pair_1200`` and ``build/opn_top_1200``, its
+constraints ``constraints/opn_pair_1200.func.sdc`` and
+``constraints/opn_top_1200.func.sdc``, the grade's patched RTL in
+``build/src_1200`` for the reset simulation, and the netlists, parasitics and
+currents of the sign-off runs in ``build/signoff/opn_pair_1200`` and
+``build/signoff/opn_top_1200``. The limits are those of sections 2 to 8, and
+flat timing holds each instance to the grade's partition budgets
+(*eupheme-opn timing constraints*, section 9.3).
+
+``make signoff`` runs the checks of both grades, each after the sign-off
+runs of its own levels: ``eco-checks`` for 1.12 GHz (section 11.1) and
+``grade-checks`` for 1.20 GHz. From release 1.2 both also run the floorplan
+and scan rules of section 1 (``make pair-check`` and ``make top-check``) on
+the placed levels, read with the final partition views that the top was
+built with (``PAIR_VIEWS_FROM=final``), and a failure of either fails the
+target. The credit guard mutants of section 11.1 run in ``eco-checks`` alone,
+on release 1.1's sources. The grade's RTL differs from those only in when
+its RTL checks arm (*eupheme-opn verification*, section 9).
+
+The grade's partition constraints give the two spine-edge maxima by
+variables (``spine_in_max`` and ``spine_out_max``). Flat timing takes a delay
+that names a variable when the file sets that variable to a number with
+``set``, and fails as unread where the file does not set it, in the same way
+as a delay on a group that the file does not set.
+
+``make checks-faults`` runs the fault runs of section 9 at both grades:
+``eco-checks-faults`` against the ECO's sign-off run (section 11.1), and
+``make GRADE=1200 grade-checks-faults`` against the grade's placed levels and
+sign-off runs, into ``build/checks_1200/faults/``. At the grade the budget
+fault is made by ``tests/cases/flat_budget_fault_1200.patch``, which puts the
+spine input delays of section 9 (120 ps max, 200 ps min) into a copy of the
+grade's constraints, and the run must fail on the latest ``spine_in``
+arrival of ``u_pair_a``. The grade adds the fault run given in the table
+below. The 1.12 GHz constraints give every budget as a number, so it runs at
+the grade alone. Like every fault run, it is not part of ``make signoff``.
+
+.. table:: Bad input of the speed grade
+
+   ====================  ======================================  ==========================================
+   Check                 Fault (``tests/cases/``)                Failing item
+   ====================  ======================================  ==========================================
+   ``flat-timing``       ``flat_budget_unset_1200.patch``: the   ``partition constraints unread``: the
+                         line that sets ``spine_out_max`` taken  maximum delay of group ``spine_out`` names
+                         out of a copy of the grade's partition  ``$spine_out_max``, which the file does
+                         constraints                             not set to a number
+   ====================  ======================================  ==========================================
+
+12.2 Results of the release 1.2 run
+-----------------------------------
+
+The release run r32 ran ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit 403a6b1. After the sign-off runs of the grade's partition
+and top, ``make GRADE=1200 grade-checks`` ran every check of sections 2 to 8
+on the grade, and the floorplan and scan rules. Every item passed, as the
+closing lines in the table below show.
+
+.. table:: Own checks on the 1.20 GHz grade, run r32
+
+   ====================  =====================  ==================================================
+   Target                Closing line           Main figures
+   ====================  =====================  ==================================================
+   ``pair-scan-sim``     28 passed, 0 failed    24 chains, 3,244 flip-flops
+   ``top-scan-sim``      118 passed, 0 failed   114 chains, 16,084 flip-flops
+   ``reset-xcheck``      11 passed, 0 failed    No unknown control output after reset, on the
+                                                grade's patched RTL
+   ``flat-timing``       400 passed, 0 failed   Setup +35.2 ps (SS), hold +4.2 ps (FF); every
+                                                budget met in all four instances
+   ``clock-check``       38 passed, 0 failed    Insertion 313.5 ps, skew 31.7 ps (SS); pins
+                                                2.7 ps apart (SS), 7.0 ps (FF)
+   ``cell-shares``       4 passed, 0 failed     Hold buffers 7.9% and 1.7%, SLVT 8.2% and 0.1%
+   ``top-grid-share``    22 passed, 0 failed    Top share 1.192% VDD, 1.125% VSS at worst; with
+                                                the partition's drop 1.529% and 1.592%
+   ``port-buffers``      11 passed, 0 failed    2,052 ports on one partition pin each
+   ``pair-check``        20 passed, 0 failed    Floorplan and scan rules of the placed partition
+   ``top-check``         17 passed, 0 failed    Floorplan and scan rules of the placed top
+   ====================  =====================  ==================================================
+
+Against release 1.1 in r30, flat setup fell from +50.5 ps to +35.2 ps with
+the 60 ps shorter period, and flat hold rose from +3.7 ps to +4.2 ps. The
+rebuilt clock trees halve the skew over all sinks at the slow corner (31.7 ps
+against 60.3 ps) and bring the worst partition skew from 42.6 ps to 29.1 ps,
+while the spine skew rose from 13.9 ps to 19.5 ps and the partition pins lie
+2.7 ps apart against 1.9 ps. The SLVT hold padding raised the partition's
+SLVT share from 6.4% to 8.2% (1,745 of 21,222 cells) and its hold-buffer
+share from 7.2% to 7.9% (229.4 of 2,900.8 um2). The top's share of the drop
+rose with the partition's current, 64.75 mA a rail against 60.20 mA, to
+1.192% and 1.125% from 1.113% and 1.048%.
+
+The flat relation of each port group at 833 ps, worst over the four
+instances and both corners, is given in the table below with the grade's
+budgets. A margin is the distance from the flat figure to the budget's
+limit. The instance of each figure is given beside it, and the corner of
+each earliest figure.
+
+.. table:: Worst budget margins at 833 ps, run r32 (ps)
+
+   ==================  ===========  ===================  ======  ===================  ======
+   Group               Budget       Earliest             Margin  Latest               Margin
+   ==================  ===========  ===================  ======  ===================  ======
+   ``north_data``      -25 to 400   -24.5 (A, SS)        0.5     385.9 (B')           14.1
+   ``source_valid``    -5 to 505    6.3 (B, FF)          11.3    466.5 (A')           38.5
+   ``south_data``      -25 to 390   -13.7 (B', SS)       11.3    375.6 (B)            14.4
+   ``spine_in``        -20 to 552   21.8 (B', FF)        41.8    382.5 (A')           169.5
+   ``spine_out``       -70 to 522   -38.4 (B', SS)       31.6    316.7 (A')           205.3
+   ``scan_inputs``     -25 to 552   0.0 (A, FF)          25.0    526.2 (A')           25.8
+   ``scan_outputs``    -15 to 552   6.2 (B', FF)         21.2    545.9 (A')           6.1
+   ==================  ===========  ===================  ======  ===================  ======
+
+The north minimum is met by 0.5 ps at ``u_pair_a`` at the slow corner, far
+less than the 6 ps that the budgets' derivation left for hold inside the
+partition (*eupheme-opn timing constraints*, section 5.3), and less than the
+3.8 ps of release 1.0's layouts (section 10.3). The south minimum keeps
+11.3 ps against 5.3 ps there. The latest scan output in ``func`` lies 6.1 ps
+below its maximum, short of the 8 ps of the derivation. The spine-edge
+maxima keep 169.5 ps and 205.3 ps, so the split of the spine edge by
+direction leaves room on both sides. The check holds the figures to the
+budgets themselves, so every item passes.

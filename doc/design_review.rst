@@ -233,6 +233,32 @@ cell-share and grid-share checks among them.
                                                               currents                                        r32)
    ===  ==========================================  ========  ==============================================  ==================================
 
+The covers' results in the trial and the release run are given in the table
+below.
+
+.. table:: Covers of the speed grade review
+
+   ===  ==========================================================================
+   No.  Result
+   ===  ==========================================================================
+   26   The grade's partition passes sign-off at 833 ps with the split by
+        direction (+7.5 ps setup, +4.2 ps hold, r32). Flat timing of all four
+        instances meets every budget (400 passed, 0 failed); the spine-edge
+        maxima keep 169.5 ps on the inputs and 205.3 ps on the outputs.
+   27   Flat timing derates data and clock paths alike and meets setup by
+        +35.2 ps at the slow corner (r32).
+   28   ``src_valid`` arrives at most 466.5 ps after the partition's mean clock,
+        38.5 ps inside its 505 ps budget, and the partition meets its clock
+        gate's setup in its own sign-off run (r32).
+   29   The trial found every partition path class above 27 ps except the
+        padded send side, which SLVT hold padding closed; the credit guard path
+        closed at the top without retiming (r31). The SLVT share is 8.2% and
+        the hold-buffer share 7.9% in the partition, the partition's drop
+        0.337% and 0.467%, and its skew 29.1 ps of 50 (r32).
+   30   The top's grid-share check draws 64.75 mA a rail per partition from
+        the grade's partition run and passes all 22 items (r32).
+   ===  ==========================================================================
+
 Finding 30 concerned the plan's wording alone. The top's limits file holds
 no SRAM figure, and the 1.93 mW reaches the top's drop only through the
 partition currents that the top's grid-share check draws from the

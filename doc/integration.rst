@@ -12,24 +12,35 @@ eupheme-opn integration datasheet
 eupheme-opn is the operand network between the vector register file and the
 FMA rows of a 512-bit RISC-V vector unit with eight 64-bit lanes. It takes two
 512-bit source operands a cycle on its north edge and delivers two
-destination-width operands a cycle on its south edge, at a clock of 893 ps in
-ASAP7. The block is the top ``opn_top``, whose spine holds the shuffle
+destination-width operands a cycle on its south edge, in ASAP7, at a clock
+of 893 ps (1.12 GHz) or, in the speed grade of section 11, 833 ps
+(1.20 GHz). The block is the top ``opn_top``, whose spine holds the shuffle
 station, the sequencer and the control ring, with four placed copies of the
 hardened partition ``opn_pair``. Each partition serves one lane pair and holds
 four 64 x 64 SRAM banks (``fakeregfile_64x64``).
 
-The current release is 1.1: release 1.0 with the credit guard of section
-7.3 added to the top as an ECO (*eupheme-opn release 1.1: credit guard*). Its release run
-r30 built both levels and the ECO from a clean checkout of commit 7dfcf9d and
-judged them with the whole sign-off runs of the partition and of the ECO's
-top and with the project's own checks. Figures of the top's timing name r30.
-Figures named r28 come from release 1.0's run of commit f3423d2 and hold for
-release 1.1 too, because the ECO leaves the partition, the outline, the pins,
-the clock tree and the power grid as they were, and r30 gave the same
-values or values within 0.1 ps of them. The partition is signed off (``SIGNOFF PASS opn_pair``). The ECO's
-sign-off run is OPEN on the two items of section 9.2, where the sign-off
-command stops at a partition's pins and a check of the project's stands in,
-and the top fails the release bars on them.
+The current release is 1.2, which offers the block in two speed grades.
+At 1.12 GHz it is release 1.1: release 1.0 with the credit guard of section
+7.3 added to the top as an ECO (*eupheme-opn release 1.1: credit guard*).
+Release 1.1's run r30 built both levels and the ECO from a clean checkout of
+commit 7dfcf9d and judged them with the whole sign-off runs of the partition
+and of the ECO's top and with the project's own checks. Figures of the
+1.12 GHz top's timing name r30. Figures named r28 come from release 1.0's
+run of commit f3423d2 and hold for release 1.1 too, because the ECO leaves
+the partition, the outline, the pins, the clock tree and the power grid as
+they were, and r30 gave the same values or values within 0.1 ps of them. The
+partition is signed off (``SIGNOFF PASS opn_pair``). The ECO's sign-off run
+is OPEN on the two items of section 9.2, where the sign-off command stops at
+a partition's pins and a check of the project's stands in, and the top fails
+the release bars on them.
+
+Release 1.2 adds the 1.20 GHz grade, which has the function of release 1.1
+and both levels implemented again from the RTL at 833 ps. Its release run
+r32 built both grades from a clean checkout of commit 403a6b1. The grade's
+partition is signed off (``SIGNOFF PASS opn_pair_1200``), and its top is OPEN
+on the same two items as the 1.12 GHz top (section 11.8). Sections 2 to 10
+describe the 1.12 GHz grade. They hold for the 1.20 GHz grade wherever
+section 11 gives nothing of its own.
 
 2 Outline
 =========
@@ -695,3 +706,302 @@ the top's from the ECO's final layout. It copied the flat timing results
 (400 passed, 0 failed) and the clock results (38 passed, 0 failed) of the
 same run. Its manifest names commit 7dfcf9d with uncommitted changes, which
 are the figures that the sign-off runs recorded in ``runs/signoff.csv``.
+
+11 Speed grade 1.20 GHz
+=======================
+
+The speed grade runs ``clk`` at 833 ps with the function of release 1.1, the
+credit guard included (*eupheme-opn specification*, section 10). The latency
+of 13 cycles, the widening group of 8 cycles, the outline, the pins, the
+resets, the bring-up and the FMA interface of sections 2, 3 and 7 are those
+of the 1.12 GHz grade, and so are the counts and domains of the scan chains
+of section 8. Both levels were implemented again from the RTL at the new
+period and are signed off as ``opn_pair_1200`` and ``opn_top_1200``.
+``make GRADE=1200`` builds them in ``build/opn_pair_1200`` and
+``build/opn_top_1200`` from the grade's sources in ``build/src_1200``, which
+``grade/grade.mk`` makes from release 1.1's sources and
+``grade/assertion_arming.patch``. The patch arms the RTL's own checks only
+after three cycles of reset in a row and changes no synthesized logic
+(*eupheme-opn verification*, section 9). The figures of this section come
+from the release run r32 unless another run is named.
+
+11.1 Clock and corners
+----------------------
+
+The items in which the grade differs from the 1.12 GHz grade are given in the
+table below.
+
+.. table:: Differences of the speed grade
+
+   ===========================================  ===============================  ====================================
+   Item                                         1.12 GHz                         1.20 GHz
+   ===========================================  ===============================  ====================================
+   ``clk`` period in ``func``                   893 ps                           833 ps
+   SRAM power at full activity, each            1.8 mW                           1.93 mW
+   Sources                                      Release 1.1                      Release 1.1 and
+                                                                                 ``grade/assertion_arming.patch``
+   Constraints                                  ``constraints/opn_pair.*.sdc``,  ``constraints/opn_pair_1200.*.sdc``,
+                                                the top's patched by the ECO     ``constraints/opn_top_1200.*.sdc``
+   Sign-off configurations                      ``opn_pair``, ``opn_top_eco``    ``opn_pair_1200``, ``opn_top_1200``
+   Hold padding of the partition's spine        ``BUFx2_ASAP7_75t_R``            ``BUFx2_ASAP7_75t_SL``
+   outputs
+   Global-route reserve on M6 and M7 over the   10%                              None
+   partitions
+   ===========================================  ===============================  ====================================
+
+The corners, derates and clock uncertainties of section 4.1, the ring clock
+at 5 ns, the shift mode at 10 ns and the top-level port budgets of section
+4.2 are unchanged. Two core periods (1.67 ns) are still shorter than one ring
+period, as the configuration handshake requires (section 9.1).
+
+The two layout settings stand in ``flow/opn_pair_1200.tcl`` and
+``flow/opn_top_1200.tcl``, which the flow reads after each level's own
+settings, and were chosen on the trial layouts of run r31. The hold padding
+of ``exchange_out_data`` takes most of the 281 ps that the grade leaves inside
+the partition on that side. An SLVT buffer's slow-corner delay is about 1.6
+times its fast-corner delay against 1.9 for an RVT buffer, so the same hold
+costs less setup in SLVT. At the top, eight exchange wires of A' cross B'
+within 4 um at its north end, and with the 1.12 GHz reserve on M6 and M7 they
+overflowed global routing by 4 tracks.
+
+11.2 Partition budgets at 833 ps
+--------------------------------
+
+The partition's budgets of both grades are given in the table below. Every
+minimum is that of section 4.3, and only the maxima at the spine edge and of
+the scan ports in ``func`` change. They are derived in *eupheme-opn timing
+constraints*, section 9.
+
+.. table:: ``opn_pair`` port budgets of both grades (ps)
+
+   ========================================================  =====  =====  ==========  ==========
+   Ports                                                     Dir    Min    Max,        Max,
+                                                                           1.12 GHz    1.20 GHz
+   ========================================================  =====  =====  ==========  ==========
+   ``src_a_data``, ``src_b_data``                            in     -25    400         400
+   ``src_valid``                                             in     -5     505         505
+   ``fma_valid``, ``fma_a_data``, ``fma_b_data``             out    -25    390         390
+   ``exchange_in_data``, ``seq_valid``, ``seq_command``,     in     -20    612         552
+   ``config_bank_map``, ``rst_n``
+   ``exchange_out_data``, ``status_conflict``                out    -70    450         522
+   ``scan_in`` (``func``)                                    in     -25    612         552
+   ``scan_out`` (``func``)                                   out    -15    612         552
+   ========================================================  =====  =====  ==========  ==========
+
+In ``shift`` the scan ports keep 4500 ps, and drivers and loads are those of
+section 4.3. At 833 ps the partition keeps 251 ps behind its spine-edge
+inputs and 281 ps ahead of its spine-edge outputs, where the hold padding for
+B's -70 ps minimum sits. The grade's constraint file gives these two maxima
+by the variables ``spine_in_max`` and ``spine_out_max``.
+
+11.3 Timing results
+-------------------
+
+The grade's partition meets setup by +7.5 ps at the slow corner and hold by
++4.2 ps at the fast one in its sign-off run, against +19.1 ps and +4.5 ps at
+1.12 GHz (r28). At the typical and fast corners setup is met by +89.1 ps and
++122.8 ps, and hold at the slow and typical corners by +23.8 ps and
++13.1 ps. The flow's own report of its final stage reads +5.0 ps and
++4.3 ps. The grade's top, with the partitions as their views, meets setup by
++42.9 ps and hold by +7.8 ps, against +50.5 ps and +7.1 ps for the ECO's top
+(r30). The mean clock arrival at the top's registers, from which the
+top-level port budgets count, is 289.1 ps at the slow corner, 215.0 ps at the
+typical one and 173.7 ps at the fast one.
+
+Flat timing of both levels with all four instances met every budget of
+section 11.2 at both corners (400 passed, 0 failed), with setup at +35.2 ps
+at the slow corner and hold at +4.2 ps at the fast one (*eupheme-opn project
+checks*, section 12.2). The north inputs' minimum is met by 0.5 ps only, at
+``u_pair_a`` at the slow corner, where the budgets' derivation meant to keep
+6 ps (section 4.3). The south outputs' minimum keeps 11.3 ps, at
+``u_pair_b_mirror``. The smallest margin at a maximum is 6.1 ps, on the scan
+outputs of ``u_pair_a_mirror`` in ``func``, and among the functional ports
+14.1 ps, on the north inputs of ``u_pair_b_mirror``. The spine-edge maxima
+keep 169.5 ps on the inputs and 205.3 ps on the outputs.
+
+11.4 Clocks
+-----------
+
+The partition's clock latency, from its ``clk`` pin to the mean of its
+registers, is 163.6 ps at the slow corner, 122.0 ps at the typical one and
+98.5 ps at the fast one, against 156.3 ps, 117.8 ps and 96.3 ps at 1.12 GHz
+(r28). The top's tree reaches the four partition clock pins 139.2 to
+141.9 ps after the ``clk`` port at the slow corner, within 10 ps of each
+other at both corners, so that this one latency serves all four copies. The
+clock figures over both levels, from the top's clock port and without
+derates, are given in the table below.
+
+.. table:: Clock insertion and skew of the speed grade (r32)
+
+   =======================================  ==========  ==========  ========
+   Figure                                   Slow        Fast        Limit
+   =======================================  ==========  ==========  ========
+   Largest insertion, port to any sink      313.5 ps    192.9 ps    600 ps
+   Spread of the four partition pins        2.7 ps      7.0 ps      10 ps
+   Skew over all sinks                      31.7 ps     27.4 ps     100 ps
+   Skew over the spine's registers          19.5 ps     20.8 ps     30 ps
+   Skew inside a partition, worst           29.1 ps     20.2 ps     50 ps
+   =======================================  ==========  ==========  ========
+
+Inside each partition the latest sink is 176.2 to 176.5 ps after its clock
+pin, against the 300 ps limit. The skew over all sinks is about half of
+release 1.1's 60.3 ps at the slow corner (r30), and the partition's worst
+skew leaves 20.9 ps of its 50 ps share, against 7.4 ps at 1.12 GHz (r28).
+The partition's sign-off run reads a clock slew of 35.1 ps at its
+registers, against 33.9 ps in r28.
+
+11.5 Power and drop
+-------------------
+
+The power of the workload run is computed as in section 6.2. The grade's
+partition configuration counts each SRAM at its Liberty view's figure on the
+workload plus the 1.93 mW of section 11.1, which gives 34.25 mW for the four
+SRAMs, about 8.6 mW each. The power and the current drawn from each rail at
+0.7 V are given in the table below, as the sign-off runs of r32 count them
+and with each SRAM at the grade's 1.93 mW alone. The second pair of columns
+replaces the four SRAMs' 34.25 mW with 4 x 1.93 mW, and the top cells' figure
+is the top's power less that of its four partitions.
+
+.. table:: Power and current per rail of the speed grade (r32)
+
+   ======================  ==============  =========  ================  =========
+   Part                    Sign-off power  Current    SRAMs at 1.93 mW  Current
+   ======================  ==============  =========  ================  =========
+   One partition           45.32 mW        64.7 mA    18.79 mW          26.8 mA
+   Of it, the four SRAMs   34.25 mW        48.9 mA    7.72 mW           11.0 mA
+   Spine and top cells     9.57 mW         13.7 mA    9.57 mW           13.7 mA
+   Whole block             190.85 mW       272.6 mA   84.73 mW          121.0 mA
+   ======================  ==============  =========  ================  =========
+
+The drop limits are those of section 6.2. The figures of the grade are given
+in the table below.
+
+.. table:: Static drop per rail of the speed grade (r32)
+
+   =============================================  =====================  =====================
+   Drop                                           ``VDD``                ``VSS``
+   =============================================  =====================  =====================
+   Partition, its pins to its cells               0.337% (2.36 mV)       0.467% (3.27 mV)
+   Top share at the worst instance's pins         1.192% (B)             1.125% (B')
+   Top share and partition drop, worst instance   1.529% (B)             1.592% (B')
+   Top share at the top's own cells               0.424%                 0.443%
+   =============================================  =====================  =====================
+
+The partition's figures come from its sign-off run, which places its worst
+point at ``u_staging.g_bank[0].u_bank.u_sram``. The top's share comes from
+``make top-grid-share``, with each partition drawing 64.75 mA a rail at its
+own M5 pins, as its sign-off run draws it. The sign-off command's own drop
+check at the top reads 4.25% and 4.19% (section 11.8). Every drop figure was
+computed at the sign-off power and is therefore conservative by 26.5 mW a
+partition and 106.1 mW for the block. The drop at the grade's SRAM power
+alone has not been computed.
+
+11.6 Hand-off views
+-------------------
+
+``make handoff`` writes the grade's views into ``build/handoff_1200/``,
+beside the 1.12 GHz views in ``build/handoff/``, and ``make GRADE=1200
+handoff-grade`` writes them alone. The files carry the names of section 10
+for each level, without the grade's suffix, and are made as section 10
+gives, from the final layouts of ``build/opn_pair_1200`` and
+``build/opn_top_1200``. Their contents are given in the table below.
+
+.. table:: Hand-off views of the speed grade
+
+   =================================================  ===========================================================
+   File                                               Contents
+   =================================================  ===========================================================
+   ``gds/opn_pair.gds``, ``gds/opn_top.gds``          Layouts of both levels, with the partition's layout in
+                                                      the top's four instances
+   ``lef/opn_pair.lef``, ``lef/opn_top.lef``          Abstracts with signal and supply pins and obstructions
+   ``lib/LEVEL_slow.lib``, ``LEVEL_typical.lib``,     Timing views of both levels at the three corners, timed
+   ``LEVEL_fast.lib``                                 at 833 ps
+   ``netlist/opn_pair.v``, ``netlist/opn_top.v``      Final netlists
+   ``spef/opn_pair.spef``, ``spef/opn_top.spef``      Extracted parasitics, one file a level for every corner
+   ``sdc/LEVEL.func.sdc``, ``sdc/LEVEL.shift.sdc``    Copies of ``constraints/opn_pair_1200.*.sdc`` and
+                                                      ``constraints/opn_top_1200.*.sdc``
+   ``checks/flat_timing/``, ``checks/clock_check/``   Flat timing and clock results from ``build/checks_1200``
+   ``MANIFEST.txt``                                   Size and SHA-256 of every file, with the commit and the
+                                                      checksums of the final layouts
+   =================================================  ===========================================================
+
+The cells keep the names ``opn_pair`` and ``opn_top`` in both grades, so a
+design takes the views of one grade only. The empty SRAM cell, the repeated
+kit cells in the top's GDS, the missing via resistance in the SPEF files, the
+reference of the constraint files and the failures of ``make handoff`` are as
+section 10 gives them.
+
+11.7 Risks
+----------
+
+The risks of section 9.1 hold for the grade as well, with the figures of this
+section in place of those of r28 and r30. The mutants that survive are those
+of release 1.1 (*eupheme-opn verification*, section 9). The grade's own risks
+are given in the table below.
+
+.. table:: Risks of the speed grade
+
+   ==========================================  ===================================================================
+   Risk                                        Treatment
+   ==========================================  ===================================================================
+   North minimum met by 0.5 ps                 The earliest north input arrives 24.5 ps before the mean clock at
+                                               ``u_pair_a`` at the slow corner, against the -25 ps minimum that
+                                               the partition's own hold sign-off assumes. The budgets' derivation
+                                               meant to keep 6 ps there. Flat timing passes, but any change of
+                                               the layout or clock tree at either level can take the rest, so
+                                               it must be run again on every rebuilt layout. The scan outputs'
+                                               maximum in ``func`` keeps 6.1 ps, also short of the 8 ps of the
+                                               derivation.
+   Partition setup met by +7.5 ps              The 60 ps taken from the period fell on the logic inside the
+                                               blocks. The send side of the spine edge limited the trial
+                                               layouts (r31), where the hold padding takes most of the 281 ps
+                                               inside, and the flow's own report reads +5.0 ps. A changed
+                                               netlist or layout has little setup to spend.
+   Partition drop on ``VSS`` at 0.467% of      The drop of 3.27 mV leaves 0.23 mV of the 3.5 mV share. The
+   its 0.5% share                              figure counts each SRAM at about 8.6 mW and is conservative by the
+                                               SRAM estimate (section 11.5), but upsizing or more SLVT cells for
+                                               setup would raise it. With the top's share the worst sum is
+                                               1.592% of 2%.
+   RTL checks of release 1.1 armed on the      The partitions' reset passes two synchronizer stages and a
+   first sample of reset                       fan-out register without a reset of their own, so after power-up
+                                               a partition can sample its reset low, high and low again. A check
+                                               armed on the first low judges the random state after it. The
+                                               grade's checks arm after three cycles of reset
+                                               (``grade/assertion_arming.patch``), and its gate-level runs pass.
+                                               Release 1.1 is left as released: its gate-level runs passed from
+                                               the seeds used (r30), but another random power-up state can stop
+                                               one falsely in the same way.
+   ==========================================  ===================================================================
+
+11.8 Open items
+---------------
+
+Every item that stands open for the grade is given in the table below with
+its figure. Each is a row of ``signoff/pending`` under ``opn_top_1200``,
+where the sign-off command stops at a partition's pins and a check of the
+project's stands in and passes. Every other check of the grade's two
+sign-off runs and every one of its own checks passed in r32.
+
+.. table:: Open items of the speed grade
+
+   ==========================================  ==============================================  =====
+   Item                                        Figure                                          Run
+   ==========================================  ==============================================  =====
+   Port buffers at the top, sign-off check     2,052 top ports wired straight to partition     r32
+                                               pins have no top buffer. ``make GRADE=1200
+                                               port-buffers`` finds a buffer inside behind
+                                               each of them (11 passed, 0 failed).
+   Static drop, ``VDD``, sign-off check        4.25% (29.7 mV) at the centre node of           r32
+                                               ``u_pair_b``, where the check puts the
+                                               partition's whole current. ``make
+                                               top-grid-share`` stands in and reads 1.192%,
+                                               or 1.529% with the partition's own drop.
+   Static drop, ``VSS``, sign-off check        4.19% (29.4 mV) at the centre node of           r32
+                                               ``u_pair_b_mirror``, as for ``VDD``. ``make
+                                               top-grid-share`` reads 1.125%, or 1.592%.
+   ==========================================  ==============================================  =====
+
+``make release`` runs the release bars of ``opn_pair``, ``opn_top_eco``,
+``opn_pair_1200`` and ``opn_top_1200``, with every open item counted as a
+failure. The grade's top therefore fails them on these two items, as the
+1.12 GHz top does, while they stand open.

@@ -810,8 +810,9 @@ handshake of section 7.2 requires.
 Both levels are implemented again from the RTL at the new period, not as an
 ECO on the layouts of release 1.1. The grade's sources are release 1.0's RTL
 and bench with the release 1.1 patches (``eco/rtl.patch`` and
-``eco/bench.patch``) applied by ``grade/grade.mk``, so the testbench and
-reference model that judged release 1.1 judge the grade unchanged. The levels
+``eco/bench.patch``) and the grade's own ``grade/assertion_arming.patch``
+applied by ``grade/grade.mk``, so the testbench and reference model that
+judged release 1.1 judge the grade unchanged. The levels
 are signed off as ``opn_pair_1200`` and ``opn_top_1200``. ``make GRADE=1200``
 builds them in ``build/opn_pair_1200`` and ``build/opn_top_1200``, beside the
 1.12 GHz releases, which build as before.
@@ -911,7 +912,11 @@ whose slow-corner delay is a smaller multiple of their fast-corner delay
 than that of RVT buffers. At the top, the credit guard path closed once the
 spine was placed from the RTL, and M6 and M7 over the partitions keep no
 global-route reserve, so that the exchange wires to A' cross B' without
-overflow. No RTL path needed retiming, so the grade's RTL is release 1.1's.
+overflow. No RTL path needed retiming, so the grade's logic is release 1.1's.
+Its sources differ from release 1.1's only in the arming of the RTL checks
+(``grade/assertion_arming.patch``): they arm after three cycles of reset in
+a row, because the reset reaches each module through registers that power up
+at random (*eupheme-opn verification*, section 9).
 
 11 Verification
 ===============

@@ -490,7 +490,8 @@ register and the output registers (specification, section 6.2), and the ring
 monitor nothing until ``ring_rst_n`` has been low for three ring cycles.
 Every check after that is unchanged or stronger: the ``fma_valid`` check and
 the zero-data check now hold from the eighth cycle of the first reset on.
-The RTL's own assertions are armed by the first reset for the same reason.
+The RTL's own assertions are armed by the first reset for the same reason,
+and in the 1.20 GHz grade by three cycles of reset in a row (section 9).
 
 The results are given in the table below.
 
@@ -565,3 +566,57 @@ A credit in the cycle in which ``rst_n`` rises or in the next one is ignored
 by the design, because the core is still in reset behind its synchronizer,
 and the first credit after that is dropped. The bench requires both, as the
 table of extra FMA credits gives them.
+
+Release 1.1's RTL checks arm on the first sample of reset, and a gate-level
+run from another random power-up state can stop on them falsely (section 9).
+
+9 Speed grade 1.20 GHz
+======================
+
+The 1.20 GHz grade (*eupheme-opn specification*, section 10) is judged by
+release 1.1's testbench, reference model and bench patch
+(``eco/bench.patch``), which stay unchanged and locked. ``grade/grade.mk``
+copies ``rtl/``, ``tb/``, ``model/`` and ``sim/`` into ``build/src_1200``
+and applies release 1.1's patches and then ``grade/assertion_arming.patch``,
+which changes only the RTL's own checks.
+
+The patch arms those checks after three cycles of reset in a row. The reset
+reaches the partitions through the two stages of its synchronizer and a
+fan-out register, none of which has a reset of its own, so they power up at
+random in a gate-level run. A partition can then sample its reset low, high
+and low again in its first three cycles, and a check armed on the first low
+judges the random state of the cycle after it. Before the patch, every gate-level
+run of ``opn_top_1200`` from seed 2 stopped at 2.0 ns on ``beat command with
+unused kind 7`` in ``u_pair_a_mirror.u_exchange``. With it, every run
+passed. The synthesized netlists of both levels are byte-equal with and
+without the patch.
+
+The results of the grade's sign-off runs in the release run r32 are given in
+the table below.
+
+.. table:: Bench results of the speed grade, run r32
+
+   ==================  ===========================================  ==========================================
+   Level               Check                                        Result
+   ==================  ===========================================  ==========================================
+   ``opn_top_1200``    Gate-level runs, synthesized and final       22 of 22 passed
+                       netlists
+   ``opn_top_1200``    Mutants, all and control                     29 of 30 and 18 of 20 (bars 26 and 14)
+   ``opn_top_1200``    Coverage                                     Every line and branch
+   ``opn_pair_1200``   Gate-level runs, synthesized and final       20 of 20 passed
+                       netlists
+   ``opn_pair_1200``   Mutants, all and control                     28 of 30 and 16 of 20 (bars 26 and 14)
+   ``opn_pair_1200``   Coverage                                     511 of 511 lines, 202 of 202 branches
+   ==================  ===========================================  ==========================================
+
+The survivors are those of release 1.0 and 1.1, with the reasons of section
+4: 13, 16, 92, 96, 101 and 105 in the partition, and 28, 104 and 105 in the
+top, numbered as in release 1.1's draw. The nine credit guard mutants of
+section 4.1 run on release 1.1's sources (``make eco-checks``) and not on the
+grade's, whose RTL differs only in when its checks arm.
+
+Release 1.1's RTL keeps the arming on the first sample of reset, so that
+release 1.1 stays as released. Its gate-level runs passed from seeds 1 to 3
+and from all ones (r30), but on another seed the same false stop can occur.
+This is a weakness of release 1.1's checks and not of its logic, and it is
+not corrected there.

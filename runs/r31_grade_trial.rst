@@ -12,7 +12,9 @@ Both levels of the speed grade (specification 10) were built from release
 and the 1.12 GHz layout scripts unchanged, scan, clock gates, 5% OCV and the
 30 ps uncertainty included. Each level was taken through routing, so that
 every class of path was judged on extracted wires, not only at placement.
-The figures are the flow's own reports unless sign-off is named.
+The figures are the flow's own reports unless sign-off is named. The runs
+t1 and t2 of each level ran on the working tree before commit 5387fca, with
+the settings that their tables name; t3's settings are those of 5387fca.
 
 Partition
 =========

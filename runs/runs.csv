@@ -50,3 +50,10 @@ r29_flat_timing,2026-12-21,3a6c6c8,both,final,50.5,0.0,3.7,0,0,,
 r30_pair_signoff,2026-12-21,7dfcf9d,opn_pair,signoff,19.1,,4.5,0,0,2869.7,20989
 r30_eco_signoff,2026-12-21,7dfcf9d,opn_top_eco,signoff,50.5,,7.1,0,0,2291.4,14646
 r30_flat_timing,2026-12-21,7dfcf9d,both,final,50.5,0.0,3.7,0,0,,
+r31_pair_1200_t1,2026-12-21,pre-5387fca,opn_pair_1200,route,-2.1,-3.5,4.8,0,0,2913.6,21303
+r31_pair_1200_t2,2026-12-21,pre-5387fca,opn_pair_1200,grt,,,,1,,,
+r31_pair_1200_t3,2026-12-21,5387fca,opn_pair_1200,route,5.0,0.0,4.3,0,0,2900.8,21222
+r31_pair_1200_t3_signoff_timing,2026-12-21,5387fca,opn_pair_1200,signoff,7.5,,4.2,0,0,2900.8,21222
+r31_top_1200_t1,2026-12-21,pre-5387fca,opn_top_1200,grt,,,,4,,,
+r31_top_1200_t2,2026-12-21,pre-5387fca,opn_top_1200,grt,,,,4,,,
+r31_top_1200_t3,2026-12-21,5387fca,opn_top_1200,route,44.5,0.0,8.4,0,0,2399.7,15511
