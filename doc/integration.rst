@@ -931,6 +931,11 @@ kit cells in the top's GDS, the missing via resistance in the SPEF files, the
 reference of the constraint files and the failures of ``make handoff`` are as
 section 10 gives them.
 
+In r32 ``make handoff`` wrote the 28 files that each manifest lists, into
+``build/handoff`` and ``build/handoff_1200``, in 757 s, and copied each
+grade's flat timing results (400 passed, 0 failed) and clock results
+(38 passed, 0 failed) of the same run.
+
 11.7 Risks
 ----------
 

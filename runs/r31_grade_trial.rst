@@ -39,6 +39,34 @@ on the routed partition are given in the table below.
    SRAM read, bank scheduler, read select           over 40  none
    ===============================================  =======  ===========
 
+The same classes on t3, the partition that went on to sign-off, with every
+endpoint within 300 ps of failing read, are given in the table below.
+
+.. table:: Partition paths by class after routing, t3 (ps)
+
+   ===============================================  =======
+   Class                                            Slack
+   ===============================================  =======
+   ``exchange_out_data`` registers to their ports   4.4
+   Spine-edge inputs to the exchange                5.3
+   ``rst_n`` to staging and bank scheduler          16.3
+   Conversion units, register to register           25.9
+   Read select to the conversion units              32.6
+   Bank scheduler's queue, register to register     45.3
+   ``src_valid`` to the intake clock gate's enable  83.4
+   Staging write select to the write clock gates    133.1
+   SRAM read to the read select registers           over 300
+   ===============================================  =======
+
+At the top (t3 below), the classes that the plan named read as follows on
+the routed top, with the partitions as their timing views: the operation
+port into the sequencer's acceptance 42.9 ps, the credit count through the
+guard to the scoreboard 67.6 ps, the shuffle station's widening pick to its
+delivered word 68.6 ps, and ``src_valid`` from the north end of the spine to
+the outer partitions 91.7 ps (``u_pair_a_mirror``) and 103.7 ps
+(``u_pair_a``). Flat timing of all four instances at 833 ps, in the release
+run r32, gives the partition pins' side of these paths.
+
 Only the send side of the spine edge misses. Each ``exchange_out_data`` path
 is a register, the hold cells that the -70 ps minimum needs at the fast
 corner, the polarity inverter behind the ``QN``-only scan flop and the port
@@ -104,7 +132,12 @@ was gone.
    =====  ==========================================  ======================  ==================================
 
 The top's credit count path through the guard to the scoreboard, which
-would read -9.5 ps on release 1.1's layout at 833 ps, is not among the top's
-worst paths once the spine is placed from the RTL: the ECO had placed the
-guard's cells where release 1.0 left free sites. No RTL retiming was needed
-at either level.
+would read -9.5 ps on release 1.1's layout at 833 ps, keeps 67.6 ps once the
+spine is placed from the RTL: the ECO had placed the guard's cells where
+release 1.0 left free sites. No RTL retiming was needed at either level.
+
+The partition's drop at the grade's power was judged in its sign-off run:
+0.337% on VDD and 0.467% on VSS against the 0.5% share, close to the 0.47%
+foreseen. The grid was left as it is, so the grade costs no routing tracks
+for it; a stronger grid within the outline stays the first remedy if a later
+layout raises the drop.

@@ -57,3 +57,9 @@ r31_pair_1200_t3_signoff_timing,2026-12-21,5387fca,opn_pair_1200,signoff,7.5,,4.
 r31_top_1200_t1,2026-12-21,pre-5387fca,opn_top_1200,grt,,,,4,,,
 r31_top_1200_t2,2026-12-21,pre-5387fca,opn_top_1200,grt,,,,4,,,
 r31_top_1200_t3,2026-12-21,5387fca,opn_top_1200,route,44.5,0.0,8.4,0,0,2399.7,15511
+r32_pair_signoff,2026-12-21,403a6b1,opn_pair,signoff,19.1,,4.5,0,0,2869.7,20989
+r32_eco_signoff,2026-12-21,403a6b1,opn_top_eco,signoff,50.5,,7.1,0,0,2291.4,14646
+r32_flat_timing_1120,2026-12-21,403a6b1,both,final,50.5,0.0,3.7,0,0,,
+r32_pair_1200_signoff,2026-12-21,403a6b1,opn_pair_1200,signoff,7.5,,4.2,0,0,2900.8,21222
+r32_top_1200_signoff,2026-12-21,403a6b1,opn_top_1200,signoff,42.9,,7.8,0,0,2399.7,15511
+r32_flat_timing_1200,2026-12-21,403a6b1,both,final,35.2,0.0,4.2,0,0,,

@@ -14,6 +14,21 @@ opn_pair,setup_slack_ns,0.019092
 opn_pair,synth_cells,15965
 opn_pair,timed_endpoints,14746
 opn_pair,wire_length_um,164730
+opn_pair_1200,bench_cycles,2537
+opn_pair_1200,bench_latency_cycles,13
+opn_pair_1200,bench_widen_group_cycles,8
+opn_pair_1200,cell_area_um2,2900.76
+opn_pair_1200,core_area_um2,5895.45
+opn_pair_1200,die_area_um2,6107.27
+opn_pair_1200,excepted_endpoints,0
+opn_pair_1200,exceptions,4
+opn_pair_1200,hold_slack_ns,0.00416
+opn_pair_1200,period_ns,0.833
+opn_pair_1200,power_mw,45.3231
+opn_pair_1200,setup_slack_ns,0.007522
+opn_pair_1200,synth_cells,15966
+opn_pair_1200,timed_endpoints,14746
+opn_pair_1200,wire_length_um,165018
 opn_top,bench_cycles,2529
 opn_top,bench_latency_cycles,13
 opn_top,bench_widen_group_cycles,8
@@ -30,6 +45,22 @@ opn_top,setup_slack_ns,0.087159
 opn_top,synth_cells,9397
 opn_top,timed_endpoints,19298
 opn_top,wire_length_um,237882
+opn_top_1200,bench_cycles,2537
+opn_top_1200,bench_latency_cycles,13
+opn_top_1200,bench_widen_group_cycles,8
+opn_top_1200,cell_area_um2,2399.66
+opn_top_1200,core_area_um2,21080.3
+opn_top_1200,die_area_um2,34891.2
+opn_top_1200,excepted_endpoints,1144
+opn_top_1200,exceptions,28
+opn_top_1200,hold_slack_ns,0.007827
+opn_top_1200,max_delays_ns,10.833
+opn_top_1200,period_ns,0.833
+opn_top_1200,power_mw,190.852
+opn_top_1200,setup_slack_ns,0.042918
+opn_top_1200,synth_cells,9246
+opn_top_1200,timed_endpoints,19310
+opn_top_1200,wire_length_um,249144
 opn_top_eco,bench_cycles,2529
 opn_top_eco,bench_latency_cycles,13
 opn_top_eco,bench_widen_group_cycles,8
