@@ -4,6 +4,8 @@
 # ==========================================================================
 
 import argparse
+import math
+import os
 import re
 import sys
 import tomllib
@@ -24,6 +26,11 @@ SPINE_WIDTH = 38.0                 # um, least span between B and B'
 CHAIN_LIMIT = 250
 PAIR_CHAINS = 24
 SPINE_CHAINS = {"clk": range(96, 112), "ring_clk": range(112, 114)}
+SPARE_SHARE = 0.02                 # of the level's logic cells in run r32
+LOGIC_CELLS = {"opn_pair": 15940, "opn_top": 9226}
+RING_SPARES = 2                    # ring-clock spare flip-flops at the stations
+RING_REACH = 20.0                  # um, cell centre to cell centre
+RING_STATIONS = r"u_ring\.u_station[01]\..*"
 
 
 class Design:
@@ -126,14 +133,59 @@ def read_def(design, path):
 
 
 def read_settings(path):
-    """Plain `set name value` lines of a level's Tcl settings."""
+    """Plain `set name value` lines of a level's Tcl settings, and braced
+    values over several lines."""
     settings = {}
     with open(path) as tcl:
-        for line in tcl:
+        lines = iter(tcl)
+        for line in lines:
+            start = re.match(r"^set (\w+)\s+\{(.*)$", line.rstrip("\n"))
+            if start:
+                depth = 1 + start.group(2).count("{") - start.group(2).count("}")
+                if depth > 0:
+                    body = [start.group(2)]
+                    for more in lines:
+                        depth += more.count("{") - more.count("}")
+                        if depth <= 0:
+                            body.append(more[:more.rfind("}")])
+                            break
+                        body.append(more)
+                    settings[start.group(1)] = " ".join(part.strip() for part in body).strip()
+                    continue
             match = re.match(r"^set (\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2).strip("{}")
     return settings
+
+
+def tcl_words(text):
+    """Words of a Tcl list, braces taken off the outer level."""
+    words = []
+    word = None
+    depth = 0
+    for char in text:
+        if char == "{":
+            if depth:
+                word += char
+            else:
+                word = ""
+            depth += 1
+        elif char == "}" and depth:
+            depth -= 1
+            if depth:
+                word += char
+            else:
+                words.append(word)
+                word = None
+        elif char.isspace() and not depth:
+            if word is not None:
+                words.append(word)
+                word = None
+        else:
+            word = (word or "") + char
+    if word is not None:
+        words.append(word)
+    return words
 
 
 # --------------------------------------------------------------------------
@@ -426,6 +478,161 @@ def check_layers(report, settings, limits, design):
 
 
 # --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+def spare_clock(netlist, flop):
+    """Clock port of a pin through buffers and inverters alone, so that a
+    spare flip-flop behind a clock gate finds none."""
+    net = netlist.net_of.get((flop, "CLK"))
+    for _ in range(64):
+        if net is None or net not in netlist.driver:
+            return None
+        source, pin = netlist.driver[net]
+        if source == "PIN":
+            return pin
+        if not netlist.is_repeater(source):
+            return None
+        net = netlist.net_of.get((source, "A"))
+    return None
+
+
+def centre(design, name):
+    box = box_of(design, name)
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def check_spares(report, design, netlist, settings, level, dont_touch_path):
+    words = tcl_words(settings["spare_cluster"])
+    cluster = {kind: (master, int(count)) for master, kind, count
+               in zip(words[0::3], words[1::3], words[2::3])}
+    per_cluster = sum(count for _, count in cluster.values())
+    clocks = {"clk"} | set(tcl_words(settings.get("spare_focus", ""))[2::3])
+    kinds = "|".join(sorted(cluster, key=len, reverse=True))
+    spare_name = re.compile(rf"spare_(\d{{3}})_(?:tie|({kinds})\d+)")
+
+    # Spares by kind. Repair may resize a spare flip-flop, which is not
+    # dont_touch, and it still counts for its kind.
+    def function(master):
+        return re.sub(r"x[0-9a-z]+_ASAP7_75t_\w+$", "", master)
+
+    spares = defaultdict(list)
+    resized = []
+    ties = []
+    strays = []
+    logic = 0
+    for name, (master, *_rest) in design.components.items():
+        kind_class = design.macros[master][2]
+        match = spare_name.fullmatch(name)
+        if match and match.group(2) is None and master.startswith("TIELO"):
+            ties.append(name)
+        elif match and match.group(2) and function(master) == function(cluster[match.group(2)][0]):
+            spares[match.group(2)].append(name)
+            if master != cluster[match.group(2)][0]:
+                resized.append(f"{name} to {master}")
+        elif name.startswith("spare_"):
+            strays.append(name)
+        elif (kind_class.startswith("CORE") or kind_class == "") and kind_class not in \
+                ("CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL") \
+                and not re.match(r"(FILLER|DECAP|TAPCELL)", master):
+            logic += 1
+    total = sum(len(names) for names in spares.values())
+    need = math.ceil(SPARE_SHARE * LOGIC_CELLS[level])
+    clusters = len({spare_name.fullmatch(name).group(1) for name in ties})
+    report.check(total >= need, "spare count",
+                 f"{total} in {clusters} clusters, at least {need} (2% of {LOGIC_CELLS[level]} "
+                 f"logic cells of r32); {100.0 * total / max(logic, 1):.1f}% of the {logic} "
+                 f"functional cells placed")
+
+    short = []
+    for kind, (master, count) in cluster.items():
+        least = math.ceil(need * count / per_cluster)
+        if len(spares[kind]) < least:
+            short.append(f"{kind} {len(spares[kind])} of {least}")
+    report.check(not short and not strays, "spare kinds",
+                 ", ".join(f"{kind} {len(spares[kind])}" for kind in cluster)
+                 + (f"; too few: {', '.join(short)}" if short else "")
+                 + (f"; {len(resized)} resized, such as {resized[0]}" if resized else "")
+                 + (f"; {len(strays)} of no kind or master, such as {strays[0]}" if strays else ""))
+
+    # Gates and tie-offs
+    sequential = {kind for kind, (master, _) in cluster.items() if master.startswith("SDF")}
+    gates = [name for kind, names in spares.items() if kind not in sequential for name in names]
+    flops = sorted(name for kind in sequential for name in spares[kind])
+    loose = []
+    driven = []
+    for name in gates + flops:
+        master = netlist.master(name)
+        for pin, direction in design.macros[master][3].items():
+            net = netlist.net_of.get((name, pin))
+            if direction == "OUTPUT" and name in gates:
+                if net is not None and len(design.nets[net]) > 1:
+                    driven.append(f"{name}/{pin}")
+                continue
+            if direction != "INPUT" or (name in flops and pin != "D"):
+                continue
+            source = netlist.driver.get(net)
+            if source is None or source[0] == "PIN" or not netlist.master(source[0]).startswith("TIELO"):
+                loose.append(f"{name}/{pin}")
+    report.check(not loose, "spare inputs tied",
+                 f"{len(loose)} gate inputs and flip-flop D pins off a TIELO net"
+                 + (f", such as {loose[0]}" if loose else ""))
+    report.check(not driven, "spare outputs open",
+                 f"{len(driven)} gate outputs on a net" + (f", such as {driven[0]}" if driven else ""))
+
+    # DEF carries no dont_touch, so the marks come from a list of the
+    # database's dont_touch instances, one a line, beside the stage's reports.
+    try:
+        with open(dont_touch_path) as listing:
+            marked = {unescape(line.strip()) for line in listing if line.strip()}
+    except OSError:
+        report.check(False, "spare dont_touch", f"no list of dont_touch cells {dont_touch_path}")
+    else:
+        unmarked = [name for name in gates + ties if name not in marked]
+        report.check(not unmarked, "spare dont_touch",
+                     f"{len(gates) + len(ties) - len(unmarked)} of {len(gates) + len(ties)} gates "
+                     f"and tie cells" + (f", not {unmarked[0]}" if unmarked else ""))
+
+    # Flip-flops on their clock and in a chain
+    on_clock = defaultdict(list)
+    unclocked = []
+    for flop in flops:
+        port = spare_clock(netlist, flop)
+        if port in clocks:
+            on_clock[port].append(flop)
+        else:
+            unclocked.append(f"{flop} from {port or 'no port'}")
+    report.check(bool(flops) and not unclocked, "spare flip-flop clocks",
+                 ", ".join(f"{len(on_clock[clock])} on {clock}" for clock in sorted(clocks))
+                 + f", {len(unclocked)} on no ungated clock"
+                 + (f", such as {unclocked[0]}" if unclocked else ""))
+
+    unstitched = []
+    for flop in flops:
+        scan_in = netlist.net_of.get((flop, "SI"))
+        scan_out = netlist.net_of.get((flop, "QN"))
+        if scan_in not in netlist.driver or not netlist.loads.get(scan_out):
+            unstitched.append(flop)
+    report.check(bool(flops) and not unstitched, "spare flip-flops stitched",
+                 f"{len(flops) - len(unstitched)} of {len(flops)} with SI driven and QN read"
+                 + (f", not {unstitched[0]}" if unstitched else ""))
+
+    if level != "opn_top":
+        return
+    stations = [centre(design, name) for name in design.components
+                if re.fullmatch(RING_STATIONS, name)]
+    near = []
+    for flop in on_clock["ring_clk"]:
+        x, y = centre(design, flop)
+        distance = min((math.hypot(x - sx, y - sy) for sx, sy in stations), default=math.inf)
+        if distance <= RING_REACH:
+            near.append(flop)
+    report.check(bool(stations) and len(near) >= RING_SPARES, "ring-clock spares",
+                 f"{len(near)} of {len(on_clock['ring_clk'])} within {RING_REACH} um of the "
+                 f"{len(stations)} ring station cells (at least {RING_SPARES})")
+
+
+# --------------------------------------------------------------------------
 # Levels
 # --------------------------------------------------------------------------
 
@@ -607,14 +814,24 @@ def main():
     parser.add_argument("--level", required=True, choices=["opn_pair", "opn_top"])
     parser.add_argument("--build", required=True)
     parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--dont-touch", dest="dont_touch",
+                        help="instances marked dont_touch, one a line; by default "
+                        "reports/STAGE_dont_touch.txt of the build folder")
     parser.add_argument("lefs", nargs="+")
     arguments = parser.parse_args()
 
     design = Design()
     for lef in arguments.lefs:
         read_lef(design, lef)
-    read_def(design, arguments.def_file or f"{arguments.build}/place.def")
+    def_file = arguments.def_file or f"{arguments.build}/place.def"
+    read_def(design, def_file)
+
+    # A grade's build folder ends in the grade's suffix, whose settings the
+    # layout reads after the level's own.
     settings = read_settings(f"flow/{arguments.level}.tcl")
+    folder = os.path.basename(os.path.normpath(arguments.build))
+    if folder.startswith(arguments.level + "_"):
+        settings.update(read_settings(f"flow/{folder}.tcl"))
     with open(f"signoff/{arguments.level}.limits.toml", "rb") as limits_file:
         limits = tomllib.load(limits_file)
     summary = {}
@@ -634,6 +851,10 @@ def main():
         check_pair(report, design, settings, limits, summary)
     else:
         check_top(report, design, settings, limits, summary)
+    if "spare_cluster" in settings:
+        stage = os.path.basename(def_file).removesuffix(".def")
+        check_spares(report, design, Netlist(design), settings, arguments.level,
+                     arguments.dont_touch or f"{arguments.build}/reports/{stage}_dont_touch.txt")
     print(f"{report.passes} passed, {report.failures} failed")
     return 1 if report.failures else 0
 

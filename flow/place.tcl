@@ -16,6 +16,22 @@ global_placement -timing_driven -density $place_density
 save_stage gplace
 
 # --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+if {[info exists spare_cluster]} {
+  source flow/spares.tcl
+  if {$spare_spread} {
+    global_placement -timing_driven -density $place_density -incremental
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# --------------------------------------------------------------------------
 # Scan chains by location
 # --------------------------------------------------------------------------
 
@@ -36,3 +52,14 @@ global_connect
 check_supply_pins
 
 save_stage place
+
+# The DEF carries no dont_touch marks, so the floorplan check reads them here.
+if {[info exists spare_cluster]} {
+  set listing [open $report_dir/place_dont_touch.txt w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      puts $listing [$inst getName]
+    }
+  }
+  close $listing
+}

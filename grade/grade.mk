@@ -77,3 +77,29 @@ check-fault-budget-variable:
 	@$(MAKE) --no-print-directory flat-timing FLAT_PAIR_SDC=$(FAULTS)/budget_variable/constraints/$(PAIR_NAME).func.sdc \
 	  FLAT_OUT=$(FAULTS)/budget_variable/result > $(FAULTS)/budget_variable/make.log 2>&1 || true
 	$(call expect_failure,$(FAULTS)/budget_variable/result/result.txt,^FAIL +partition constraints +unread +delay of group spine_out names)
+
+# Spare cells in both placed levels: one kind removed, spare pins cut or
+# misconnected, and at the top the ring-clock spares moved from the stations.
+FAULT_CHECKS += check-fault-spares
+
+# $(1) level, $(2) build folder, $(3) LEF files, $(4) Liberty files, $(5) SDC
+define spares_fault
+	$(call run_layout,$(1),tests/cases/spares_fault,$(3),$(4),$(5),FAULT_FROM=$(2)/place.odb FAULT_TO=$(FAULTS)/spares/$(1),$(1)_fault,$(FAULTS)/spares)
+	@python3 flow/check_floorplan.py --level $(1) --build $(2) --def $(FAULTS)/spares/$(1).def \
+	  --dont-touch $(FAULTS)/spares/$(1)_dont_touch.txt $(3) > $(FAULTS)/spares/$(1).txt 2>&1 || true
+endef
+
+.PHONY: check-fault-spares
+check-fault-spares:
+	@rm -rf $(FAULTS)/spares
+	@mkdir -p $(FAULTS)/spares
+	$(call spares_fault,opn_pair,$(PAIR),$(LEFS),$(SLOW_LIBS) $(SRAM_LIB),$(PAIR_SDC))
+	$(call spares_fault,opn_top,$(TOP),$(TOP_LEFS),$(TOP_LIBS),$(TOP_SDC))
+	$(call expect_failure,$(FAULTS)/spares/opn_pair.txt,^FAIL +spare count)
+	$(call expect_failure,$(FAULTS)/spares/opn_pair.txt,^FAIL +spare kinds .*aoi21 0 of)
+	$(call expect_failure,$(FAULTS)/spares/opn_pair.txt,^FAIL +spare inputs tied .*spare_001_buf0/A)
+	$(call expect_failure,$(FAULTS)/spares/opn_pair.txt,^FAIL +spare outputs open .*spare_002_nand20/Y)
+	$(call expect_failure,$(FAULTS)/spares/opn_pair.txt,^FAIL +spare dont_touch .*spare_000_inv0)
+	$(call expect_failure,$(FAULTS)/spares/opn_pair.txt,^FAIL +spare flip-flop clocks .*spare_004_sdff0)
+	$(call expect_failure,$(FAULTS)/spares/opn_pair.txt,^FAIL +spare flip-flops stitched .*spare_005_sdff0)
+	$(call expect_failure,$(FAULTS)/spares/opn_top.txt,^FAIL +ring-clock spares)

@@ -3,7 +3,8 @@
 # ==========================================================================
 
 # Every second cell takes its SLVT twin, and cells take the name that the
-# flow gives hold buffers until they hold 12% of the cell area.
+# flow gives hold buffers until they hold 12% of the cell area. Spare cells
+# are dont_touch and stay as they are.
 read_db $::env(FAULT_FROM)
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -13,7 +14,7 @@ set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller] || ![string match *_ASAP7_75t_* [$master getName]]
-      || [string match TAPCELL* [$master getName]]} {
+      || [string match TAPCELL* [$master getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set area [expr {$area + [$master getWidth] * [$master getHeight] / 1.0e6}]
