@@ -224,6 +224,11 @@ FAULTS := $(CHECKS)/faults
 comma  := ,
 FAULT_CHECKS := check-fault-scan check-fault-reset check-fault-budget check-fault-clock check-fault-shares
 
+# Levels with spare cells, which the grade alone has
+ifneq ($(GRADE),)
+FAULT_CHECKS += check-fault-shares-spares
+endif
+
 # $(1) result file, $(2) pattern of the line that must fail
 define expect_failure
 	@if tail -n 1 $(1) 2>/dev/null | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' \
@@ -291,6 +296,19 @@ check-fault-shares:
 	  SHARES_OUT=$(FAULTS)/shares/result > $(FAULTS)/shares/make.log 2>&1 || true
 	$(call expect_failure,$(FAULTS)/shares/result/result.txt,^FAIL +opn_pair SLVT share)
 	$(call expect_failure,$(FAULTS)/shares/result/result.txt,^FAIL +opn_pair hold-buffer share)
+
+# Both shares lie over their limits on the functional cells and under them
+# with the spares counted, so a count that takes the spares in passes them.
+check-fault-shares-spares:
+	@rm -rf $(FAULTS)/shares_spares
+	@mkdir -p $(FAULTS)/shares_spares
+	@FAULT_FROM=$(PAIR_DB_DIR)/$(CHECK_STAGE).odb FAULT_TO=$(FAULTS)/shares_spares/opn_pair.odb \
+	  timeout $(CHECK_TIMEOUT) $(ROUTER) -threads $(THREADS) -exit tests/cases/cell_shares_spares_fault.tcl \
+	  > $(FAULTS)/shares_spares/fault.log 2>&1 || { tail -5 $(FAULTS)/shares_spares/fault.log; exit 1; }
+	@$(MAKE) --no-print-directory cell-shares SHARES_PAIR_DB=$(FAULTS)/shares_spares/opn_pair.odb \
+	  SHARES_OUT=$(FAULTS)/shares_spares/result > $(FAULTS)/shares_spares/make.log 2>&1 || true
+	$(call expect_failure,$(FAULTS)/shares_spares/result/result.txt,^FAIL +opn_pair SLVT share .*spares left out)
+	$(call expect_failure,$(FAULTS)/shares_spares/result/result.txt,^FAIL +opn_pair hold-buffer share .*spares left out)
 
 fault-runs:
 	@passed=0; failed=0; \
