@@ -43,6 +43,13 @@ set spare_focus {
   {u_ring.u_counters.* u_ring.u_snapshot.* u_sequencer.u_balance.* u_sequencer.u_credits.*} 14 clk
 }
 
+# test_mode reaches the partitions and the spine's clock gates and reset
+# bypasses. Placement buffers it at the port, but the repair after the
+# clock tree put two partition pins back on the port net, beside a top
+# buffer, so that the partitions' own port buffers no longer stood alone
+# behind the port. Its net and buffers are held from placement on.
+set held_port_nets {test_mode}
+
 # A change in metal routes on M2 to M5, so that M6 and above, with the
 # crossings over the partitions and the grid's straps, stay as they are.
 set eco_layers M2-M5

@@ -51,6 +51,17 @@ check_placement -verbose
 global_connect
 check_supply_pins
 
+# Mode ports whose buffering later repairs must leave as it stands here
+if {[info exists held_port_nets]} {
+  foreach port $held_port_nets {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
 save_stage place
 
 # The DEF carries no dont_touch marks, so the floorplan check reads them here.
