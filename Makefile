@@ -67,8 +67,10 @@ TOP_SDC  ?= constraints/$(TOP_NAME).func.sdc
 PAIR := $(BUILD)/$(PAIR_NAME)
 TOP  := $(BUILD)/$(TOP_NAME)
 
-# Layout settings of a speed grade, read after the level's own
+# Layout settings of a speed grade, read after the level's own. The
+# 1.20 GHz grade places spare cells (release 1.3).
 GRADE_ENV :=
+SPARE_SCRIPT := $(if $(GRADE),flow/spares.tcl)
 ifneq ($(GRADE),)
 include grade/grade.mk
 endif
@@ -134,7 +136,7 @@ pair-views: $(PAIR)/final.gds
 SIGNOFF_FLAGS ?=
 
 pair-signoff: $(PAIR)/final.gds
-	signoff run signoff/$(PAIR_NAME).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PAIR_NAME)
+	signoff run signoff/$(PAIR_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PAIR_NAME)
 
 top-synth:      $(TOP)/synth.v
 top-floorplan:  $(TOP)/floorplan.odb
@@ -176,7 +178,7 @@ endef
 $(eval $(call pair_stage,floorplan,$(PAIR)/synth.v,,floorplan))
 $(eval $(call pair_stage,pdn,$(PAIR)/floorplan.odb,,pdn))
 $(eval $(call pair_stage,scan_swap,$(PAIR)/pdn.odb,,scan_swap))
-$(eval $(call pair_stage,place,$(PAIR)/scan_swap.odb,flow/scan_stitch.tcl,gplace place))
+$(eval $(call pair_stage,place,$(PAIR)/scan_swap.odb,flow/scan_stitch.tcl $(SPARE_SCRIPT),gplace place))
 $(eval $(call pair_stage,cts,$(PAIR)/place.odb,,cts,$(TWO_CORNERS)))
 $(eval $(call pair_stage,route,$(PAIR)/cts.odb,,grt route,$(TWO_CORNERS)))
 $(eval $(call pair_stage,final,$(PAIR)/route.odb,,final,$(TWO_CORNERS)))
@@ -224,26 +226,27 @@ endef
 $(eval $(call top_stage,floorplan,$(TOP)/synth.v,,floorplan))
 $(eval $(call top_stage,pdn,$(TOP)/floorplan.odb,,pdn))
 $(eval $(call top_stage,scan_swap,$(TOP)/pdn.odb,,scan_swap))
-$(eval $(call top_stage,place,$(TOP)/scan_swap.odb,flow/scan_stitch.tcl,gplace place))
+$(eval $(call top_stage,place,$(TOP)/scan_swap.odb,flow/scan_stitch.tcl $(SPARE_SCRIPT),gplace place))
 # Both speed grades from a clean checkout. The layouts of both are built
-# side by side first; the whole sign-off runs then go one at a time, since
-# each takes 8 threads and a top's run most of the memory:
+# side by side first, then the sign-off runs and own checks of the two
+# grades, again side by side. Each step runs after a failure too, and the
+# target fails if any did. A whole sign-off run takes up to 8 threads and
+# 9 GB: the 1.12 GHz lane runs with 4, the longer 1.20 GHz lane with 8.
 #   1.12 GHz: the partition, release 1.0's top with the release 1.1 ECO on
 #             it, and the own checks on the ECO's top
-#   1.20 GHz: the partition, the top, and the own checks on both
-# Each step runs after a failure too, and the target fails if any did.
+#   1.20 GHz: the partition and the top with spares (release 1.3's base),
+#             the snapshot clear in metal on that top, and the own checks
+#             on both tops
 # make top-signoff signs off release 1.0's top alone.
 GRADE_1120 := GRADE=
 GRADE_1200 := GRADE=1200
+SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-layouts grade-signoff
+.PHONY: signoff signoff-layouts signoff-1120 grade-signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 signoff-layouts || status=1; \
-	$(MAKE) --no-print-directory $(GRADE_1120) pair-signoff || status=1; \
-	$(MAKE) --no-print-directory $(GRADE_1120) eco-signoff || status=1; \
-	$(MAKE) --no-print-directory $(GRADE_1120) eco-checks || status=1; \
-	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-1120 grade-signoff || status=1; \
 	exit $$status
 
 # Final layouts and views of both grades, the two grades side by side
@@ -254,6 +257,15 @@ layouts-1120:
 	@$(MAKE) --no-print-directory -j1 $(GRADE_1120) eco-synth
 layouts-1200:
 	@$(MAKE) --no-print-directory -j1 $(GRADE_1200) top-final
+	@$(MAKE) --no-print-directory -j1 $(GRADE_1200) eco13-final
+	@$(MAKE) --no-print-directory -j1 $(GRADE_1200) eco13-synth
+
+signoff-1120:
+	@status=0; \
+	$(MAKE) --no-print-directory $(GRADE_1120) SIGNOFF_JOBS=4 pair-signoff || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1120) SIGNOFF_JOBS=4 eco-signoff || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1120) eco-checks || status=1; \
+	exit $$status
 
 # The own checks' fault runs of both grades, after make signoff: each check
 # is seen to fail on a bad input made from what make signoff built.
@@ -262,14 +274,18 @@ checks-faults:
 	@status=0; \
 	$(MAKE) --no-print-directory $(GRADE_1120) eco-checks-faults || status=1; \
 	$(MAKE) --no-print-directory $(GRADE_1200) grade-checks-faults || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1200) eco13-checks-faults || status=1; \
 	exit $$status
 
-# The 1.20 GHz grade alone: both sign-off runs and the own checks
+# The 1.20 GHz grade alone: the sign-off runs of the base and of the
+# change in metal, and the own checks on both tops
 grade-signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory $(GRADE_1200) pair-signoff || status=1; \
 	$(MAKE) --no-print-directory $(GRADE_1200) top-signoff || status=1; \
 	$(MAKE) --no-print-directory $(GRADE_1200) grade-checks || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1200) eco13-signoff || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1200) eco13-checks || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------
@@ -367,12 +383,12 @@ handoff:
 	$(MAKE) --no-print-directory $(GRADE_1200) handoff-grade || status=1; \
 	exit $$status
 
-# The release bars of both grades, after make signoff and make handoff:
+# The release bars of every level, after make signoff and make handoff:
 # nothing may be open.
 .PHONY: release
 release:
 	@status=0; \
-	for config in opn_pair opn_top_eco opn_pair_1200 opn_top_1200; do \
+	for config in opn_pair opn_top_eco opn_pair_1200 opn_top_1200 opn_top_1200_eco; do \
 	  signoff run signoff/$$config.toml -j 8 --release --out $(BUILD)/signoff/$$config.release || status=1; \
 	done; \
 	exit $$status
@@ -380,3 +396,6 @@ release:
 include flow/top_backend.mk
 include flow/handoff.mk
 include eco/eco.mk
+ifneq ($(GRADE),)
+include eco_1200/eco.mk
+endif

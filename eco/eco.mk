@@ -85,7 +85,7 @@ $(ECO)/final.gds: $(ECO)/stream.sum
 
 # One whole sign-off run at a time on the machine: it takes 8 threads.
 eco-signoff: eco-final eco-synth
-	signoff run signoff/opn_top_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/opn_top_eco
+	signoff run signoff/opn_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/opn_top_eco
 
 # The project's own checks, on the ECO's top and its patched sources
 ECO_CHECK_VARS = TOP_DB_DIR=$(ECO) TOP_SDC=$(ECO_SDC) TOP_SIGNOFF=$(SIGNOFF_OUT)/opn_top_eco \

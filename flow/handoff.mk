@@ -13,15 +13,16 @@ HANDOFF_LEVELS  := opn_pair opn_top
 # The 1.12 GHz top of the current release is the ECO's. Release 1.0's top
 # is handed off with HANDOFF_TOP_LAYOUT=$(BUILD)/opn_top
 # HANDOFF_TOP_SDC=constraints HANDOFF_CHECKS=$(BUILD)/checks. The 1.20 GHz
-# grade (make GRADE=1200 handoff) hands off its own two levels.
+# grade (make GRADE=1200 handoff-grade) hands off its partition and the top
+# of the release 1.3 change in metal.
 ifeq ($(GRADE),)
 HANDOFF_CHECKS     ?= $(HANDOFF_LAYOUTS)/checks_eco
 HANDOFF_TOP_LAYOUT ?= $(HANDOFF_LAYOUTS)/opn_top_eco
 HANDOFF_TOP_SDC    ?= $(HANDOFF_TOP_LAYOUT)/src/constraints
 else
-HANDOFF_CHECKS     ?= $(HANDOFF_LAYOUTS)/checks$(GRADE_SUFFIX)
-HANDOFF_TOP_LAYOUT ?= $(TOP)
-HANDOFF_TOP_SDC    ?= constraints
+HANDOFF_CHECKS     ?= $(HANDOFF_LAYOUTS)/checks$(GRADE_SUFFIX)_eco
+HANDOFF_TOP_LAYOUT ?= $(HANDOFF_LAYOUTS)/opn_top$(GRADE_SUFFIX)_eco
+HANDOFF_TOP_SDC    ?= $(HANDOFF_TOP_LAYOUT)/src/constraints
 endif
 HANDOFF_LAYOUT_opn_pair = $(PAIR)
 HANDOFF_LAYOUT_opn_top  = $(HANDOFF_TOP_LAYOUT)

@@ -27,7 +27,7 @@ top-final:
 
 # One whole sign-off run at a time on the machine: it takes 8 threads.
 top-signoff: top-final
-	signoff run signoff/$(TOP_NAME).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP_NAME)
+	signoff run signoff/$(TOP_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP_NAME)
 
 # --------------------------------------------------------------------------
 # Stages
