@@ -3,7 +3,7 @@
 # ==========================================================================
 
 # Jobs of the first step, side by side
-CI_JOBS := pair-bench eco-bench grade-bench grade-early
+CI_JOBS := pair-bench eco-bench grade-bench grade-early eco13-bench
 
 CI_STEPS := benches-grade eco-mutants-coverage pair-place pair-check \
   pair-eqcheck pair-early top-synth top-early
@@ -34,11 +34,12 @@ ci:
 
 # Sign-off's lock, design and bench checks at the partition and on the
 # patched sources of the release 1.1 top, in place of release 1.0's top,
-# and the 1.20 GHz grade's checks. The four jobs run side by side, and each
-# keeps its own log.
+# the 1.20 GHz grade's checks and release 1.3's change. The jobs run side
+# by side, and each keeps its own log.
 ci-benches-grade:
 	@$(MAKE) --no-print-directory eco-sources
 	@$(MAKE) --no-print-directory GRADE=1200 grade-sources
+	@$(MAKE) --no-print-directory GRADE=1200 eco13-sources
 	@mkdir -p $(BUILD)/ci
 	@for job in $(CI_JOBS); do \
 	  $(MAKE) --no-print-directory ci-$$job > $(BUILD)/ci/$$job.log 2>&1 & \
@@ -71,6 +72,12 @@ ci-grade-bench:
 ci-grade-early:
 	$(MAKE) --no-print-directory GRADE=1200 pair-place
 	signoff run signoff/opn_pair_1200.toml --early $(BUILD)/opn_pair_1200/place.def
+
+# Release 1.3's change in metal: lock, design and bench on the grade's
+# sources with the change's RTL, bench, model and constraint patches
+ci-eco13-bench:
+	$(MAKE) --no-print-directory GRADE=1200 eco13-sources
+	signoff run signoff/opn_top_1200_eco.toml --only lock,design,bench --out $(BUILD)/signoff/opn_top_1200_eco.bench
 
 # Mutants drawn over every module of the patched design, the partition's
 # modules among them, tested where they stand; coverage of all runs
