@@ -643,7 +643,7 @@ the fault runs of section 9 against the ECO's sign-off run and final DEF.
 Nine mutants of the change, one patch each in
 ``tests/cases/credit_guard_mutants/``, are applied in turn to a copy of the
 patched sources, and the bench's ``test=credit_guard`` run
-(``checks/credit_guard_mutants.sh``) must end with ``BENCH FAIL`` on each.
+(``checks/bench_mutants.sh``) must end with ``BENCH FAIL`` on each.
 The unchanged copy must pass first. A survivor, a patch that does not apply,
 a build or run without a verdict, and a catch by an RTL assertion alone are
 failures, and the closing line counts the mutants caught. The mutants remove

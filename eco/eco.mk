@@ -116,5 +116,5 @@ MUTANT_TARGET ?= bench-sim
 MUTANT_RUN    ?= credit_guard
 
 eco-mutants: $(ECO_SRC)/applied
-	@MAKE="$(MAKE)" timeout $(CHECK_TIMEOUT) bash checks/credit_guard_mutants.sh $(ECO_SRC) \
+	@MAKE="$(MAKE)" timeout $(CHECK_TIMEOUT) bash checks/bench_mutants.sh $(ECO_SRC) \
 	  $(MUTANT_CASES) $(MUTANT_BUILD) $(MUTANT_TARGET) $(MUTANT_RUN)

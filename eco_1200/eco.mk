@@ -144,7 +144,25 @@ eco13-checks-faults: $(ECO13_SRC)/applied
 	  CHECKS=$(BUILD)/checks_1200_eco GRID_TOP_DEF=$(ECO13)/final.def
 
 # Hand-written mutants of the change, each of which the bench's
-# snapshot_clear run must fail on a copy of the patched sources
+# snapshot_clear run must fail on a copy of the patched sources, at the
+# grade's period; the one listed survivor must survive (see its reason)
 eco13-mutants: $(ECO13_SRC)/applied
-	@MAKE="$(MAKE)" timeout $(CHECK_TIMEOUT) bash checks/credit_guard_mutants.sh $(ECO13_SRC) \
+	@MAKE="$(MAKE)" BENCH_PERIOD=0.833 timeout $(CHECK_TIMEOUT) bash checks/bench_mutants.sh $(ECO13_SRC) \
 	  tests/cases/snapshot_clear_mutants $(ECO13)/mutants bench-sim snapshot_clear
+
+# The survivor list must fail where it names a mutant that the bench
+# catches.
+FAULT_CHECKS += check-fault-mutant-list
+.PHONY: check-fault-mutant-list
+check-fault-mutant-list: $(ECO13_SRC)/applied
+	@rm -rf $(FAULTS)/mutant_list
+	@mkdir -p $(FAULTS)/mutant_list/cases
+	@cp tests/cases/snapshot_clear_mutants/01_clear_not_stored_at_accept.patch $(FAULTS)/mutant_list/cases/
+	@echo "01_clear_not_stored_at_accept  listed as a survivor for the fault run" > $(FAULTS)/mutant_list/cases/survivors
+	@MAKE="$(MAKE)" BENCH_PERIOD=0.833 timeout $(CHECK_TIMEOUT) bash checks/bench_mutants.sh $(ECO13_SRC) \
+	  $(FAULTS)/mutant_list/cases $(FAULTS)/mutant_list/work bench-sim snapshot_clear > $(FAULTS)/mutant_list/result.txt 2>&1 || true
+	@if grep -Eq '^ERROR +01_clear_not_stored_at_accept is listed as a survivor but was caught' $(FAULTS)/mutant_list/result.txt; then \
+	  echo "pass  fault seen: $$(grep -E -m 1 '^ERROR +01_' $(FAULTS)/mutant_list/result.txt | cut -c1-100)"; \
+	else \
+	  echo "FAIL  fault not seen in $(FAULTS)/mutant_list/result.txt"; exit 1; \
+	fi

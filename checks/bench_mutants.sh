@@ -1,10 +1,13 @@
 #!/usr/bin/env bash
 # ==========================================================================
-# credit_guard_mutants.sh: credit guard mutants must fail the bench
+# bench_mutants.sh: hand mutants of a change must fail its bench run
 # ==========================================================================
-# Usage: credit_guard_mutants.sh SOURCES CASES WORK TARGET RUN
+# Usage: bench_mutants.sh SOURCES CASES WORK TARGET RUN
 # Run from the repository root. SOURCES holds the patched rtl, sim, model
-# and tb folders; TARGET is a bench target of tools/bench.mk.
+# and tb folders; TARGET is a bench target of tools/bench.mk. CASES may hold
+# a file survivors, one line a mutant (its name, then the reason why no
+# test at the ports can catch it): such a mutant must survive, and one that
+# is caught fails the check, so that the list stays true.
 set -u
 
 sources=$1
@@ -65,8 +68,13 @@ else
   exit 1
 fi
 
+listed_survivor() {
+  [ -f "$cases/survivors" ] && grep -Eq "^$1( |$)" "$cases/survivors"
+}
+
 total=0
 caught=0
+listed=0
 for patch in "$cases"/*.patch; do
   name=$(basename "$patch" .patch)
   total=$((total + 1))
@@ -78,9 +86,19 @@ for patch in "$cases"/*.patch; do
   case $result in
     fail)
       caught=$((caught + 1))
-      echo "caught $name: $(grep -m 1 -E '^ERROR (ring )?cycle|^ERROR watchdog' "$log")"
+      if listed_survivor "$name"; then
+        status=1
+        echo "ERROR  $name is listed as a survivor but was caught: $(grep -m 1 -E '^ERROR (ring )?cycle|^ERROR watchdog' "$log")"
+      else
+        echo "caught $name: $(grep -m 1 -E '^ERROR (ring )?cycle|^ERROR watchdog' "$log")"
+      fi
       ;;
     pass)
+      if listed_survivor "$name"; then
+        listed=$((listed + 1))
+        echo "listed $name survived: $(grep -E "^$name( |$)" "$cases/survivors" | cut -d' ' -f2- | sed 's/^ *//')"
+        continue
+      fi
       status=1
       if grep -Eq 'ERROR|%Error|Assertion failed' "$log"; then
         echo "ERROR  $name survived the bench, seen only by an assertion: $(grep -m 1 -E 'ERROR|%Error|Assertion failed' "$log")"
@@ -99,5 +117,5 @@ if [ "$total" -eq 0 ]; then
   echo "ERROR  no mutants in $cases"
   exit 1
 fi
-echo "$caught of $total mutants caught"
+echo "$caught of $total mutants caught, $listed listed survivors"
 exit $status
