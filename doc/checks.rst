@@ -816,3 +816,62 @@ below its maximum, short of the 8 ps of the derivation. The spine-edge
 maxima keep 169.5 ps and 205.3 ps, so the split of the spine edge by
 direction leaves room on both sides. The check holds the figures to the
 budgets themselves, so every item passes.
+
+13 Release 1.3
+==============
+
+13.1 Spare cells
+----------------
+
+The floorplan and scan rules (``make pair-check``, ``make top-check``) read
+a level's grade settings, and where they place spares the check adds the
+items of the table below. DEF carries no dont_touch marks, so the placement
+stage lists the dont_touch cells for it.
+
+.. table:: Spare items of the floorplan check
+
+   ===========================  ======================================================
+   Item                         Rule
+   ===========================  ======================================================
+   Spare count                  At least 2% of the level's logic cells of r32
+   Spare kinds                  Every kind of the cluster at its share of the count
+   Spare inputs tied            Every gate input and flip-flop D on a tie cell's net
+   Spare outputs open           No spare gate output on a net
+   Spare dont_touch             Every spare gate and tie cell
+   Spare flip-flop clocks       Each on ``clk`` or ``ring_clk`` through buffers alone
+   Spare flip-flops stitched    SI driven and QN read
+   Ring-clock spares (top)      At least two within 20 um of a ring station cell
+   ===========================  ======================================================
+
+The cell-share check judges the SLVT and hold-buffer shares on the
+functional cells, spares and their tie cells left out, and gives the shares
+with spares in notes; the spares are neither SLVT nor hold buffers, so
+counting them could only lower both. Its fault run
+(``check-fault-shares-spares``) makes both shares exceed their limits on
+the functional cells while they stay under them with the spares counted.
+The floorplan check's fault run (``check-fault-spares``) removes one kind,
+cuts and misconnects spare pins, clears one dont_touch and moves the
+ring-clock spares away; each of the eight items fails.
+
+13.2 Spare plan and mutant list
+-------------------------------
+
+The spare plan of the change in metal is checked by the change's own edit
+script on the placed top, stopped after it has chosen its spares (``make
+GRADE=1200 eco13-plan``): a gate farther than 30 um from a pin it joins,
+or a kind with fewer free spares within 30 um of the change's pins than it
+took, fails it. Its fault run shortens the reach to 2 um.
+
+The hand mutants of a change are run by ``checks/bench_mutants.sh``. A
+mutant listed in the folder's ``survivors`` file must survive, and one that
+is caught fails the run, so that the list stays true; the fault run
+``check-fault-mutant-list`` lists a mutant that the bench catches.
+
+13.3 Results of the release 1.3 run
+-----------------------------------
+
+In r34 every own check passed on the three tops: scan shift 28 and 118
+passed, reset 11, flat timing 400, clocks 38, cell shares 4 (1.12 GHz) and
+6 (1.20 GHz), top grid share 22, port buffers 11, and the floorplan and scan
+rules 27 and 25 at the 1.20 GHz levels (20 and 17 at 1.12 GHz). The
+change's mutants gave 15 of 16 caught and one listed survivor.

@@ -336,6 +336,15 @@ adds both to the snapshot's existing exception in both modes, with the same
 bound and the same reason (*eupheme-opn release 1.1: credit guard*,
 section 4).
 
+Release 1.3's snapshot clear adds one held word, the clear bit, which the
+core's counters and sticky flags read in the copy cycle that the
+synchronized snapshot request gives. Its constraint patch
+(``eco_1200/constraints.patch``) bounds it to the 1.20 GHz grade's core
+period (833 ps in ``func``, one shift period in ``shift``) from the bit to
+those registers, with no hold relation. In the change's layout the bit is a
+spare flip-flop, found by the net at its D input (*eupheme-opn release 1.3:
+snapshot clear in metal*, section 4).
+
 In ``func`` each bound is one core clock period, 893 ps. A qualified word is
 loaded at least one ring cycle before its request rises, and is taken only
 after the request has passed two stages of the receiving clock, so a bound of

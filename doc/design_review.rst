@@ -263,3 +263,96 @@ Finding 30 concerned the plan's wording alone. The top's limits file holds
 no SRAM figure, and the 1.93 mW reaches the top's drop only through the
 partition currents that the top's grid-share check draws from the
 partition's sign-off run (*eupheme-opn project checks*, section 7).
+
+7 Review of the spare cells and the change in metal
+===================================================
+
+The plan of release 1.3, the spare cells of the 1.20 GHz grade and the
+snapshot with clear made on them in metal alone (specification 11 and 12),
+was reviewed before the base revision was laid out. The review's own report
+numbers its findings 19 to 27; here they follow on from section 6 as 31 to
+39. Two of them were reported as serious but are not faults of the design as
+specified (32) or are minor (33). The findings are given in the table below
+with their fixes and covers.
+
+.. table:: Review of the spare cells and the change
+
+   ===  ==========================================  ==========  ==============================================  ==================================
+   No.  Failing case                                Severity    Fix                                             Cover
+   ===  ==========================================  ==========  ==============================================  ==================================
+   31   A clear bit in the data of ``SNAPSHOT``     serious     A register of its own, ``SNAPSHOT_CLEAR`` at    The locked bench on the ECO's RTL
+        changes what existing writers get. The                  0x8; ``SNAPSHOT`` keeps its meaning with any    and at gate level;
+        bench writes ``SNAPSHOT`` with random                   data (interface 3.1, 3.2)                       ``test=snapshot_clear``
+        data, so a clear in data bit 0 would
+        clear in half of its snapshots
+   32   A core reset shorter than a ring period     no fault    None needed: the core raises a configuration    ``test=snapshot_clear`` (core
+        could pass unseen by the ring               (reported   request at its reset and holds it until         resets of one to eight core
+                                                    serious)    answered (specification 6.2)                    cycles in traffic)
+   33   A clearing snapshot can meet a core reset   minor       Outcome specified: a launched snapshot          ``test=snapshot_clear`` (core
+        around its launch                           (reported   completes, and a clear during the reset         reset at each ring cycle from
+                                                    serious)    changes nothing that the reset has not          three before to three after a
+                                                                cleared (specification 12.4, interface 4)       clearing launch, short and long)
+   34   The spare flip-flop that the change needs   serious     Spare flip-flops clocked from ungated leaves    Scan shift simulation through
+        would be unclocked or outside scan                      and stitched into chains of their domain        every chain of the base and the
+                                                                with D tied; two ring-clock spares within       ECO's tops; the clock check; the
+                                                                20 um of the ring stations (specification       ``clock_tree`` item of the ECO's
+                                                                11.3, 11.4)                                     ``[frozen]`` table
+   35   A ring reset can lose the answer to a       minor       Outcome specified: the window is lost, never    ``test=snapshot_clear`` (ring
+        clearing snapshot                                       counted twice (specification 12.4,              reset at each ring cycle from
+                                                                interface 4)                                    the launch to the capture)
+   36   The spare plan was not sized from the       minor       The plan is checked against the change before   The ECO's run record, with the
+        change, which takes about 40 cells                      layout: each kind within 30 um of its loads     spares used by kind and distance
+                                                                and as many left there; clusters denser at
+                                                                the spine's north end (specification 11.3)
+   37   Holding the clear bit through a ring        minor       None in the RTL. Specification 12.3 shows the   ``test=snapshot_clear`` (ring
+        reset is not needed                                     bit stable whenever the core reads it, and it   resets); the crossing check of
+                                                                has no reset                                    the ECO's sign-off run
+   38   The spare counts did not match the          minor       2% of the logic cells measured in r32, about    Floorplan check, which counts the
+        stated 2%                                               320 in the partition and 185 in the spine       spares
+                                                                (specification 11.1)
+   39   Counting the spares in the SLVT and         minor       Both shares held on the functional cells        Cell-share check on the base
+        hold-buffer shares loosens both limits                  alone and given with the spares too             levels and the ECO's top
+                                                                (specification 11.5)
+   ===  ==========================================  ==========  ==============================================  ==================================
+
+The results of the covers, from the release run r34 unless another run is
+named, are given in the table below.
+
+.. table:: Covers of the spare and change review
+
+   ===  ==========================================================================
+   No.  Result
+   ===  ==========================================================================
+   31   The change's sign-off run passed the bench (16 of 16, the locked runs and
+        ``snapshot_clear``) on the patched RTL and at gate level (24 of 24). The
+        run ``snapshot_clear`` writes ``SNAPSHOT`` with 08, C8, FF, 88 and random
+        data and finds nothing cleared. On the RTL without the change it fails
+        (event simulator, while the run was written).
+   32   ``snapshot_clear`` resets the core for one to eight core cycles in
+        traffic; every offered operation is accepted under the resent
+        configuration, and the next clearing snapshot counts from zero. Passed.
+   33   ``snapshot_clear`` asserts core resets of 2 and 40 cycles from five ring
+        cycles before to three after a clearing launch; each ends refused or
+        with the old or cleared counts, in order. Passed.
+   34   Scan shift through every chain of the base and the change's top (118
+        passed, 0 failed each, with 24 spare flip-flops in the spine's chains),
+        clock checks 38 of 38 on both tops, and ``[frozen]`` ``clock_tree`` with
+        0 changes. The change took ``spare_009_sdff0``, a ring-clock spare at
+        the stations, without touching its clock or chain.
+   35   ``snapshot_clear`` resets the ring from four ring cycles before to four
+        after a clearing launch, which spans launch to capture through the
+        reset's synchronizer; no window is read twice. Passed.
+   36   The spare plan check passed: 40 gates within 15.6 um of their pins and,
+        for every kind, at least as many free spares within 30 um as used (AND2
+        12 used, 24 left; NOR2 7 and 11; AO22 6 and 12). The counters are
+        cleared through their reset, which the plan's 40 cells assumed.
+   37   The crossing check of the change's run lists the clear bit as qualified
+        (10 of 10 items passed), and ``snapshot_clear``'s ring-reset sweep
+        passed.
+   38   The floorplan check counts 320 spares in the partition (at least 319)
+        and 240 in the spine (at least 185). Passed at both levels.
+   39   The cell-share check judges the functional cells (SLVT 8.6% and 0.4%,
+        hold buffers 8.3% and 1.9%) and gives the shares with spares (8.4% and
+        0.4%, 8.2% and 1.9%); its fault run, over the limits on functional cells
+        and under them with spares, fails as it must.
+   ===  ==========================================================================

@@ -110,6 +110,24 @@ read-only register is answered with done and has no effect, and a read of
 is answered with not_ready and ignored; one while the core is in reset is
 answered with not_ready and sets ``SNAP_FAILED``.
 
+From release 1.3 station 0 answers a frame for ``SNAPSHOT_CLEAR`` (0x8) as it
+answers one for ``SNAPSHOT``, and the command byte leaves on ``ring_out`` with
+its own address 0x8, done set and not_ready as for ``SNAPSHOT``. A read of
+0x8 returns 0x00. A write of any data to 0x8 is handled as follows:
+
+- While a snapshot is in flight (``SNAP_BUSY``), it is answered with
+  not_ready and ignored.
+- While the ring sees the core in reset (``rst_n`` through the ring's
+  synchronizer), it is answered with not_ready and sets ``SNAP_FAILED``.
+- Otherwise it is accepted, with done set and not_ready clear, and requests
+  a snapshot that also clears the four conflict counters, ``PLAN_MISMATCH``
+  and ``CREDIT_ERROR`` in the core (specification 12). ``SNAP_BUSY``,
+  ``SNAP_DONE`` and ``SNAP_FAILED`` behave as for a ``SNAPSHOT`` write.
+
+A refused write clears nothing. A write to ``SNAPSHOT`` with any data keeps
+its meaning, a plain snapshot that clears nothing. No station owns the
+addresses 0x9 to 0xF, so their frames pass unchanged, without the done bit.
+
 3.2 Register map
 ----------------
 
@@ -126,6 +144,10 @@ The registers are listed in the table below.
    0x3      ``SNAPSHOT``        w       n/a          Any write requests a counter snapshot
    0x4-0x7  ``CONFLICTS_0..3``  r       0x00         Conflict stall cycles of pair index 0 to 3
                                                      at the last snapshot (saturating at 255)
+   0x8      ``SNAPSHOT_CLEAR``  w       n/a          Any write requests a snapshot that clears
+                                                     the counters and the core's error bits
+                                                     (from release 1.3)
+   0x9-0xF  none                                     Unowned, frames pass unchanged
    =======  ==================  ======  ===========  ===========================================
 
 .. table:: ``STATUS`` bits
@@ -187,10 +209,12 @@ accepts either outcome and checks that the result is consistent.
                                      Which operation is the first on the new default is free.
    Counter snapshot during traffic   The core copies the four counters in the cycle in which it
                                      sees the synchronized request; the counters go on counting.
+                                     A clearing snapshot also clears them in that cycle (table
+                                     of clearing snapshots below).
    Ring access during a core reset   Register reads and writes complete normally. A
-                                     ``SNAPSHOT`` write is answered with not_ready and sets
-                                     ``SNAP_FAILED``. Written values reach the core after its
-                                     reset (specification 7.2).
+                                     ``SNAPSHOT`` or ``SNAPSHOT_CLEAR`` write is answered with
+                                     not_ready and sets ``SNAP_FAILED``. Written values reach
+                                     the core after its reset (specification 7.2).
    Ring access during a ring reset   The frame is lost and ``ring_out`` is zero. The core keeps
                                      its configuration and its traffic.
    ``fma_credit`` during a core      Ignored; the count restarts at ``FMA_CREDITS`` and
@@ -264,3 +288,77 @@ a+1, which is one driven on ``fma_credit`` in a. The count is
                                   during the reset. A request made
                                   during the reset fails.
    =============================  ===================================  ===================================
+
+From release 1.3 a write to ``SNAPSHOT_CLEAR`` requests a clearing snapshot
+(specification 12). The core clears the four counters, ``PLAN_MISMATCH`` and
+``CREDIT_ERROR`` in its copy cycle, the core clock cycle in which it copies
+them into the snapshot hold register. The cases in which a clearing snapshot
+meets another request or a reset are given in the table below. Points of the
+handshake are named in order: the accepting write, the launch of the
+request, the core's copy, the ring's capture, and ``SNAP_DONE``.
+
+.. table:: Clearing snapshots
+
+   ================================  ==========================================================
+   Case                              Outcome
+   ================================  ==========================================================
+   ``SNAPSHOT_CLEAR`` write while a  Answered with not_ready and ignored. Nothing is cleared,
+   snapshot is in flight             and the snapshot in flight completes as it was requested.
+   ``SNAPSHOT_CLEAR`` write while    Answered with not_ready and sets ``SNAP_FAILED``. Nothing
+   the ring sees the core in reset   is cleared.
+   Conflict stall of pair p in the   Not in the copied count. The counter holds 1 after the
+   copy cycle                        copy, and the stall is counted in the new window.
+   Plan mismatch in the copy cycle   Not in the copied bit. ``PLAN_MISMATCH`` is set again and
+                                     reaches the ring with the next snapshot.
+   Credit error in the copy cycle    A credit dropped in the copy cycle is not in the copied
+                                     bit. ``CREDIT_ERROR`` is set again and reaches the ring
+                                     with the next snapshot.
+   Counter at 254, stalls across a   The snapshot reads 254, or 255 if a stall came between the
+   clearing copy                     count of 254 and the copy cycle. The new window counts from
+                                     0, or from 1 with a stall in the copy cycle.
+   Counter at 255 at a clearing      The snapshot reads 255, and the stalls after the counter
+   copy                              saturated are lost, as in a plain snapshot. The new window
+                                     counts from 0, or from 1 with a stall in the copy cycle.
+   Two clearing snapshots back to    The second write is answered with not_ready while the first
+   back                              is in flight. Once ``SNAP_DONE`` is set, a second clearing
+                                     write is accepted, and its snapshot holds the events from
+                                     the first copy cycle, that cycle's own included, up to its
+                                     own copy cycle.
+   Core reset that the ring sees     As for a write while the ring sees the core in reset:
+   before the write                  not_ready, ``SNAP_FAILED`` set, nothing cleared.
+   Core reset after the accepting    The snapshot completes, because the core reset leaves the
+   write, before the copy            core side of the handshake alone. The copy takes zeros, or
+                                     the values of its cycle where the reset has not yet
+                                     reached the counters, and the clear changes nothing that
+                                     the reset has not cleared. The counters count from zero
+                                     after the reset.
+   Core reset between the copy and   The hold register keeps the copied values, and the ring
+   the capture                       captures them and sets ``SNAP_DONE``. Events between the
+                                     copy and the reset are lost with the reset, as at any core
+                                     reset, and the counters count from zero after it.
+   Core reset after the capture      As at any core reset: the core's counters and bits are
+                                     cleared, and ``CONFLICTS_0..3`` and ``STATUS`` bits 5 and 7
+                                     keep the captured values until the next snapshot.
+   Core reset of one to eight core   The ring sees every such reset through the configuration
+   cycles around a clearing          request that the core raises at its reset and holds until
+   snapshot                          the ring answers it, so ``op_ready`` rises again after the
+                                     transfer. The snapshot follows the rows above.
+   Ring reset before the write is    The frame is lost and ``ring_out`` is zero. Nothing is
+   accepted                          requested and nothing is cleared.
+   Ring reset between the accepting  The pending request is dropped, so nothing is requested and
+   write and the launch              nothing is cleared.
+   Ring reset between the launch     The request stays high for at least one ring period, so the
+   and the copy                      core still copies and clears (specification 12.3). The ring
+                                     reset clears ``CONFLICTS_0..3`` and ``STATUS`` bits 3, 5, 6
+                                     and 7, and the ring does not capture this snapshot. The
+                                     window's counts are lost, never counted twice, and the next
+                                     snapshot starts from the cleared counters.
+   Ring reset between the copy and   As between the launch and the copy: the window is lost,
+   the capture                       never counted twice.
+   Ring reset after the capture      ``SNAP_DONE`` and the captured values are cleared, as after
+                                     any snapshot. Counts that were not read before the reset
+                                     are lost, because the core has cleared them.
+   Snapshot requested after a ring   A plain or clearing snapshot is launched only once the
+   reset                             core's acknowledge of the aborted one is seen low, as for
+                                     ``SNAPSHOT``.
+   ================================  ==========================================================

@@ -652,6 +652,9 @@ clears them, and the next snapshot reads the core's bits again. A core reset
 clears the core's bits. A snapshot that the ring started before it saw the
 core reset can still complete during the reset and capture the cleared bits.
 
+From release 1.3 a write to ``SNAPSHOT_CLEAR`` requests a snapshot that also
+clears the counters and both bits in the core (section 12).
+
 8 Floorplan
 ===========
 
@@ -852,6 +855,8 @@ insertion stays at 600 ps, split 300 ps top and 300 ps partition, skew at
 100 ps, split 50 ps partition, 30 ps top and 20 ps margin, and static IR drop
 at 2% per rail, split 0.5% partition and 1.5% top. Hold buffers stay under
 10% of the cell area and SLVT cells at most 35% of the cells at each level.
+The partition's utilization at synthesis is held to 54% in the grade as
+well, in the outline of section 8.1.
 
 The top-level port budgets (*eupheme-opn interface*, section 1) are
 unchanged as well: 360 ps at the register file and FMA ports, 400 ps at
@@ -918,7 +923,254 @@ Its sources differ from release 1.1's only in the arming of the RTL checks
 a row, because the reset reaches each module through registers that power up
 at random (*eupheme-opn verification*, section 9).
 
-11 Verification
+11 Spare cells
+==============
+
+11.1 Base revision with spares
+------------------------------
+
+Release 1.3 gives the 1.20 GHz grade spare cells in both levels, so that a
+functional change after tape-out can be made in metal alone. Both levels of
+the grade are laid out again from the RTL of section 10 (release 1.1's
+sources with ``grade/assertion_arming.patch``) with the spare cells added,
+and are signed off under their names ``opn_pair_1200`` and
+``opn_top_1200``. The logic of the design does not change. The first change
+made on the spares is the snapshot with clear of section 12.
+
+The spares are 2% of each level's logic cells as measured in run r32, in
+clusters of ten cells and a tie cell. The figures of each level are given
+in the table below. The spine holds more than 2%, so that its north end has
+twice what the change of section 12 takes there.
+
+.. table:: Spare cells per level
+
+   =======================================  ==============  ==================
+   Item                                     Partition       Spine
+   =======================================  ==============  ==================
+   Logic cells (r32)                        15,940          9,226
+   Spare cells planned, 2%                  about 320       about 185
+   Spare cells placed                       320 (2.0%)      240 (2.6%)
+   Clusters on the grid                     20 (5 by 4)     8 (2 by 4)
+   Clusters added at the control logic      12              16
+   Grid pitch, x by y                       7.1 by 24.7 um  28.0 by 27.7 um
+   Spare flip-flops on ``clk``              32              22
+   Spare flip-flops on ``ring_clk``         none            2 (at least 2)
+   =======================================  ==============  ==================
+
+11.2 Cluster
+------------
+
+Each cluster holds ten spare cells and one tie cell, as listed in the table
+below.
+
+.. table:: Spare cluster
+
+   ==========================  =====  ====================================================
+   Cell                        Count  Use in a change
+   ==========================  =====  ====================================================
+   ``SDFHx1_ASAP7_75t_L``      1      New state bit, the design's scan flip-flop
+   ``INVx2_ASAP7_75t_R``       2      Inversion of a flip-flop's ``QN``, a select
+   ``BUFx2_ASAP7_75t_R``       1      Fan-out or a long wire
+   ``NAND2xp5_ASAP7_75t_R``    1      Decode
+   ``NOR2xp33_ASAP7_75t_R``    1      Decode
+   ``AND2x2_ASAP7_75t_R``      2      Clear or enable of a register bit
+   ``AOI21xp5_ASAP7_75t_R``    1      Set and hold of a flag
+   ``AO22x1_ASAP7_75t_R``      1      Two-input multiplexer, with the inverter
+   ``TIELOx1_ASAP7_75t_R``     1      Ties every spare input and the flip-flop's D
+   ==========================  =====  ====================================================
+
+The make-up follows from what a small change to the control logic is made
+of. Such a change clears or enables a register bit under a new condition,
+selects between two sources, decodes a new address or command, or adds a
+flag or a state bit. In the kit a bit is cleared by an AND with the inverted
+condition, and every flip-flop of the design gives ``QN`` alone, so AND2 and
+the inverter are the kinds a change takes most and a cluster holds two of
+each. The kit has no two-input multiplexer cell, and an AO22 with an
+inverter on its select forms one. NAND2 and NOR2 decode, AOI21 sets and
+holds a flag, the buffer drives a wider fan-out or a long wire, and the
+flip-flop holds a new bit.
+
+A counter is cleared through its reset rather than bit by bit. The
+synchronous core reset enters the next-state gate of each counter bit at
+one or more inputs, and those inputs move to a counter reset that is also
+active in the clearing copy cycle. The change of section 12 therefore takes
+about 40 gates, not the 28 AND2 gates of a bit-by-bit clear.
+
+The gates are RVT, the functional mix of the design, so that a change keeps
+its Vt mix. The flip-flop is LVT, like every flip-flop of the design, and
+like them it has only the inverted output ``QN``, so that it inverts the
+pattern of its chain.
+
+A spare cell is named ``spare_NNN_KIND`` followed by its index in the
+cluster, where ``NNN`` is the cluster's number within its level, in three
+digits (``spare_017_and2_1``). The tie cell of that cluster is
+``spare_017_tie``.
+
+11.3 Placement
+--------------
+
+The clusters stand on a regular grid over each level's core area. Further
+clusters stand at the control logic, where a change is most likely: in the
+partition at the intake and the bank scheduler, in the spine at its north
+end with the ring stations, the conflict counters and the sequencer's flags.
+At least two spare flip-flops of the spine are on ``ring_clk`` and lie within
+20 um of the ring stations. Every other spare flip-flop is on ``clk``.
+
+A spare stage of the layout flow runs after global placement and before the
+scan stitch and legal placement. It finds the places of the grid over the
+level's cells, and the control logic by the prefixes of its register names,
+and puts each cluster there in two rows centred on its point. It ties the
+spare inputs, sets the spare gates ``dont_touch``, connects each spare
+flip-flop's clock to the ungated root net of its domain and its scan enable
+to the domain's scan enable, and leaves its D input tied. The clock tree
+then makes each spare flip-flop a sink of an ungated leaf, and the scan
+stitch puts it into a chain of its domain. In the partition the placer then
+spreads the cells around the clusters again, which the legalizer alone did
+at a cost of 17 ps on the send side. In the top the legalizer alone makes
+room, because spreading again moved the sequencer's registers at the north
+end, and their wires to A then crowded the strip above the partitions.
+
+Before the base revision is routed, the plan is checked against the change
+of section 12 on the placed top (``make GRADE=1200 eco13-plan``). The
+change's own edit script runs there and stops after choosing its spares:
+each gate of the change must take a spare of its kind within 30 um of every
+pin it joins, and as many spares of each kind must be left free within
+30 um of the change's pins of that kind for a later change. The result is
+given in the run record of the release.
+
+11.4 Tie-offs and spare flip-flops
+----------------------------------
+
+Every input of a spare gate is tied low by its cluster's tie cell, and every
+output is left open. The spare gates are ``dont_touch``, so that the
+optimization and repair steps of the flow neither resize nor remove them.
+
+The spare flip-flops are members of a clock domain from the base revision
+on. Each is clocked from an ungated leaf of its domain's tree and stitched
+into a scan chain of that domain, with its D input tied. A change uses one by
+rewiring D and ``QN`` alone, and the clock tree and the chains stay as they
+are. A flip-flop without a clock would need a new branch of the tree, which
+a change in metal alone cannot make.
+
+11.5 Counts and shares
+----------------------
+
+The spare flip-flops count in the limit of 250 flip-flops a chain (section
+6.3) and in the clock insertion and skew of section 9.2. With one a cluster
+they add 32 flip-flops to the partition's 24 chains, and 24 to the spine's
+18 chains (22 on ``clk``, 2 on ``ring_clk``), against the longest chains of
+136 and 188 flip-flops in run r28.
+
+The SLVT share and the hold-buffer share (section 9.2) are held to their
+limits on the functional cells alone, and are also given with the spares
+counted. The spares hold neither SLVT cells nor hold buffers, so counting
+them would lower both shares with no change to the logic. The spares count
+in the cell area, the utilization and the power of their level.
+
+12 Snapshot with clear
+======================
+
+12.1 Reason
+-----------
+
+The four conflict counters saturate at 255, and ``PLAN_MISMATCH`` and
+``CREDIT_ERROR`` are cleared only by a core reset (sections 5.2 and 5.4).
+After the first 255 stall cycles of a pair, or after the first error, a
+snapshot therefore tells the ring nothing new until the core is reset, and
+a core reset cancels every accepted operation. Release 1.3 adds a snapshot
+that also clears the counters and both bits, so that each snapshot reads
+the events since the last clearing one.
+
+12.2 Operation
+--------------
+
+A write of any data to ``SNAPSHOT_CLEAR`` (ring address 0x8) is answered as
+a write to ``SNAPSHOT``, and once accepted it requests a clearing snapshot.
+In the core clock cycle in which the core copies the four counters,
+``PLAN_MISMATCH`` and ``CREDIT_ERROR`` into the snapshot hold register (its
+copy cycle), it also clears them. The copied values reach the ring as those
+of any snapshot. A write to ``SNAPSHOT`` keeps its meaning and clears
+nothing. The frames, and the outcome wherever a clearing snapshot meets
+another request or a reset, are given in *eupheme-opn interface*, sections
+3 and 4.
+
+The events of the copy cycle itself belong to the new window. A conflict
+stall of pair p in the copy cycle is not in the copied count, and the
+counter holds 1 after the copy. A plan mismatch or a dropped credit in the
+copy cycle is not in the copied bit and sets the bit again. Every stall
+cycle and every error event is therefore counted in exactly one snapshot
+window, and counts are lost only where a counter reaches 255 within one
+window, as before.
+
+12.3 The clear bit across the clocks
+------------------------------------
+
+The clear bit is a ``ring_clk`` register. While no snapshot is in flight it
+takes, at every ring cycle, whether the byte at station 0 is a command for
+``SNAPSHOT_CLEAR``. From the accepting write until the snapshot ends
+(``SNAP_BUSY`` low again) it holds, so it keeps the accepting write's bit
+through the whole handshake. No write is accepted while a snapshot is in
+flight, and the request is launched at least one ring period after the
+accepting write. The core reads the bit only in its copy cycle, qualified
+by the synchronized request.
+
+The core reads the bit at the end of its copy cycle, at most four core
+periods after the launch: up to one period until the first synchronizer
+stage samples the request, one more where that sample resolves late, the
+second stage and the copy cycle. At 833 ps that is 3.3 ns, or about 3.5 ns
+with the difference of the clock arrivals. A ring reset acts at
+``ring_clk`` edges through the ring's reset synchronizer, so it reaches the
+ring's registers no sooner than one ring period (5 ns) after a launch.
+During a ring reset no frame is accepted, and after it a new snapshot is
+launched only once the core's acknowledge of the aborted one is seen low
+(section 7.2). The bit is therefore stable whenever the core can read it,
+and it has no reset.
+
+12.4 Resets
+-----------
+
+A core reset leaves the core side of the snapshot handshake alone (section
+7.2), so a launched clearing snapshot completes through it. The reset holds
+the counters and both bits at zero, so a clear during it changes nothing
+that the reset has not cleared, and after it the counters count from zero.
+A core reset of any length, a single core cycle included, is seen by the
+ring through the configuration request that the core raises at its reset
+and holds until the ring answers it (section 6.2).
+
+A ring reset between the launch and the ring's capture clears the ring's
+captured values, and the ring does not capture this snapshot, while the
+core still copies and clears. The window's counts are then lost, never
+counted twice, and the next snapshot starts from the cleared counters. The
+outcome at each point of the handshake is given in *eupheme-opn interface*,
+section 4.
+
+12.5 Change in metal
+--------------------
+
+The change is an RTL patch on the grade's sources (``eco_1200/rtl.patch``).
+Station 0 answers a frame for 0x8 as one for ``SNAPSHOT`` and restores the
+address 0x8 in the command byte on ``ring_out``. The clear bit follows the
+command bytes while no snapshot is in flight and holds from the accepting
+write, without a reset. The core's copy cycle with the bit set
+gives a one-cycle clear to the counters, ``PLAN_MISMATCH`` and
+``CREDIT_ERROR``, and keeps the copy cycle's own events. All of it lies in
+the spine's ring and sequencer, so the partition with spares is used as it
+is.
+
+The change is made on the routed database of the grade's top with spares,
+by a scripted stage of the flow, and uses spare cells alone. No cell is
+added, removed, moved or resized, and the fill stays, so the base layers are
+unchanged and only metal and via layers differ. The clear bit is held in one
+of the ring-clock spare flip-flops beside the ring stations, which is
+already a sink of the tree and a member of a ring chain.
+
+The ECO's sign-off configuration ``opn_top_1200_eco`` includes the locked
+limits of ``opn_top_1200``. Its ``[frozen]`` table starts at the grade's
+routed top, keeps the base layers, the pins, the pin order, the outline and
+the clock tree, and holds every routing layer that the change does not
+need, M6 and M7 over the partitions and the supply layers at least.
+
+13 Verification
 ===============
 
 The reference model (``model/``) gives the expected destination beats and
@@ -935,3 +1187,9 @@ own scripts cover a scan shift simulation through every chain, a four-state
 reset simulation, flat timing across both levels, clock insertion and skew
 over every flop and SRAM clock pin, the Vt share, the hold-buffer share, and
 the floorplan and scan rules.
+
+From release 1.3 the bench has the run ``test=snapshot_clear`` for the
+snapshot with clear of section 12, with core resets of one to eight core
+cycles in traffic and core and ring resets at each point of a clearing
+snapshot's handshake. The spare flip-flops of section 11 lie on the chains,
+so the scan shift simulation and the clock check cover them.

@@ -620,3 +620,77 @@ release 1.1 stays as released. Its gate-level runs passed from seeds 1 to 3
 and from all ones (r30), but on another seed the same false stop can occur.
 This is a weakness of release 1.1's checks and not of its logic, and it is
 not corrected there.
+
+10 Release 1.3
+==============
+
+10.1 Run ``snapshot_clear``
+---------------------------
+
+Release 1.3's change adds the bench run ``snapshot_clear``, written from
+the interface document by a reader who did not write the change's RTL. It
+is a patch on the locked bench (``eco_1200/bench.patch``), applied with the
+change's RTL patch to a copy of the grade's sources, and runs at the
+grade's period with a watchdog of its own (80 us). Like every run it reads
+only the ports. Its parts are listed in the table below.
+
+.. table:: Parts of ``snapshot_clear``
+
+   ==============================  ==========================================================
+   Part                            Check
+   ==============================  ==========================================================
+   Register map                    A read of 0x8 is answered with done and data 00 and leaves
+                                   with address 0x8; frames for 0x9 to 0xF and answered
+                                   frames pass unchanged; data bytes shaped like a 0x8
+                                   command disturb no read; ``SNAPSHOT`` with data 08, C8,
+                                   FF, 88 and random data clears nothing
+   Clearing                        A clearing snapshot reads the window's counts and bit 7,
+                                   the next one reads zero; ``SNAP_DONE`` never shows beside
+                                   ``SNAP_BUSY``
+   Copy-cycle events               Stalls and extra credits swept around the copy cycle, one
+                                   core cycle apart: every event lies in exactly one of two
+                                   clearing windows
+   Counters at 254 and 255         A stall swept around the copy from 254; a saturated
+                                   counter cleared with and without traffic
+   Refused writes                  Clearing writes behind a snapshot in flight (not_ready,
+                                   nothing cleared) and with the core in reset (not_ready,
+                                   ``SNAP_FAILED``)
+   Core resets                     One to eight core cycles in traffic; 2 and 40 cycles from
+                                   five ring cycles before to three after a clearing launch
+   Ring resets                     From four ring cycles before to four after a clearing
+                                   launch; no window is read twice
+   ==============================  ==========================================================
+
+It fails on the grade's RTL without the change and passes with it (event
+simulator, seeds 1 to 4, at 833 and 893 ps). In r34 the change's sign-off
+run passed the bench, all twelve runs with ``snapshot_clear``, on the
+patched RTL (16 of 16 items) and on the synthesized and final netlists
+(``gatesim``, 24 of 24). The bench cannot place an event exactly in the copy
+cycle, so the copy-cycle parts rest on the sweeps, and at a saturated
+counter the next window is only bounded. The reference model holds no ring
+state and needs no change.
+
+10.2 Hand mutants of the change
+-------------------------------
+
+Sixteen hand mutants of the change stand in
+``tests/cases/snapshot_clear_mutants``, each a patch on the change's
+sources, and ``make GRADE=1200 eco13-mutants`` runs ``snapshot_clear`` on
+each at 833 ps (``checks/bench_mutants.sh``). In r34 15 were caught. Mutant
+15 clears ``PLAN_MISMATCH`` over its own copy-cycle event; a correct design
+never sets the bit (the RTL assertion ``plan_against_report``), and the
+bench reads only the ports, so no test can catch it. It is listed with that
+reason in the folder's ``survivors`` file, which the script requires to
+survive and fails on if it is caught.
+
+The sign-off command's own draw over the change's configuration caught 29
+of 30 and 18 of 20 in r34. Its three survivors are release 1.1's top
+survivors of section 4, numbered 28, 105 and 106 in this draw.
+
+10.3 What was not run
+---------------------
+
+The bench with ``snapshot_clear`` was not built in the second simulator: its
+build was stopped after about 80 minutes of compiling, and the project's
+``make bench`` on the change's sources is not run anywhere. The runs of
+``snapshot_clear`` rest on the event simulator and on the sign-off command.
