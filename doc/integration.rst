@@ -41,6 +41,8 @@ partition is signed off (``SIGNOFF PASS opn_pair_1200``), and its top is OPEN
 on the same two items as the 1.12 GHz top (section 11.8). Sections 2 to 10
 describe the 1.12 GHz grade. They hold for the 1.20 GHz grade wherever
 section 11 gives nothing of its own.
+The releases up to 1.2 are described in section 12, and the weak points of
+release 1.2 are listed in section 13.
 
 2 Outline
 =========
@@ -722,8 +724,12 @@ period and are signed off as ``opn_pair_1200`` and ``opn_top_1200``.
 ``grade/grade.mk`` makes from release 1.1's sources and
 ``grade/assertion_arming.patch``. The patch arms the RTL's own checks only
 after three cycles of reset in a row and changes no synthesized logic
-(*eupheme-opn verification*, section 9). The figures of this section come
-from the release run r32 unless another run is named.
+(*eupheme-opn verification*, section 9). The figures of sections 11.1 to
+11.8 come from the release run r32 of release 1.2, without spares, unless
+another run is named. Release 1.3 lays both levels out again with spare
+cells and makes a change in metal on the top; its figures, which are those
+of the current release, are given in section 11.9 from its release run
+r34.
 
 11.1 Clock and corners
 ----------------------
@@ -1010,3 +1016,254 @@ sign-off runs and every one of its own checks passed in r32.
 ``opn_pair_1200`` and ``opn_top_1200``, with every open item counted as a
 failure. The grade's top therefore fails them on these two items, as the
 1.12 GHz top does, while they stand open.
+
+11.9 Release 1.3: spares and the change in metal
+------------------------------------------------
+
+Release 1.3 builds both levels of the grade with spare cells (*eupheme-opn
+specification*, section 11): 320 in the partition and 240 in the spine, in
+clusters of ten and a tie cell, with 32 and 24 spare flip-flops in the scan
+chains of their domains (two on ``ring_clk`` at the ring stations). On that
+base it adds ``SNAPSHOT_CLEAR`` as a change in metal alone (specification,
+section 12; *eupheme-opn release 1.3: snapshot clear in metal*). The
+change's top, ``build/opn_top_1200_eco``, is the grade's top for hand-off,
+and its sign-off configuration is ``opn_top_1200_eco``. Its ports, pins,
+outline, placement, clock tree and the layers from V5 up are those of the
+base. The figures of the base and the change from r34 are given in the
+table below.
+
+.. table:: The grade's figures in release 1.3 (r34)
+
+   ===========================================  ==========================  ==========================
+   Figure                                       Base with spares            Change in metal
+   ===========================================  ==========================  ==========================
+   Partition setup and hold, sign-off           +20.6 ps, +4.8 ps           (the base's partition)
+   Top setup and hold, sign-off                 +36.0 ps, +3.9 ps           +38.0 ps, +3.9 ps
+   Flat setup (SS) and hold (FF)                +40.6 ps, +3.9 ps           +40.6 ps, +3.9 ps
+   Clock insertion, largest (SS, FF)            323.5 ps, 192.7 ps          323.5 ps, 192.7 ps
+   Skew over both levels (SS, FF)               58.3 ps, 33.7 ps            58.3 ps, 33.7 ps
+   Spine skew (SS)                              24.7 ps                     24.4 ps
+   Partition skew (SS, FF)                      38.5 ps, 22.1 ps            38.5 ps, 22.1 ps
+   Partition clock pins apart (SS, FF)          3.4 ps, 6.5 ps              3.4 ps, 6.5 ps
+   Power, partition and top                     45.5 mW, 191.6 mW           45.5 mW, 191.6 mW
+   Partition drop, ``VDD`` and ``VSS``          0.337%, 0.467%              (the base's partition)
+   Top share of drop, worst instance            1.192%, 1.124%              1.192%, 1.124%
+   Both levels, worst instance                  1.529%, 1.591%              1.529%, 1.591%
+   Cells placed, partition and top              21,912, 15,602              21,912, 15,602
+   Longest scan chain, partition and spine      137, 189                    137, 189
+   Cells added, removed, moved, resized         none                        none
+   Masks changed                                none                        V1 to V4, M2 to M5
+   ===========================================  ==========================  ==========================
+
+The open items of section 11.8 stand at both tops of release 1.3 with the
+figures of r34: the port check finds the same 2,052 ports, and the drop
+check reads 4.27% (29.9 mV) on ``VDD`` at ``u_pair_b`` and 4.21% (29.5 mV)
+on ``VSS`` at ``u_pair_b_mirror``. ``make port-buffers`` (11 passed, 0
+failed) and ``make top-grid-share`` (22 passed, 0 failed) stand in at both.
+
+A change after tape-out takes spares by the same method: the change's
+script finds every object by query, takes the nearest free spare of each
+kind, and routes the touched nets with every other wire held
+(*eupheme-opn release 1.3: snapshot clear in metal*, section 3). After
+release 1.3 the spine keeps 36 AND2, 41 inverters, 20 NAND2, 17 NOR2, 24
+AOI21, 18 AO22, 20 buffers and 23 flip-flops free (one on ``ring_clk``),
+and the partition keeps all its 320 spares.
+
+12 Releases
+===========
+
+12.1 Release 1.0 and the RTL freeze
+-----------------------------------
+
+The RTL is frozen at commit 3dae8c7, whose RTL the partition's sign-off
+passed. The outline is fixed with it: the partition is 51.408 um by
+118.800 um at 54.1% utilization, the channels are 9.696 um, and the die is
+283.392 um by 123.120 um (34,891 um2, 2.30 to 1). From the freeze on,
+coverage runs in CI, and a change to the RTL needs a reason from a report, a
+review finding or a failing test. An ECO leaves the RTL and its scripts as
+they are.
+
+Release 1.0 is the run r28 of commit f3423d2. ``make top-final`` and ``make
+top-signoff`` still build and sign off its top, and section 10 gives the
+settings that hand it off.
+
+12.2 Release 1.1
+----------------
+
+Release 1.1 (commit 7dfcf9d, run r30) is release 1.0's partition and
+release 1.0's routed top with the credit guard added as an ECO
+(*eupheme-opn release 1.1: credit guard*). ``make pair-final`` and ``make
+eco-final`` build it.
+
+12.3 Release 1.2
+----------------
+
+Release 1.2 is commit 403a6b1. From a clean checkout of it with an empty
+build folder, ``make signoff SIGNOFF_FLAGS=--record``, ``make
+checks-faults``, ``make handoff`` and the release bars of ``make release``
+(its four runs, two at a time) gave the verdicts of run r32. The sign-off
+runs signed off both partitions (``SIGNOFF PASS opn_pair`` and ``SIGNOFF
+PASS opn_pair_1200``) and left both tops ``SIGNOFF OPEN`` on two tool rows
+(section 13). Flat timing of both levels with all four partition instances,
+the clock checks and every other own check passed at both grades in the
+same run. Both partitions pass the release bars. The two tops do not
+(``SIGNOFF FAIL opn_top_eco``, ``SIGNOFF FAIL opn_top_1200``), because the
+release bars count their two open tool rows as failures.
+
+Release 1.2 adds the following to release 1.1:
+
+- The 1.20 GHz speed grade of section 11, built with ``make GRADE=1200`` into
+  ``build/opn_pair_1200`` and ``build/opn_top_1200`` from release 1.1's
+  sources (``grade/grade.mk``). Its constraints are files of their own with
+  the period and the spine-edge budgets as variables
+  (``constraints/opn_pair_1200.*.sdc``, ``constraints/opn_top_1200.*.sdc``),
+  derived in *eupheme-opn timing constraints*, section 9. Its sign-off
+  configurations ``signoff/opn_pair_1200.toml`` and
+  ``signoff/opn_top_1200.toml`` include the locked limits of their names.
+- Two layout settings of the grade (``flow/opn_pair_1200.tcl``,
+  ``flow/opn_top_1200.tcl``): SLVT hold padding on the partition's spine
+  outputs and no global-route reserve on M6 and M7 over the partitions (run
+  r31). No RTL path needed retiming.
+- ``grade/assertion_arming.patch``: the RTL checks of the grade arm after
+  three cycles of reset, because the gate-level runs with random power-up
+  state stopped on release 1.1's checks (*eupheme-opn verification*,
+  section 9). No synthesized logic changes.
+- ``make signoff`` builds and signs off both grades, with the own checks of
+  each, and ``make checks-faults``, ``make handoff`` and ``make release``
+  cover both. The floorplan and scan rules run in the own checks of both
+  grades, and flat timing reads budgets that the constraints give by
+  variable.
+- Findings on release 1.1: the Python cache committed under
+  ``tests/cases/grid_share`` is gone and ignored, and the fault runs follow
+  what ``make signoff`` builds, at both grades.
+
+Releases 1.0 and 1.1 are still built by make. Their RTL, constraints and
+layout scripts are unchanged, and r32 rebuilt the 1.12 GHz netlists, DEF
+files, parasitics and views byte for byte. The GDS files differ only in
+their time stamps. The 1.12 GHz figures of r32 are therefore those of r30
+to the digit. ``make handoff`` delivers the views of sections 10 and 11.6
+into ``build/handoff/`` and ``build/handoff_1200/``, each with a manifest
+of their checksums, and none of them is committed.
+
+12.4 Cell counts and SRAM power of the targets
+----------------------------------------------
+
+The locked limits give a cell count of 44,000 for the partition and 33,000
+for the top. These figures are ceilings at twice the planned sizes of 22,000
+and 16,500 (*eupheme-opn specification*, section 2), because the synthesis
+settings alone can move a cell count by about half. The sign-off size check
+holds each level's netlist, buffers and ties aside, to 1.5 times the locked
+figure (66,000 and 49,500). In run r28 the partition has 15,939 such cells
+(36% of 44,000), and the top has 9,377 without its partitions (28% of
+33,000).
+
+The sign-off power counts each of the sixteen SRAMs at 8.0 mW, the 6.2 mW
+that its Liberty view gives on the workload plus the 1.8 mW at full
+activity that the specification assumes (*eupheme-opn specification*,
+section 9.2). The SRAMs make up 32.0 mW of the partition's 42.1 mW and
+128 mW of the top's 177.0 mW. With each SRAM at the specification's 1.8 mW
+alone, the instance power of run r28 gives 17.3 mW for the partition and
+77.8 mW for the top (section 6.2). The static drop
+figures were computed at the sign-off power and are conservative by that
+difference. At 1.20 GHz each SRAM counts 8.6 mW, its Liberty view's 6.6 mW
+on the workload at 833 ps and the 1.93 mW that the grade's limits assume,
+so that the SRAMs make up 34.2 mW of the partition's 45.3 mW (r32).
+
+12.5 Release 1.3
+----------------
+
+Release 1.3 is the commit that lands run r34, whose layouts and sign-off
+runs were made from commit dbd9a01 (later commits change documents and run
+records alone). From a clean checkout of dbd9a01 with an empty build folder,
+``make signoff SIGNOFF_FLAGS=--record`` signed off both partitions
+(``SIGNOFF PASS opn_pair`` and ``SIGNOFF PASS opn_pair_1200``) and left the
+three tops ``SIGNOFF OPEN`` on the two tool rows (``opn_top_eco``,
+``opn_top_1200`` and ``opn_top_1200_eco``). Every own check passed on every
+top, and ``make checks-faults`` and ``make handoff`` ran after it
+(``runs/r34_release_1_3.rst``).
+
+Release 1.3 adds the following to release 1.2:
+
+- Spare cells in both levels of the 1.20 GHz grade, placed by a spare stage
+  after global placement, counted and checked by the floorplan check, and
+  left out of the judged SLVT and hold-buffer shares (section 11.9).
+- ``SNAPSHOT_CLEAR`` at ring address 0x8, made in metal alone on the grade's
+  routed top with spares (``eco_1200/``, ``signoff/opn_top_1200_eco.toml``).
+- The bench run ``snapshot_clear`` and 16 hand mutants of the change, as
+  patches on the locked bench (``eco_1200/bench.patch``,
+  ``tests/cases/snapshot_clear_mutants``).
+- ``make signoff`` runs the two grades in two lanes side by side, and ``make
+  handoff`` takes the 1.20 GHz top from the change.
+
+Release 1.2's layouts without spares are rebuilt from release 1.2's commit,
+403a6b1. From release 1.3 on, ``make GRADE=1200`` builds the grade with
+spares.
+
+13 Weak points
+==============
+
+The open rows and the weak points of releases 1.2 and 1.3 are given in the
+table below, each with the run that measured it. The open rows are those of
+sections 9.2 and 11.8, where the sign-off command stops at a partition's
+pins and a check of the project's stands in.
+
+.. table:: Weak points
+
+   ==========================================  ===================================================================
+   Weak point                                  Treatment
+   ==========================================  ===================================================================
+   ``electrical:port_buffers`` of              The 2,052 top ports are wired straight to partition pins, and the
+   ``opn_top_eco`` and ``opn_top_1200``        command does not look behind them. ``make port-buffers`` finds
+   (tool)                                      each of them alone on one pin with a buffer inside the partition
+                                               (11 passed, 0 failed at both grades, r32).
+   ``ir:drop/VDD`` and ``ir:drop/VSS`` of      The command loads each partition onto one node at its centre and
+   ``opn_top_eco`` and ``opn_top_1200``        reads 3.95% and 3.90% there at ``opn_top_eco`` and 4.25% and 4.19%
+   (tool)                                      at ``opn_top_1200`` (r32). ``make top-grid-share`` draws each
+                                               partition's current at its own supply pins and passes all 22 items
+                                               at both grades (r32).
+   Thin margins at 1.20 GHz                    In r32 the partition's setup (+7.5 ps), its drop on ``VSS`` (0.467%
+                                               of its 0.5% share), and the north inputs' minimum delay, met by
+                                               0.5 ps in the flat relation at ``u_pair_a`` (*eupheme-opn project
+                                               checks*, section 12). With spares (r34) setup is +20.6 ps and the
+                                               north inputs' margin 4.5 ps, while the drop is unchanged, the top's
+                                               hold is +3.9 ps (7.8 ps in r32) and the partition's skew 38.5 ps of
+                                               its 50 ps share (29.1 ps in r32). A changed layout at either level
+                                               can take any of them.
+   A plan mismatch in the clearing copy cycle  The bench cannot make ``PLAN_MISMATCH`` rise, which a correct
+   is not tested                               design never does, so the hand mutant that clears it over its own
+                                               copy-cycle event survives as a listed survivor (r34).
+   The bench places no event exactly in the    ``snapshot_clear`` sweeps stalls and extra credits around the copy
+   copy cycle                                  cycle and checks that every event falls in exactly one window; at a
+                                               saturated counter it can only bound the next window. The outcome of
+                                               a core reset of two cycles, or of one between accept and launch, is
+                                               accepted either way, in order.
+   The patched bench is not built in the       Its build of the bench with ``snapshot_clear`` was stopped after
+   second simulator                            about 80 minutes of compiling; the runs of ``snapshot_clear`` were
+                                               made in the event simulator and by the sign-off command alone.
+   Release bars of release 1.3                 Run for ``opn_top_1200_eco`` alone in r34; see the run record.
+   Release 1.1's RTL checks arm on the first   Its gate-level runs passed with the seeds that the sign-off command
+   sample of reset                             drew, but another random power-up state can stop them, as it
+                                               stopped the 1.20 GHz grade's before ``grade/assertion_arming.patch``.
+                                               The 1.12 GHz sources are left as they are, so that release 1.1
+                                               stays as released.
+   The credit guard cannot tell an extra       It bounds the count, but until the count is full again, pending
+   credit from a due one while credits are     writes are released one credit early and an operation can be
+   reserved                                    accepted one credit short (*eupheme-opn specification*, section
+                                               5.4).
+   The bench accepts either outcome in two     A credit judged in the cycle in which an acceptance's credits are
+   cases                                       taken, and either snapshot for an error set while one is in flight
+                                               (*eupheme-opn verification*, section 8).
+   The SRAM has a typical-only timing view     Every path through it carries a 10% derate and is an estimate.
+   The configuration handshake needs the       The core period must stay under half the ring period
+   core period under half the ring period      (*eupheme-opn specification*, section 7.2).
+   The equivalence job takes the queue's       A check of the reference's unknowns guards it.
+   read past its last entry as a don't-care
+   Surviving mutants                           Some mutants survive, each with its reason in *eupheme-opn
+                                               verification*.
+   No via resistance in the flow's own         The kit's LEF gives none. The sign-off command sets it before its
+   parasitics                                  own extraction.
+   Hold margins at 1.12 GHz                    The partition's north and south minimum delays hold in all four
+                                               instances, but only 3.8 and 5.3 ps below the flat figures of r28,
+                                               short of the 6 ps that their derivation gave
+                                               (``runs/r28_release.rst``).
+   ==========================================  ===================================================================

@@ -63,3 +63,13 @@ r32_flat_timing_1120,2026-12-21,403a6b1,both,final,50.5,0.0,3.7,0,0,,
 r32_pair_1200_signoff,2026-12-21,403a6b1,opn_pair_1200,signoff,7.5,,4.2,0,0,2900.8,21222
 r32_top_1200_signoff,2026-12-21,403a6b1,opn_top_1200,signoff,42.9,,7.8,0,0,2399.7,15511
 r32_flat_timing_1200,2026-12-21,403a6b1,both,final,35.2,0.0,4.2,0,0,,
+r33_pair_1200_grt_legalized,2026-12-21,bc31a26,opn_pair_1200,grt,-17.0,,,2,,,
+r33_top_1200_grt_spread,2026-12-21,bc31a26,opn_top_1200,grt,,,,1,,,
+r33_pair_1200_signoff,2026-12-21,65a2b5f,opn_pair_1200,signoff,20.6,,4.8,0,0,2949.2,21912
+r34_pair_signoff,2026-12-21,dbd9a01,opn_pair,signoff,19.1,,4.5,0,0,2869.7,20989
+r34_eco_signoff,2026-12-21,dbd9a01,opn_top_eco,signoff,50.5,,7.1,0,0,2291.4,14646
+r34_pair_1200_signoff,2026-12-21,dbd9a01,opn_pair_1200,signoff,20.6,,4.8,0,0,2949.2,21912
+r34_top_1200_signoff,2026-12-21,dbd9a01,opn_top_1200,signoff,36.0,,3.9,0,0,2439.3,15602
+r34_eco_1200_signoff,2026-12-21,dbd9a01,opn_top_1200_eco,signoff,38.0,,3.9,0,0,2439.3,15602
+r34_flat_timing_1200,2026-12-21,dbd9a01,both,final,40.6,0.0,3.9,0,0,,
+r34_flat_timing_1120,2026-12-21,dbd9a01,both,final,50.5,0.0,3.7,0,0,,

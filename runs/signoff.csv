@@ -17,18 +17,18 @@ opn_pair,wire_length_um,164730
 opn_pair_1200,bench_cycles,2537
 opn_pair_1200,bench_latency_cycles,13
 opn_pair_1200,bench_widen_group_cycles,8
-opn_pair_1200,cell_area_um2,2900.76
+opn_pair_1200,cell_area_um2,2949.18
 opn_pair_1200,core_area_um2,5895.45
 opn_pair_1200,die_area_um2,6107.27
 opn_pair_1200,excepted_endpoints,0
 opn_pair_1200,exceptions,4
-opn_pair_1200,hold_slack_ns,0.00416
+opn_pair_1200,hold_slack_ns,0.004763
 opn_pair_1200,period_ns,0.833
-opn_pair_1200,power_mw,45.3231
-opn_pair_1200,setup_slack_ns,0.007522
+opn_pair_1200,power_mw,45.4996
+opn_pair_1200,setup_slack_ns,0.020585
 opn_pair_1200,synth_cells,15966
-opn_pair_1200,timed_endpoints,14746
-opn_pair_1200,wire_length_um,165018
+opn_pair_1200,timed_endpoints,14810
+opn_pair_1200,wire_length_um,165811
 opn_top,bench_cycles,2529
 opn_top,bench_latency_cycles,13
 opn_top,bench_widen_group_cycles,8
@@ -48,19 +48,35 @@ opn_top,wire_length_um,237882
 opn_top_1200,bench_cycles,2537
 opn_top_1200,bench_latency_cycles,13
 opn_top_1200,bench_widen_group_cycles,8
-opn_top_1200,cell_area_um2,2399.66
+opn_top_1200,cell_area_um2,2439.31
 opn_top_1200,core_area_um2,21080.3
 opn_top_1200,die_area_um2,34891.2
 opn_top_1200,excepted_endpoints,1144
 opn_top_1200,exceptions,28
-opn_top_1200,hold_slack_ns,0.007827
+opn_top_1200,hold_slack_ns,0.003861
 opn_top_1200,max_delays_ns,10.833
 opn_top_1200,period_ns,0.833
-opn_top_1200,power_mw,190.852
-opn_top_1200,setup_slack_ns,0.042918
-opn_top_1200,synth_cells,9246
-opn_top_1200,timed_endpoints,19310
-opn_top_1200,wire_length_um,249144
+opn_top_1200,power_mw,191.648
+opn_top_1200,setup_slack_ns,0.036007
+opn_top_1200,synth_cells,9244
+opn_top_1200,timed_endpoints,19358
+opn_top_1200,wire_length_um,254208
+opn_top_1200_eco,bench_cycles,2537
+opn_top_1200_eco,bench_latency_cycles,13
+opn_top_1200_eco,bench_widen_group_cycles,8
+opn_top_1200_eco,cell_area_um2,2439.31
+opn_top_1200_eco,core_area_um2,21080.3
+opn_top_1200_eco,die_area_um2,34891.2
+opn_top_1200_eco,excepted_endpoints,1280
+opn_top_1200_eco,exceptions,32
+opn_top_1200_eco,hold_slack_ns,0.003859
+opn_top_1200_eco,max_delays_ns,10.833
+opn_top_1200_eco,period_ns,0.833
+opn_top_1200_eco,power_mw,191.649
+opn_top_1200_eco,setup_slack_ns,0.038021
+opn_top_1200_eco,synth_cells,9268
+opn_top_1200_eco,timed_endpoints,19360
+opn_top_1200_eco,wire_length_um,254477
 opn_top_eco,bench_cycles,2529
 opn_top_eco,bench_latency_cycles,13
 opn_top_eco,bench_widen_group_cycles,8
