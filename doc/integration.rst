@@ -1240,7 +1240,9 @@ pins and a check of the project's stands in.
    The patched bench is not built in the       Its build of the bench with ``snapshot_clear`` was stopped after
    second simulator                            about 80 minutes of compiling; the runs of ``snapshot_clear`` were
                                                made in the event simulator and by the sign-off command alone.
-   Release bars of release 1.3                 Run for ``opn_top_1200_eco`` alone in r34; see the run record.
+   Release bars of release 1.3                 Run in r34 for the three 1.20 GHz configurations: the partition
+                                               passes (29 passed), both tops fail on the tool rows alone. The
+                                               1.12 GHz bars were not run again; their figures repeat r32's.
    Release 1.1's RTL checks arm on the first   Its gate-level runs passed with the seeds that the sign-off command
    sample of reset                             drew, but another random power-up state can stop them, as it
                                                stopped the 1.20 GHz grade's before ``grade/assertion_arming.patch``.
