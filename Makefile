@@ -87,6 +87,12 @@ TOP_LIBS   := $(SLOW_LIBS) $(SRAM_LIB) $(PAIR)/opn_pair_slow.lib
 
 LAYOUT_SCRIPTS = flow/common.tcl flow/$(1).tcl flow/picture.tcl $(if $(GRADE),flow/$(1)$(GRADE_SUFFIX).tcl)
 
+# Revision B of the grade (release 1.4) reads its own patches and settings
+# after the grade's.
+ifeq ($(GRADE),1200_lp)
+include lp/lp.mk
+endif
+
 # --------------------------------------------------------------------------
 # Stage checksums
 # --------------------------------------------------------------------------
@@ -237,21 +243,24 @@ $(eval $(call top_stage,place,$(TOP)/scan_swap.odb,flow/scan_stitch.tcl $(SPARE_
 #   1.20 GHz: the partition and the top with spares (release 1.3's base),
 #             the snapshot clear in metal on that top, and the own checks
 #             on both tops
+#   revision B of the 1.20 GHz grade (release 1.4): both levels and the
+#             own checks on its top
 # make top-signoff signs off release 1.0's top alone.
-GRADE_1120 := GRADE=
-GRADE_1200 := GRADE=1200
+GRADE_1120    := GRADE=
+GRADE_1200    := GRADE=1200
+GRADE_1200_LP := GRADE=1200_lp
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-layouts signoff-1120 grade-signoff
+.PHONY: signoff signoff-layouts signoff-1120 grade-signoff revision-signoff
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 signoff-layouts || status=1; \
-	$(MAKE) --no-print-directory -j 2 signoff-1120 grade-signoff || status=1; \
+	$(MAKE) --no-print-directory -j 3 signoff-layouts || status=1; \
+	$(MAKE) --no-print-directory -j 3 signoff-1120 grade-signoff revision-signoff || status=1; \
 	exit $$status
 
-# Final layouts and views of both grades, the two grades side by side
-signoff-layouts: layouts-1120 layouts-1200
-.PHONY: layouts-1120 layouts-1200
+# Final layouts and views of the grades and the revision, side by side
+signoff-layouts: layouts-1120 layouts-1200 layouts-1200-lp
+.PHONY: layouts-1120 layouts-1200 layouts-1200-lp
 layouts-1120:
 	@$(MAKE) --no-print-directory -j1 $(GRADE_1120) eco-final
 	@$(MAKE) --no-print-directory -j1 $(GRADE_1120) eco-synth
@@ -259,6 +268,8 @@ layouts-1200:
 	@$(MAKE) --no-print-directory -j1 $(GRADE_1200) top-final
 	@$(MAKE) --no-print-directory -j1 $(GRADE_1200) eco13-final
 	@$(MAKE) --no-print-directory -j1 $(GRADE_1200) eco13-synth
+layouts-1200-lp:
+	@$(MAKE) --no-print-directory -j1 $(GRADE_1200_LP) top-final
 
 signoff-1120:
 	@status=0; \
@@ -275,17 +286,28 @@ checks-faults:
 	$(MAKE) --no-print-directory $(GRADE_1120) eco-checks-faults || status=1; \
 	$(MAKE) --no-print-directory $(GRADE_1200) grade-checks-faults || status=1; \
 	$(MAKE) --no-print-directory $(GRADE_1200) eco13-checks-faults || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1200_LP) grade-checks-faults || status=1; \
 	exit $$status
 
 # The 1.20 GHz grade alone: the sign-off runs of the base and of the
 # change in metal, and the own checks on both tops
 grade-signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory $(GRADE_1200) pair-signoff || status=1; \
-	$(MAKE) --no-print-directory $(GRADE_1200) top-signoff || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1200) SIGNOFF_JOBS=6 pair-signoff || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1200) SIGNOFF_JOBS=6 top-signoff || status=1; \
 	$(MAKE) --no-print-directory $(GRADE_1200) grade-checks || status=1; \
-	$(MAKE) --no-print-directory $(GRADE_1200) eco13-signoff || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1200) SIGNOFF_JOBS=6 eco13-signoff || status=1; \
 	$(MAKE) --no-print-directory $(GRADE_1200) eco13-checks || status=1; \
+	exit $$status
+
+# Revision B: the sign-off runs of both levels, the own checks on its top,
+# and the bench runs of its change
+revision-signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory $(GRADE_1200_LP) SIGNOFF_JOBS=6 pair-signoff || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1200_LP) SIGNOFF_JOBS=6 top-signoff || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1200_LP) grade-checks || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1200_LP) revision-checks || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------
@@ -381,6 +403,7 @@ handoff:
 	@status=0; \
 	$(MAKE) --no-print-directory $(GRADE_1120) handoff-grade || status=1; \
 	$(MAKE) --no-print-directory $(GRADE_1200) handoff-grade || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_1200_LP) handoff-grade || status=1; \
 	exit $$status
 
 # The release bars of every level, after make signoff and make handoff:
@@ -388,7 +411,7 @@ handoff:
 .PHONY: release
 release:
 	@status=0; \
-	for config in opn_pair opn_top_eco opn_pair_1200 opn_top_1200 opn_top_1200_eco; do \
+	for config in opn_pair opn_top_eco opn_pair_1200 opn_top_1200 opn_top_1200_eco opn_pair_1200_lp opn_top_1200_lp; do \
 	  signoff run signoff/$$config.toml -j 8 --release --out $(BUILD)/signoff/$$config.release || status=1; \
 	done; \
 	exit $$status
@@ -396,6 +419,6 @@ release:
 include flow/top_backend.mk
 include flow/handoff.mk
 include eco/eco.mk
-ifneq ($(GRADE),)
+ifeq ($(GRADE),1200)
 include eco_1200/eco.mk
 endif
