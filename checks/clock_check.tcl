@@ -195,4 +195,55 @@ foreach instance $instances {
     [format %.1f $width] "<= [dict get $limits pair_skew] ps"
 }
 
+# --------------------------------------------------------------------------
+# Gated SRAM clocks
+# --------------------------------------------------------------------------
+
+# Where each SRAM port has a clock gate of its own, every SRAM clock pin
+# hangs on a gate, and still leads the mean of its partition's registers.
+if {[info exists ::env(CHECK_SRAM_GATES)] && $::env(CHECK_SRAM_GATES) eq "1"} {
+  set ungated {}
+  foreach cell [get_cells -hierarchical -quiet -filter "ref_name == fakeregfile_64x64"] {
+    foreach name {rclk wclk} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/$name]] \
+        -filter "direction == output"]
+      if {[llength $driver] != 1 || ![string match ICG* [get_property [get_property $driver instance] ref_name]]} {
+        lappend ungated [get_full_name $cell]/$name
+      }
+    }
+  }
+  judge [expr {[llength $ungated] == 0}] "SRAM clock pins on gates" [expr {32 - [llength $ungated]}] \
+    "of 32[expr {[llength $ungated] ? ", not [lindex $ungated 0]" : ""}]"
+
+  foreach instance $instances {
+    if {![dict exists $sinks $instance]} {
+      continue
+    }
+    set registers {}
+    set leads {}
+    foreach entry [dict get $sinks $instance] {
+      if {![regexp {/(rclk|wclk)$} [lindex $entry 2]]} {
+        lappend registers [lindex $entry 1]
+      }
+    }
+    set total 0.0
+    foreach arrival $registers {
+      set total [expr {$total + $arrival}]
+    }
+    set mean [expr {$total / max(1, [llength $registers])}]
+    foreach entry [dict get $sinks $instance] {
+      if {[regexp {/(rclk|wclk)$} [lindex $entry 2]]} {
+        lappend leads [expr {$mean - [lindex $entry 1]}]
+      }
+    }
+    if {[llength $leads] != 8} {
+      judge 0 "$instance SRAM lead" "none" "[llength $leads] SRAM clock pins of 8"
+      continue
+    }
+    set least [tcl::mathfunc::min {*}$leads]
+    judge [expr {$least > 0}] "$instance SRAM lead" [format %.1f $least] \
+      "> 0 ps before the registers' mean, up to [format %.1f [tcl::mathfunc::max {*}$leads]] ps"
+  }
+}
+
 finish

@@ -31,6 +31,7 @@ LOGIC_CELLS = {"opn_pair": 15940, "opn_top": 9226}
 RING_SPARES = 2                    # ring-clock spare flip-flops at the stations
 RING_REACH = 20.0                  # um, cell centre to cell centre
 RING_STATIONS = r"u_ring\.u_station[01]\..*"
+SRAM_GATE_REACH = 3.0              # um, SRAM clock pin to its gate's cell
 
 
 class Design:
@@ -39,7 +40,7 @@ class Design:
     def __init__(self):
         self.dbu = 1000
         self.die = None
-        self.macros = {}             # master: [width, height, class, pins]
+        self.macros = {}             # master: [width, height, class, pins, pin shapes]
         self.components = {}         # name: (master, x, y, orientation, status)
         self.pins = {}               # name: (direction, layer, x, y, net)
         self.supply_pins = defaultdict(set)
@@ -60,7 +61,7 @@ def read_lef(design, path):
                 continue
             if words[0] == "MACRO":
                 macro = words[1]
-                design.macros[macro] = [0.0, 0.0, "", {}]
+                design.macros[macro] = [0.0, 0.0, "", {}, {}]
             elif macro and words[0] == "SIZE":
                 design.macros[macro][0] = float(words[1])
                 design.macros[macro][1] = float(words[3])
@@ -70,6 +71,8 @@ def read_lef(design, path):
                 pin = words[1]
             elif macro and pin and words[0] == "DIRECTION":
                 design.macros[macro][3][pin] = words[1]
+            elif macro and pin and words[0] == "RECT" and pin not in design.macros[macro][4]:
+                design.macros[macro][4][pin] = [float(value) for value in words[1:5]]
             elif macro and words[0] == "END" and len(words) > 1:
                 if words[1] == pin:
                     pin = None
@@ -139,6 +142,10 @@ def read_settings(path):
     with open(path) as tcl:
         lines = iter(tcl)
         for line in lines:
+            source = re.match(r"^source (flow/\S+\.tcl)\s*$", line)
+            if source:
+                settings.update(read_settings(source.group(1)))
+                continue
             start = re.match(r"^set (\w+)\s+\{(.*)$", line.rstrip("\n"))
             if start:
                 depth = 1 + start.group(2).count("{") - start.group(2).count("}")
@@ -335,7 +342,7 @@ def check_utilization(report, design, core, macros_count=True):
     cell_area = 0.0
     macro_area = 0.0
     for name, (master, *_rest) in design.components.items():
-        width, height, kind, _ = design.macros[master]
+        width, height, kind, *_ = design.macros[master]
         if kind.startswith("BLOCK"):
             macro_area += width * height
         else:
@@ -636,6 +643,69 @@ def check_spares(report, design, netlist, settings, level, dont_touch_path):
 # Levels
 # --------------------------------------------------------------------------
 
+def pin_position(design, instance, pin):
+    """Centre of a macro pin, in R0 or mirrored in x (FN)."""
+    master, x, y, orientation, _ = design.components[instance]
+    width = design.macros[master][0]
+    x0, y0, x1, y1 = design.macros[master][4][pin]
+    px, py = (x0 + x1) / 2, (y0 + y1) / 2
+    if orientation == "FN":
+        px = width - px
+    elif orientation != "N":
+        raise ValueError(f"{instance}: orientation {orientation} is not read")
+    return x + px, y + py
+
+
+def source_port(netlist, net):
+    """Port that drives a net, through repeaters."""
+    for _ in range(64):
+        if net not in netlist.driver:
+            return None
+        source, pin = netlist.driver[net]
+        if source == "PIN":
+            return pin
+        if not netlist.is_repeater(source):
+            return None
+        net = netlist.net_of.get((source, "A"))
+    return None
+
+
+def check_sram_gates(report, design, netlist, settings, srams):
+    """Each SRAM clock pin on a gate of its own beside it, enabled by the
+    net at the port's enable pin, with test_mode at its test pin."""
+    gate_master = settings["sram_gate_master"]
+    enables = {"wclk": "wen_in", "rclk": "ren_in"}
+    faults = []
+    gates = set()
+    reach = 0.0
+    for sram in srams:
+        for pin, enable in enables.items():
+            net = netlist.net_of.get((sram, pin))
+            gate, output = netlist.driver.get(net, (None, None))
+            if gate is None or gate == "PIN" or netlist.master(gate) != gate_master:
+                faults.append(f"{sram}/{pin} not driven by a {gate_master}")
+                continue
+            gates.add(gate)
+            px, py = pin_position(design, sram, pin)
+            box = box_of(design, gate)
+            distance = max(box[0] - px, 0.0, px - box[2]) + max(box[1] - py, 0.0, py - box[3])
+            reach = max(reach, distance)
+            if distance > SRAM_GATE_REACH:
+                faults.append(f"{gate} {distance:.1f} um from {sram}/{pin}")
+            if netlist.net_of.get((gate, "ENA")) != netlist.net_of.get((sram, enable)):
+                faults.append(f"{gate} not enabled by the net at {sram}/{enable}")
+            if source_port(netlist, netlist.net_of.get((gate, "SE"))) != "test_mode":
+                faults.append(f"{gate} test pin not on test_mode")
+            if netlist.clock_root(gate) != "clk":
+                faults.append(f"{gate} not clocked from clk")
+    if len(gates) != 2 * len(srams):
+        faults.append(f"{len(gates)} gates for {2 * len(srams)} SRAM clock pins")
+    report.check(not faults, "SRAM port gates",
+                 f"{len(gates)} gates, at most {reach:.1f} um from their pins "
+                 f"(at most {SRAM_GATE_REACH:.0f} um)"
+                 + (f", {len(faults)} faults, first {faults[0]}" if faults else ""))
+
+
 def check_pair(report, design, settings, limits, summary):
     core = design.core
     check_outline(report, design, settings, summary)
@@ -715,6 +785,9 @@ def check_pair(report, design, settings, limits, summary):
         (r".*", "east", settings["spine_layer"], None),
     ]
     check_pin_rules(report, design, rules)
+
+    if "sram_gate_master" in settings:
+        check_sram_gates(report, design, netlist, settings, srams)
 
     check_chains(report, design, netlist, {index: "clk" for index in range(PAIR_CHAINS)},
                  settings["sync_first_stage"].replace("*", ".*"))
