@@ -96,6 +96,7 @@ top-scan-sim: check-models check-views-pair check-views-top
 # --------------------------------------------------------------------------
 
 XCHECK_RTL_DIR      ?= rtl
+XCHECK_SIM_DIR      ?= sim
 XCHECK_PAIR_NETLIST ?= $(VIEWS)/opn_pair.v
 XCHECK_OUT          ?= $(CHECKS)/reset_xcheck
 XCHECK_TOP_OUTPUTS  := op_ready,fma_valid,fma_a_data,fma_b_data,ring_out
@@ -105,7 +106,7 @@ reset-xcheck: check-models check-views-pair
 	@rm -rf $(XCHECK_OUT)
 	@mkdir -p $(XCHECK_OUT)
 	@timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim $(SIM_FLAGS) $(XCHECK_RTL_DIR)/opn_pkg.sv \
-	  $(filter-out %/opn_pkg.sv,$(sort $(wildcard $(XCHECK_RTL_DIR)/*.sv))) sim/*.sv \
+	  $(filter-out %/opn_pkg.sv,$(sort $(wildcard $(XCHECK_RTL_DIR)/*.sv))) $(XCHECK_SIM_DIR)/*.sv \
 	  checks/reset_xcheck_top_tb.sv --top reset_xcheck_top_tb > $(XCHECK_OUT)/opn_top.log 2>&1; \
 	  echo "XCHECK EXIT $$?" >> $(XCHECK_OUT)/opn_top.log
 	@timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -nospecify $(SIM_FLAGS) -f $(CHECKS)/models/models.f \
@@ -144,7 +145,7 @@ CLOCK_OUT     ?= $(CHECKS)/clock_check/$(CHECK_STAGE)
 
 # $(1) script, $(2) corner, $(3) Liberty files, $(4) kit corner, $(5) output folder
 define flat_run
-	@CHECK_CORNER=$(2) CHECK_STAGE=$(CHECK_STAGE) CHECK_TREE=$(CHECK_TREE) \
+	@CHECK_CORNER=$(2) CHECK_STAGE=$(CHECK_STAGE) CHECK_TREE=$(CHECK_TREE) CHECK_SRAM_GATES=$(CHECK_SRAM_GATES) \
 	  CHECK_PARASITICS="$(FLAT_PARASITICS)" CHECK_RESULTS=$(5)/$(2).txt CHECK_REPORTS=$(5) \
 	  CHECK_TOP_NETLIST=$(FLAT_TOP_NETLIST) CHECK_PAIR_NETLIST=$(FLAT_PAIR_NETLIST) \
 	  CHECK_TOP_SPEF=$(call flat_spef,opn_top,$(4)) CHECK_PAIR_SPEF=$(call flat_spef,opn_pair,$(4)) \

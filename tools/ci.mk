@@ -3,7 +3,7 @@
 # ==========================================================================
 
 # Jobs of the first step, side by side
-CI_JOBS := pair-bench eco-bench grade-bench grade-early eco13-bench
+CI_JOBS := pair-bench eco-bench grade-bench grade-early eco13-bench revision-bench revision-early
 
 CI_STEPS := benches-grade eco-mutants-coverage pair-place pair-check \
   pair-eqcheck pair-early top-synth top-early
@@ -40,6 +40,7 @@ ci-benches-grade:
 	@$(MAKE) --no-print-directory eco-sources
 	@$(MAKE) --no-print-directory GRADE=1200 grade-sources
 	@$(MAKE) --no-print-directory GRADE=1200 eco13-sources
+	@$(MAKE) --no-print-directory GRADE=1200_lp grade-sources
 	@mkdir -p $(BUILD)/ci
 	@for job in $(CI_JOBS); do \
 	  $(MAKE) --no-print-directory ci-$$job > $(BUILD)/ci/$$job.log 2>&1 & \
@@ -78,6 +79,22 @@ ci-grade-early:
 ci-eco13-bench:
 	$(MAKE) --no-print-directory GRADE=1200 eco13-sources
 	signoff run signoff/opn_top_1200_eco.toml --only lock,design,bench --out $(BUILD)/signoff/opn_top_1200_eco.bench
+
+# Revision B: lock and design at both levels and the bench, the copy-cycle
+# sweep included, on the revision's sources; the partition through
+# placement with its early run and its floorplan rules, the SRAM port gates
+# among them
+ci-revision-bench:
+	$(MAKE) --no-print-directory GRADE=1200_lp grade-sources
+	@status=0; \
+	signoff run signoff/opn_pair_1200_lp.toml --only lock,design --out $(BUILD)/signoff/opn_pair_1200_lp.design || status=1; \
+	signoff run signoff/opn_top_1200_lp.toml --only lock,design,bench --out $(BUILD)/signoff/opn_top_1200_lp.bench || status=1; \
+	exit $$status
+
+ci-revision-early:
+	$(MAKE) --no-print-directory GRADE=1200_lp pair-place
+	$(MAKE) --no-print-directory GRADE=1200_lp pair-check
+	signoff run signoff/opn_pair_1200_lp.toml --early $(BUILD)/opn_pair_1200_lp/place.def
 
 # Mutants drawn over every module of the patched design, the partition's
 # modules among them, tested where they stand; coverage of all runs
