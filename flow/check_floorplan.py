@@ -544,11 +544,14 @@ def check_spares(report, design, netlist, settings, level, dont_touch_path):
                 and not re.match(r"(FILLER|DECAP|TAPCELL)", master):
             logic += 1
     total = sum(len(names) for names in spares.values())
-    need = math.ceil(SPARE_SHARE * LOGIC_CELLS[level])
+    # A revision with a netlist of its own states its measured logic cells.
+    measured = int(settings.get("spare_logic_cells", LOGIC_CELLS[level]))
+    source = "of its run" if "spare_logic_cells" in settings else "of r32"
+    need = math.ceil(SPARE_SHARE * measured)
     clusters = len({spare_name.fullmatch(name).group(1) for name in ties})
     report.check(total >= need, "spare count",
-                 f"{total} in {clusters} clusters, at least {need} (2% of {LOGIC_CELLS[level]} "
-                 f"logic cells of r32); {100.0 * total / max(logic, 1):.1f}% of the {logic} "
+                 f"{total} in {clusters} clusters, at least {need} (2% of {measured} "
+                 f"logic cells {source}); {100.0 * total / max(logic, 1):.1f}% of the {logic} "
                  f"functional cells placed")
 
     short = []

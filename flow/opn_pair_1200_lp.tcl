@@ -6,6 +6,18 @@ source flow/opn_pair_1200.tcl
 source flow/spare_clocks.tcl
 
 # --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+# The revision's netlist has 16,151 logic cells (r36), so one more cluster
+# over the intake and the bank scheduler keeps the spares at 2% of them:
+# 330 spares.
+set spare_logic_cells 16151
+set spare_focus {
+  {u_intake.* u_bank_sched.*} 13 clk
+}
+
+# --------------------------------------------------------------------------
 # SRAM port gates
 # --------------------------------------------------------------------------
 
@@ -180,26 +192,45 @@ proc sram_taps {leaves x y} {
 }
 
 # Tap and size of an SRAM's clock buffer that bring the later of its two
-# pins nearest the target, with the parasitics of the stage
-proc choose_sram_tap {sram buffer taps target parasitics} {
+# pins nearest the target, with the parasitics of the stage. A second
+# buffer ahead of it may add its delay, which narrows the steps between the
+# choices.
+proc choose_sram_tap {sram buffer delay taps target parasitics} {
+  set middle [[$delay findITerm Y] getNet]
   set best {}
   foreach tap $taps {
-    foreach master $::clock_buffers {
+    foreach through [concat {{}} $::clock_buffers] {
       [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $tap
-      $buffer swapMaster [[ord::get_db] findMaster $master]
-      estimate_parasitics -$parasitics
-      set arrival [tcl::mathfunc::max {*}[lmap pin $::sram_clock_pins {
-        get_property [get_pins "[$sram getName]/$pin"] arrival_max_rise}]]
-      set error [expr {abs($arrival - $target)}]
-      if {[llength $best] == 0 || $error < [lindex $best 0]} {
-        set best [list $error $tap $master]
+      [$delay findITerm A] disconnect
+      if {$through ne ""} {
+        $delay swapMaster [[ord::get_db] findMaster $through]
+        [$delay findITerm A] connect $tap
+        [$buffer findITerm A] connect $middle
+      } else {
+        [$buffer findITerm A] connect $tap
+      }
+      foreach master $::clock_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -$parasitics
+        set arrival [tcl::mathfunc::max {*}[lmap pin $::sram_clock_pins {
+          get_property [get_pins "[$sram getName]/$pin"] arrival_max_rise}]]
+        set error [expr {abs($arrival - $target)}]
+        if {[llength $best] == 0 || $error < [lindex $best 0]} {
+          set best [list $error $tap $master $through]
+        }
       }
     }
   }
-  lassign $best error tap master
+  lassign $best error tap master through
   [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $tap
+  [$delay findITerm A] disconnect
+  if {$through ne ""} {
+    $delay swapMaster [[ord::get_db] findMaster $through]
+    [$delay findITerm A] connect $tap
+    [$buffer findITerm A] connect $middle
+  } else {
+    [$buffer findITerm A] connect $tap
+  }
   $buffer swapMaster [[ord::get_db] findMaster $master]
   return $best
 }
@@ -237,12 +268,18 @@ proc attach_sram_clocks {detached} {
     foreach iterm $clocks {
       $iterm connect $net
     }
-    $buffer setLocation [expr {$gate_x + [[$gate getMaster] getWidth]}] $gate_y
+    set x [expr {$gate_x + [[$gate getMaster] getWidth]}]
+    $buffer setLocation $x $gate_y
     $buffer setPlacementStatus PLACED
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::clock_buffers 0]] ${name}_delay]
+    [$delay findITerm Y] connect [odb::dbNet_create $block ${name}_delay_net]
+    [[$delay findITerm Y] getNet] setSigType CLOCK
+    $delay setLocation [expr {$x + [[$buffer getMaster] getWidth]}] $gate_y
+    $delay setPlacementStatus PLACED
 
-    lassign [choose_sram_tap $sram $buffer $taps $target placement] error tap master
-    puts "attach_sram_clocks: [$sram getName] gates on [$tap getName] by $master, [format %.1f $error] ps from the planned lead"
-    lappend chosen $sram $buffer $taps
+    lassign [choose_sram_tap $sram $buffer $delay $taps $target placement] error tap master through
+    puts "attach_sram_clocks: [$sram getName] gates on [$tap getName] by $master[expr {$through ne "" ? " behind $through" : ""}], [format %.1f $error] ps from the planned lead"
+    lappend chosen $sram $buffer $delay $taps
   }
 
   # The choice on placement estimates came up to 10 ps early once routed
@@ -253,9 +290,17 @@ proc attach_sram_clocks {detached} {
   global_route -start_incremental
   estimate_parasitics -global_routing
   set target [expr {[flop_clock_mean] - $::sram_clock_lead}]
-  foreach {sram buffer taps} $chosen {
-    lassign [choose_sram_tap $sram $buffer $taps $target global_routing] error tap master
-    puts "attach_sram_clocks: [$sram getName] gates on [$tap getName] by $master, [format %.1f $error] ps from the planned lead on global routes"
+  foreach {sram buffer delay taps} $chosen {
+    lassign [choose_sram_tap $sram $buffer $delay $taps $target global_routing] error tap master through
+    puts "attach_sram_clocks: [$sram getName] gates on [$tap getName] by $master[expr {$through ne "" ? " behind $through" : ""}], [format %.1f $error] ps from the planned lead on global routes"
+
+    # An unused delay buffer leaves again.
+    if {$through eq ""} {
+      set middle [[$delay findITerm Y] getNet]
+      [$delay findITerm Y] disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $middle
+    }
   }
   global_route -end_incremental
   estimate_parasitics -placement
