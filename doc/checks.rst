@@ -875,3 +875,58 @@ passed, reset 11, flat timing 400, clocks 38, cell shares 4 (1.12 GHz) and
 6 (1.20 GHz), top grid share 22, port buffers 11, and the floorplan and scan
 rules 27 and 25 at the 1.20 GHz levels (20 and 17 at 1.12 GHz). The
 change's mutants gave 15 of 16 caught and one listed survivor.
+
+14 Revision B
+=============
+
+14.1 SRAM port gates
+--------------------
+
+Where a level's settings name an SRAM gate cell (revision B), the floorplan
+check adds the item ``SRAM port gates``. Each of the 32 SRAM clock pins
+must be driven by a gate of that cell of its own, standing within 3 um of
+the pin, with its enable on the net at the port's enable pin (``wen_in``
+or ``ren_in``), its test pin on ``test_mode`` through buffers alone, and
+its clock from ``clk``. Its fault run (``check-fault-sram-gates``) moves one
+gate 12 um east, gives another the write port's enable and ties a third
+gate's test pin to a net of its own; the item fails with three faults.
+
+With ``CHECK_SRAM_GATES`` set, as ``GRADE=1200_lp`` sets it, the clock check
+adds two kinds of item at each corner. ``SRAM clock pins on gates`` requires
+every SRAM clock pin to hang on a clock gate. ``SRAM lead`` requires every
+SRAM clock pin of a partition instance to arrive before the mean arrival of
+that instance's registers, at its late bound, and gives the largest lead.
+The SRAM pins stay among the sinks of the skew and insertion items. The
+fault run ``check-fault-sram-clocks`` reads the clock check's own fault run,
+where a stock tree takes the gates as sinks like the registers, so that the
+SRAM pins trail by the gate's delay, and runs the check on release 1.3's
+ungated levels, where no SRAM clock pin hangs on a gate.
+
+The cell-share check needs no new item: the SRAM port gates and the SRAM
+clock buffers are functional cells, counted as such, and the hold padding
+of the SRAM inputs carries the prefix of every hold cell.
+
+14.2 Mutants and the copy-cycle sweep
+-------------------------------------
+
+``make GRADE=1200_lp revision-checks`` runs the six hand mutants of the SRAM
+port gates (``tests/cases/sram_gate_mutants``) with the workload run at
+833 ps, through ``checks/bench_mutants.sh``, and the runs
+``clear_sweep`` and ``snapshot_clear`` with seeds 1 and 2 on the revision's
+sources and on release 1.3's change with the sweep's bench patch.
+
+14.3 Results of the release 1.4 run
+-----------------------------------
+
+In r37 every own check passed on the four tops. On revision B's top: scan
+shift 28 and 118 passed, reset 11, flat timing 400, clocks 48 (with the
+gated SRAM items), cell shares 4, top grid share 22, port buffers 11, and
+the floorplan and scan rules 28 and 25 (``SRAM port gates``: 8 gates, at
+most 1.6 um from their pins; 330 spares against at least 324). The SRAM
+gate mutants gave five of six caught and one listed survivor, and the
+copy-cycle sweep passed on revision B and on release 1.3's change.
+
+The floorplan check's spare count reads the revision's own logic cells
+(``spare_logic_cells``), and it failed once on the revision's first
+partition with 320 spares (``spare count 320 ... at least 324``, run r36)
+before the revision's settings added a cluster.

@@ -558,3 +558,24 @@ setup of the intake clock gate (39 ps for ``ICGx1_ASAP7_75t_L`` at the slow
 corner), and the gate's clock pin stands ahead of the registers' mean arrival
 by the gated subtree (section 5.1). Less than 259 ps therefore remain for the
 path from the pin to the gate's enable.
+
+10 Revision B
+=============
+
+Revision B of the 1.20 GHz grade has constraint files of its own, so that
+the grade's files stay as release 1.3 reads them. The partition's files
+(``constraints/opn_pair_1200_lp.func.sdc`` and ``.shift.sdc``) hold the
+grade's constraints unchanged. The SRAM port gates are timed by their
+cells' own gating checks: each enable comes from a register clocked at the
+registers' mean arrival, and each gate's clock input stands about 50 ps
+ahead of it at the slow corner (the SRAM pin's lead of up to 20 ps and the
+gate's 36 ps). The enable has the period less that lead and the gate's
+setup, and it changes that long after the gate's clock edge, which meets
+the gate's hold. No exception covers them.
+
+The top's files (``constraints/opn_top_1200_lp.func.sdc`` and
+``.shift.sdc``) are the grade's with release 1.3's bound on the clear bit
+(section 7), which names the RTL register ``u_ring.u_snapshot.clear_request``
+in place of the spare flip-flop of the change in metal. The sign-off
+configuration ``opn_top_1200_lp`` lists that register as a qualified
+crossing.

@@ -356,3 +356,69 @@ named, are given in the table below.
         0.4%, 8.2% and 1.9%); its fault run, over the limits on functional cells
         and under them with spares, fails as it must.
    ===  ==========================================================================
+
+8 Review of revision B
+======================
+
+The plan of revision B of the 1.20 GHz grade, the SRAM port clocks gated by
+their enables (specification 13), was reviewed before its RTL was written.
+The reviewer hunted failures against the budgets and at mode changes, and
+found none in the enable timing of the gates at 833 ps, scan shift, reset
+entry and exit, a core reset alone, the read data's hold with the read
+clock gated, or back-to-back conflict writes. The review's own report
+numbers its findings 28 to 32; here they follow on from section 7 as 40 to
+44. The findings are given in the table below with their fixes and covers.
+
+.. table:: Review of revision B
+
+   ===  ==========================================  ==========  ==============================================  ==================================
+   No.  Failing case                                Severity    Fix                                             Cover
+   ===  ==========================================  ==========  ==============================================  ==================================
+   40   A gate of the design's size (ICGx1)         serious     The SRAM port gate is a wrapper of its own on   The sign-off run's slew and clock
+        cannot drive an SRAM clock pin: about                   the kit's ICGx8DC (about 36 ps, 43 ps of slew   checks; the clock check's items on
+        314 ps of slew at SS, beyond the SRAM's                 at SS); the tap counts the gate's delay and     the 32 gated SRAM pins; SRAM hold
+        227 ps limit, and a lag of 50 to 130 ps                 the lead is checked at SS and FF                at FF in flat timing
+        behind the registers                                    (specification 13.2, 13.3)
+   41   The flow's SRAM clock step would strip      serious     Revision B has its own settings file and        Equivalence of the revision's
+        the gates and join the SRAM pins to the                 patch folder, which source the grade's; its     final netlists; the power goal;
+        tree again, and the grade's settings are                SRAM clock step keeps the gates and taps        byte-equal rebuilds of releases
+        read by every release                                   their clock inputs (integration 11.10)          1.0 to 1.3 in the release run
+   42   The plan kept the spares as in release      minor       Every rule of section 11 of the                 The clock check's skew and the
+        1.3 and asked for a fix of their skew                   specification stands; where and how the spare   top's hold in the revision's run
+        rise                                                    flip-flops are clocked may change               record, against release 1.3's
+                                                                (specification 13.3)
+   43   The power goals were looser than stated:    minor       Goals of 34.0 mW for the partition and          The power goals of
+        36.0 mW passes with two of eight gates                  146.5 mW for the top (specification 13.4)       ``opn_pair_1200_lp`` and
+        never gating                                                                                            ``opn_top_1200_lp``
+   44   The specification's SRAM clock text goes    minor       The staging buffer and budget sections state    The revision's specification
+        stale                                                   the gated clocks, their gates and their tap
+                                                                (specification 4.3, 9.2, 13)
+   ===  ==========================================  ==========  ==============================================  ==================================
+
+The results of the covers, from the release run r37 unless another run is
+named, are given in the table below.
+
+.. table:: Covers of the review of revision B
+
+   ===  ==========================================================================
+   No.  Result
+   ===  ==========================================================================
+   40   Both sign-off runs of revision B passed their slew, capacitance and
+        clock checks; the clock check passed its gated SRAM items at both
+        corners (32 of 32 SRAM clock pins on gates, leads of 9.9 to 16.9 ps at
+        SS and 3.6 to 10.4 ps at FF), and flat timing held every SRAM input at
+        FF (hold +5.4 ps over the whole design).
+   41   The revision's final netlists were proved equal to the RTL at both
+        levels (3,283 and 3,130 registers); the partition drew 31.96 mW against
+        the goal of 34.0 mW; the layouts of releases 1.0 to 1.3 were rebuilt
+        byte-equal to r34's.
+   42   The spare flip-flops join leaf nets after the tree is built. The top's
+        hold came back from +3.9 ps to +6.0 ps and the skew over both levels
+        from 58.3 ps to 38.7 ps. The partition's skew, whose rise came from an
+        SRAM clock tap rather than the spares (run r36), came back from 38.5 ps
+        to 30.0 ps.
+   43   ``opn_pair_1200_lp`` met its goal with 31.96 mW and ``opn_top_1200_lp``
+        with 137.79 mW.
+   44   Specification 4.3, 9.2 and 13 state the gated SRAM clocks, their gates
+        and their tap.
+   ===  ==========================================================================

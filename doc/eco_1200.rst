@@ -21,7 +21,9 @@ stays. The partition is not touched.
 The RTL, bench, model and constraint changes are patches in ``eco_1200/``
 that make applies, after the grade's own patches, to a copy of the sources
 in ``build/opn_top_1200_eco/src``. The grade's sources, scripts and layouts
-stay as they are, so that make still builds the base revision.
+stay as they are, so that make still builds the base revision. Revision B
+of the grade (release 1.4, specification 13) applies the same RTL and bench
+patches to its own copy, so the register is in its RTL from synthesis on.
 
 .. table:: Files of the change
 

@@ -906,8 +906,9 @@ alone has not been computed.
 -------------------
 
 ``make handoff`` writes the grade's views into ``build/handoff_1200/``,
-beside the 1.12 GHz views in ``build/handoff/``, and ``make GRADE=1200
-handoff-grade`` writes them alone. The files carry the names of section 10
+beside the 1.12 GHz views in ``build/handoff/`` and revision B's in
+``build/handoff_1200_lp/``, and ``make GRADE=1200 handoff-grade`` writes the
+grade's alone. The files carry the names of section 10
 for each level, without the grade's suffix, and are made as section 10
 gives, from the final layouts of ``build/opn_pair_1200`` and
 ``build/opn_top_1200``. Their contents are given in the table below.
@@ -1069,6 +1070,69 @@ release 1.3 the spine keeps 36 AND2, 41 inverters, 20 NAND2, 17 NOR2, 24
 AOI21, 18 AO22, 20 buffers and 23 flip-flops free (one on ``ring_clk``),
 and the partition keeps all its 320 spares.
 
+11.10 Revision B: gated SRAM clocks
+-----------------------------------
+
+Revision B of the grade (release 1.4) is a new implementation of both
+levels from RTL, with each SRAM port's clock gated by its enable and
+``SNAPSHOT_CLEAR`` in the RTL (*eupheme-opn specification*, section 13).
+Its sign-off configurations are ``opn_pair_1200_lp`` and ``opn_top_1200_lp``,
+and ``make GRADE=1200_lp`` builds it into ``build/opn_pair_1200_lp`` and
+``build/opn_top_1200_lp``. Its ports, pins, outline, floorplan and periods
+are those of the grade.
+
+The revision's sources are arranged so that releases 1.0 to 1.3 read nothing
+new. ``lp/`` holds its patches and make settings: ``lp/rtl.patch`` (the SRAM
+port gates and their wrapper, and the wrapper in the bench's file list),
+``lp/bench.patch`` (the copy-cycle sweep, ``test=clear_sweep``) and
+``lp/lp.mk``, which make reads with ``GRADE=1200_lp`` alone. The revision's
+copy of the sources (``build/src_1200_lp``) is the grade's copy with
+release 1.3's RTL and bench patches (``eco_1200/rtl.patch``,
+``eco_1200/bench.patch``) and the patches of ``lp/`` applied after the
+grade's own. Its layout settings, ``flow/opn_pair_1200_lp.tcl`` and
+``flow/opn_top_1200_lp.tcl``, source the grade's settings and then replace
+the SRAM clock step and the clocking of the spare flip-flops
+(``flow/spare_clocks.tcl``). Its constraints are files of their own,
+``constraints/opn_*_1200_lp.*.sdc``: the partition's are the grade's, and
+the top's hold the change's bound on the clear bit. No file that an earlier
+release reads was changed but the Makefile, the make includes and two own
+checks (``flow/check_floorplan.py`` and ``checks/clock_check.tcl``), whose
+new items run only where the revision's settings or make variables ask for
+them; the layouts of releases 1.0 to 1.3 were rebuilt byte-equal in r37.
+
+The revision's figures from the release run r37 are given in the table
+below. Its ports, budgets, views and hand-off are used as the grade's
+(sections 11.1 to 11.6); the SRAM clocks are internal to the partition.
+
+.. table:: Revision B's figures (r37)
+
+   ===========================================  ============================================
+   Figure                                       Revision B
+   ===========================================  ============================================
+   Power on the workload, partition and top     31.96 mW, 137.79 mW (goals 34.0 and 146.5 mW)
+   Partition setup and hold, sign-off           +4.5 ps, +6.8 ps
+   Top setup and hold, sign-off                 +33.9 ps, +6.0 ps
+   Flat setup (SS) and hold (FF)                +37.4 ps, +5.4 ps
+   Clock insertion, largest (SS, FF)            328.8 ps, 197.8 ps
+   Skew over both levels (SS, FF)               38.7 ps, 26.1 ps
+   Spine skew (SS, FF)                          23.7 ps, 19.5 ps
+   Partition skew (SS, FF)                      30.0 ps, 17.0 ps
+   SRAM pins' lead over the registers (SS, FF)  9.9 to 16.9 ps, 3.6 to 10.4 ps
+   Partition clock pins apart (SS, FF)          3.4 ps, 3.8 ps
+   Partition drop, ``VDD`` and ``VSS``          0.272%, 0.280%
+   Top share of drop, worst instance            0.716%, 0.675%
+   Both levels, worst instance                  0.988%, 0.955%
+   Cells placed, partition and top              22,191, 15,670
+   Spares, partition and spine                  330, 240
+   Longest scan chain, partition and spine      137, 189
+   ===========================================  ============================================
+
+The open items of section 11.8 stand at revision B's top with the figures
+of r37: the port check finds the same 2,052 ports, and the drop check reads
+3.00% (21.0 mV) on ``VDD`` at ``u_pair_b`` and 2.96% (20.7 mV) on ``VSS``
+at ``u_pair_b_mirror``. ``make port-buffers`` (11 passed, 0 failed) and
+``make top-grid-share`` (22 passed, 0 failed) stand in.
+
 12 Releases
 ===========
 
@@ -1199,10 +1263,39 @@ Release 1.2's layouts without spares are rebuilt from release 1.2's commit,
 403a6b1. From release 1.3 on, ``make GRADE=1200`` builds the grade with
 spares.
 
+12.6 Release 1.4
+----------------
+
+Release 1.4 is the commit that lands run r37, whose layouts and sign-off
+runs were made from commit 895da78 (later commits change documents and run
+records alone). From a clean checkout of 895da78 with an empty build
+folder, ``make signoff SIGNOFF_FLAGS=--record`` signed off the three
+partitions (``opn_pair``, ``opn_pair_1200`` and ``opn_pair_1200_lp``) and
+left the four tops ``SIGNOFF OPEN`` on the two tool rows. Every own check
+passed on every top, and ``make checks-faults`` and ``make handoff`` ran
+after it (``runs/r37_release_1_4.rst``).
+
+Release 1.4 adds the following to release 1.3:
+
+- Revision B of the 1.20 GHz grade (section 11.10): each SRAM port clocked
+  through a gate of its own on ICGx8DC, enabled by the port's registered
+  enable, and ``SNAPSHOT_CLEAR`` in the RTL; 31.96 mW a partition and
+  137.79 mW for the block on the workload, against 45.50 and 191.65 mW.
+- The SRAM clock step of the revision taps the gates' clock inputs and
+  chooses the tap again on global routes, and the spare flip-flops of both
+  levels join leaf nets of the tree after it is built, which brought the
+  partition's skew back to 30.0 ps and the top's hold to +6.0 ps.
+- The bench run ``clear_sweep`` (``lp/bench.patch``), run on revision B and
+  on release 1.3's change, and six hand mutants of the SRAM port gates.
+- The floorplan check's ``SRAM port gates`` item and the clock check's
+  gated SRAM items, each with a fault run.
+- ``make signoff`` runs three lanes side by side; ``make checks-faults``,
+  ``make handoff`` and ``make release`` cover the revision.
+
 13 Weak points
 ==============
 
-The open rows and the weak points of releases 1.2 and 1.3 are given in the
+The open rows and the weak points of releases 1.2 to 1.4 are given in the
 table below, each with the run that measured it. The open rows are those of
 sections 9.2 and 11.8, where the sign-off command stops at a partition's
 pins and a check of the project's stands in.
@@ -1212,34 +1305,56 @@ pins and a check of the project's stands in.
    ==========================================  ===================================================================
    Weak point                                  Treatment
    ==========================================  ===================================================================
-   ``electrical:port_buffers`` of              The 2,052 top ports are wired straight to partition pins, and the
-   ``opn_top_eco`` and ``opn_top_1200``        command does not look behind them. ``make port-buffers`` finds
-   (tool)                                      each of them alone on one pin with a buffer inside the partition
-                                               (11 passed, 0 failed at both grades, r32).
+   ``electrical:port_buffers`` of every top    The 2,052 top ports are wired straight to partition pins, and the
+   (tool)                                      command does not look behind them. ``make port-buffers`` finds
+                                               each of them alone on one pin with a buffer inside the partition
+                                               (11 passed, 0 failed at every top, r37).
    ``ir:drop/VDD`` and ``ir:drop/VSS`` of      The command loads each partition onto one node at its centre and
-   ``opn_top_eco`` and ``opn_top_1200``        reads 3.95% and 3.90% there at ``opn_top_eco`` and 4.25% and 4.19%
-   (tool)                                      at ``opn_top_1200`` (r32). ``make top-grid-share`` draws each
+   every top (tool)                            reads 3.95% and 3.90% there at ``opn_top_eco``, 4.27% and 4.21% at
+                                               ``opn_top_1200`` and its change, and 3.00% and 2.96% at
+                                               ``opn_top_1200_lp`` (r37). ``make top-grid-share`` draws each
                                                partition's current at its own supply pins and passes all 22 items
-                                               at both grades (r32).
+                                               at every top (r37).
    Thin margins at 1.20 GHz                    In r32 the partition's setup (+7.5 ps), its drop on ``VSS`` (0.467%
                                                of its 0.5% share), and the north inputs' minimum delay, met by
                                                0.5 ps in the flat relation at ``u_pair_a`` (*eupheme-opn project
                                                checks*, section 12). With spares (r34) setup is +20.6 ps and the
                                                north inputs' margin 4.5 ps, while the drop is unchanged, the top's
                                                hold is +3.9 ps (7.8 ps in r32) and the partition's skew 38.5 ps of
-                                               its 50 ps share (29.1 ps in r32). A changed layout at either level
-                                               can take any of them.
+                                               its 50 ps share (29.1 ps in r32). In revision B (r37) the
+                                               partition's setup is +4.5 ps, on its input ports ``seq_command``
+                                               and ``config_bank_map``, its hold +6.8 ps and the top's hold
+                                               +6.0 ps. A changed layout at either level can take any of them.
    A plan mismatch in the clearing copy cycle  The bench cannot make ``PLAN_MISMATCH`` rise, which a correct
    is not tested                               design never does, so the hand mutant that clears it over its own
-                                               copy-cycle event survives as a listed survivor (r34).
-   The bench places no event exactly in the    ``snapshot_clear`` sweeps stalls and extra credits around the copy
-   copy cycle                                  cycle and checks that every event falls in exactly one window; at a
-                                               saturated counter it can only bound the next window. The outcome of
-                                               a core reset of two cycles, or of one between accept and launch, is
-                                               accepted either way, in order.
+                                               copy-cycle event survives as a listed survivor (r34, r37).
+   The copy-cycle sweep's limits               ``clear_sweep`` places a stall or a credit error in every core cycle
+                                               from the accepting write to the capture, one in the copy cycle
+                                               (r37), but sweeps no event before the write or after the capture,
+                                               and its seed changes data, not the cycles of its cases. It runs in
+                                               the event simulator (``make GRADE=1200_lp revision-checks``), not
+                                               among the sign-off command's bench runs, which allow twelve. The
+                                               outcome of a core reset of two cycles, or of one between accept
+                                               and launch, is accepted either way, in order.
    The patched bench is not built in the       Its build of the bench with ``snapshot_clear`` was stopped after
-   second simulator                            about 80 minutes of compiling; the runs of ``snapshot_clear`` were
-                                               made in the event simulator and by the sign-off command alone.
+   second simulator                            about 80 minutes of compiling; the runs of ``snapshot_clear`` and
+                                               ``clear_sweep`` were made in the event simulator and, for the
+                                               first, by the sign-off command.
+   An SRAM port gate with its test pin tied    The bench holds ``test_mode`` low, so the hand mutant that ties
+   off passes the bench                        the gates' test pins off survives as a listed survivor; the
+                                               floorplan check's ``SRAM port gates`` item finds such a gate on
+                                               the placed partition (r37).
+   SRAM clock leads vary from run to run       The revision's SRAM clock step chooses each tap within 1.3 ps on
+                                               global routes, but the repairs that follow move the registers'
+                                               mean; the routed leads lie between 9.9 and 16.9 ps at
+                                               the slow corner (r37). The partition's skew is 30.0 ps of its
+                                               50 ps share, and its registers alone spread by 26.4 ps in the
+                                               flow's extraction (17.7 ps in r34).
+   Six spare flip-flops of the spine stand     They hang on a leaf net up to 72.6 um away, since no register
+   far from any clocked logic                  clocked by ``clk`` stands within 34 um of them (r36); a change
+                                               there needs logic that does not exist nearby.
+   No logic measure in revision B              Gating the lane converters raised the partition's power (r36), so
+                                               the logic's power is that of the grade.
    Release bars of release 1.3                 Run in r34 for the three 1.20 GHz configurations: the partition
                                                passes (29 passed), both tops fail on the tool rows alone. The
                                                1.12 GHz bars were not run again; their figures repeat r32's.

@@ -110,7 +110,8 @@ read-only register is answered with done and has no effect, and a read of
 is answered with not_ready and ignored; one while the core is in reset is
 answered with not_ready and sets ``SNAP_FAILED``.
 
-From release 1.3 station 0 answers a frame for ``SNAPSHOT_CLEAR`` (0x8) as it
+From release 1.3, and in revision B of the 1.20 GHz grade (release 1.4),
+station 0 answers a frame for ``SNAPSHOT_CLEAR`` (0x8) as it
 answers one for ``SNAPSHOT``, and the command byte leaves on ``ring_out`` with
 its own address 0x8, done set and not_ready as for ``SNAPSHOT``. A read of
 0x8 returns 0x00. A write of any data to 0x8 is handled as follows:
@@ -290,7 +291,8 @@ a+1, which is one driven on ``fma_credit`` in a. The count is
    =============================  ===================================  ===================================
 
 From release 1.3 a write to ``SNAPSHOT_CLEAR`` requests a clearing snapshot
-(specification 12). The core clears the four counters, ``PLAN_MISMATCH`` and
+(specification 12). Revision B (release 1.4) has the same register in its
+RTL, with the same rows, and no other change at the ports. The core clears the four counters, ``PLAN_MISMATCH`` and
 ``CREDIT_ERROR`` in its copy cycle, the core clock cycle in which it copies
 them into the snapshot hold register. The cases in which a clearing snapshot
 meets another request or a reset are given in the table below. Points of the

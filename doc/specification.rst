@@ -334,7 +334,8 @@ narrow beats (0 to 2n-1).
 -------------------------------
 
 The staging buffer holds four 64 x 64 two-clock SRAM banks, both clocks on
-``clk``. A beat carries four 64-bit word slots (slot s is bits [64s+63:64s] of
+``clk``. In revision B each port's clock is gated by its registered enable
+(section 13.2). A beat carries four 64-bit word slots (slot s is bits [64s+63:64s] of
 ``exchange_in_data``). Word slot s of source beat k of staging group g is
 stored at address {g, k[2:0], s[1:0]} of its bank. The bank of slot s is
 ``bank_map[2s+1:2s]`` for widening beats and s for every other beat. The bank
@@ -789,7 +790,10 @@ The SRAM macro needs 50 ps of hold at every corner and its clock pin is reached
 by a different part of the tree than the registers beside it. Its inputs are
 driven straight from registers, so hold padding only spends setup slack. An
 earlier clock tap for the SRAMs is used only within the partition's 50 ps
-share of the skew.
+share of the skew. Each SRAM's clock pins are driven by a buffer of their
+own, tapped from the ungated tree for a lead of 20 ps over the registers'
+mean arrival at the slow corner. In revision B the buffer drives the SRAM's
+two port gates, and the tap counts the gate's delay (section 13.3).
 
 The SRAM Liberty view is typical only, so it carries a 10% derate, and every
 figure that rests on it is an estimate.
@@ -1170,7 +1174,91 @@ routed top, keeps the base layers, the pins, the pin order, the outline and
 the clock tree, and holds every routing layer that the change does not
 need, M6 and M7 over the partitions and the supply layers at least.
 
-13 Verification
+13 Revision B of the 1.20 GHz grade
+===================================
+
+13.1 Reason
+-----------
+
+Release 1.3's base draws 45.5 mW a partition and 191.6 mW for the block on
+the workload, and the sixteen SRAMs make up 138 mW of it (run r35). Each
+SRAM's Liberty view charges 6.49 mW of internal power at its clock pins,
+``rclk`` and ``wclk``, at every edge whatever ``ren_in`` and ``wen_in`` are.
+In the workload every bank is written and read in 46.8% of the cycles,
+because a widening source beat is followed by an empty cycle (section 4.3)
+and a widening destination beat reads two of the four banks. Revision B
+clocks each SRAM port only in the cycles in which it is enabled. Function,
+latency, throughput, ports, pins, outline, floorplan and periods are those
+of release 1.3 with ``SNAPSHOT_CLEAR`` (section 12), which revision B has in
+its RTL.
+
+13.2 SRAM port gates
+--------------------
+
+Each SRAM port has a clock gate of its own in the SRAM wrapper
+(``opn_sram_bank``). ``wclk`` is gated by the registered write enable and
+``rclk`` by the registered read enable, the same register outputs that
+drive ``wen_in`` and ``ren_in``. A gate's enable therefore comes straight
+from a flip-flop and has nearly the whole cycle. A port that is not enabled
+does nothing at an edge, so every port operation is unchanged. The read data
+holds between reads, in the macro and in the design's use of it, because
+the read data registers load only in the cycle after a read (section 4.3).
+The test pin of every gate is ``test_mode``, as for the design's other
+gates.
+
+A gate drives the SRAM's 25 fF clock pin directly. The design's own gate
+(ICGx1) would give about 314 ps of slew at the slow corner there, beyond the
+SRAM's 227 ps limit and the clock slew limit, so the SRAM port gate is a
+wrapper of its own (``opn_sram_clock_gate``) on the kit's ICGx8DC, with
+about 36 ps of delay and 43 ps of slew at the slow corner. The two gates of
+an SRAM stand in the first free sites east of its halo, on the rows of its
+clock pins, and are fixed from global placement on.
+
+13.3 Clock tap
+--------------
+
+The tree builder places the SRAM clocks too early (section 9.2), so the
+gates' clock inputs leave the clock net while the tree is built. Each SRAM
+then gets one clock buffer for its two gates, driven from a net one to
+three levels above the leaf buffer nearest the gates, whichever net and
+buffer size bring the later SRAM clock pin nearest its planned lead of
+20 ps before the registers' mean arrival at the slow corner, with the
+gate's delay counted. The choice is made on placement estimates and made
+again on global routes, because a trunk net's placement estimate was up to
+10 ps off once routed. The SRAM pins so stay within the partition's 300 ps
+insertion and 50 ps skew shares, and the 50 ps SRAM hold is closed by the
+hold repair that follows, within the hold-buffer share.
+
+The spare flip-flops (section 11.4) also leave the clock net while the tree
+is built, and each then joins the nearest leaf net of its domain's ungated
+tree, at both levels. As sinks of the tree builder they had stretched the
+spine's tree by 13 ps of insertion and 5 ps of spread in release 1.3, which
+took the top's hold margin from 7.8 ps to 3.9 ps (run r36).
+
+13.4 Estimate and goals
+-----------------------
+
+The workload of 300 widening operations writes and reads each bank 1,200
+times in about 2,557 cycles (activity 0.47). Each gated clock pin then
+saves about 1.7 mW, or 13.7 mW a partition, which leaves about 31.8 mW a
+partition and about 137 mW for the block, with each gate adding a few
+microwatts. The sign-off goals of revision B are 34.0 mW for the partition
+and 146.5 mW for the top, on the locked workload. The partition goal lies
+about 7% above the estimate, for the gates, their tree and the new
+implementation, and is missed if two of the eight gates do not gate. A gate
+held open is a power fault, not a function fault: the power goal finds it,
+and the bench does not.
+
+The logic of a partition draws about 11.3 mW and that of the spine about
+9.65 mW. The largest registers clocked at every edge are the two lane
+converters' stages (586 registers, 1.43 mW) and the output register. Gating
+the converters' two stages by a valid bit carried beside them was tried
+(run r36): their registers fell by 0.09 mW, but the gated branches took 38
+more clock buffers and the closure more logic, and the partition rose from
+31.74 mW to 32.06 mW with 14.5 ps less setup slack in the flow. Revision B
+therefore adds no logic measure. The SLVT share is not spent on power.
+
+14 Verification
 ===============
 
 The reference model (``model/``) gives the expected destination beats and

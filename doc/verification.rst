@@ -694,3 +694,120 @@ The bench with ``snapshot_clear`` was not built in the second simulator: its
 build was stopped after about 80 minutes of compiling, and the project's
 ``make bench`` on the change's sources is not run anywhere. The runs of
 ``snapshot_clear`` rest on the event simulator and on the sign-off command.
+
+11 Revision B
+=============
+
+11.1 Bench on the revision
+--------------------------
+
+Revision B is judged by the locked bench with both bench patches, release
+1.1's (``eco/bench.patch``) and release 1.3's (``eco_1200/bench.patch``),
+unchanged: its twelve runs, ``snapshot_clear`` among them, are those that
+judged release 1.3's change. The SRAM port gates change no port operation,
+so the bench needs no new check for them. A gate held open draws power and
+changes no function, so the power goals of ``opn_pair_1200_lp`` and
+``opn_top_1200_lp`` judge it, and the bench cannot.
+
+11.2 Run ``clear_sweep``
+------------------------
+
+The run ``clear_sweep`` (``lp/bench.patch``, a patch of its own on the
+locked bench) places one event in every core clock cycle from the accepting
+``SNAPSHOT_CLEAR`` write to the ring's capture, so that exactly one case
+lands in the copy cycle. It finds the cycles from the ports alone. Probes
+with plain snapshots and back-to-back ``STATUS`` reads find the capture,
+the answered command byte finds the accepting write, and a binary search
+with an extra credit finds the copy cycle. Each case starts on a ring edge
+whose next 24 ring edges fall in the same core cycles as the first case's,
+because the two clocks drift by 2 ps a ring cycle at 833 ps. The kinds
+swept are given in the table below, each with the values that the clearing
+snapshot and the next one must read.
+
+.. table:: Events swept by ``clear_sweep``
+
+   ===================================  ========================  ========================
+   Event                                Before the copy cycle     In or after it
+   ===================================  ========================  ========================
+   Stall, counter from 0                1, then 0                 0, then 1
+   Stall, counter from 254              255, then 0               254, then 1
+   Stall, counter at 255                255, then 0               255, then 1
+   Credit error, bit clear              1, then 0                 0, then 1
+   Credit error, bit already set        1, then 0                 1, then 1
+   ===================================  ========================  ========================
+
+At 833 ps the accepting write is core cycle 48 of a case, the copy cycle 56
+and the capture 72, so each kind has 25 cases, one in the copy cycle, which
+the run prints. ``PLAN_MISMATCH`` is not swept, since no port can raise it
+in a correct design (section 10.2), and a stall of one pair alone cannot be
+made, since the four pairs stall together; the run checks that the four
+counters agree.
+
+The run passes with seeds 1 and 2 on the revision's sources and on release
+1.3's change (``make GRADE=1200_lp revision-checks``). Of release 1.3's 16
+hand mutants it catches 12, among them the three that misplace a
+copy-cycle event (03, 04, 11), each failing in the copy-cycle cases alone.
+It misses the register-map and refusal mutants 06, 07 and 10, which
+``snapshot_clear`` catches, and mutant 15, so it stands beside
+``snapshot_clear``, not in its place. The seed changes operation words and
+data bytes but not the cycles of the cases, and events before the
+accepting write or after the capture are not swept. The run is not among
+the sign-off command's bench runs, which allow twelve.
+
+11.3 Hand mutants of the SRAM port gates
+----------------------------------------
+
+Six hand mutants of the gates stand in ``tests/cases/sram_gate_mutants``,
+each a patch on the revision's sources, run with the workload run at 833 ps
+by ``make GRADE=1200_lp revision-mutants``. They are given in the table
+below.
+
+.. table:: Hand mutants of the SRAM port gates
+
+   ==================================  ====================================================
+   Mutant                              Result
+   ==================================  ====================================================
+   01 write gate on the read enable    Caught: the first destination beat reads unknown data
+   02 read and write gates swapped     Caught
+   03 write enable a cycle late        Caught
+   04 read enable a cycle late         Caught
+   05 test pins tied off               Listed survivor: the bench holds ``test_mode`` low,
+                                       where such a gate gates as the correct one does; the
+                                       floorplan check's ``SRAM port gates`` item finds it
+   06 read gate on the write enable    Caught
+   ==================================  ====================================================
+
+11.4 Sign-off runs of revision B
+--------------------------------
+
+The results of the sign-off runs of revision B in the release run r37 are
+given in the table below.
+
+.. table:: Revision B in the release run r37
+
+   ======================  ======================================  ==========================================
+   Configuration           Check                                   Result
+   ======================  ======================================  ==========================================
+   ``opn_pair_1200_lp``    Bench                                   14 of 14 items
+   ``opn_pair_1200_lp``    Gate-level runs                         22 of 22 passed
+   ``opn_pair_1200_lp``    Coverage                                523 of 529 lines, 208 of 211 branches
+   ``opn_pair_1200_lp``    Mutants, all and control                28 of 30 and 16 of 20 (bars 26 and 14)
+   ``opn_top_1200_lp``     Bench                                   16 of 16 items
+   ``opn_top_1200_lp``     Gate-level runs                         24 of 24 passed
+   ``opn_top_1200_lp``     Coverage                                983 of 1,001 lines, 390 of 399 branches
+   ``opn_top_1200_lp``     Mutants, all and control                29 of 30 and 18 of 20
+   ======================  ======================================  ==========================================
+
+Every line and branch that the command counts in the SRAM wrapper, the SRAM
+port gates and the snapshot clear is covered; the lines and branches left
+are the checks' arming branches (``grade/assertion_arming.patch``). The
+survivors of the draws are those of the earlier releases, with the reasons
+of section 4: 13, 17, 92, 96, 101 and 105 in the partition (17 is release
+1.0's 16 in this draw), and 28, 105 and 106 at the top. In revision B the
+partition's survivors 92 and 96, a bank's write enable stuck high, also hold
+that bank's write clock gate open, and 17, the intake gate's enable stuck
+high, holds the intake gate open. Each of them draws power and changes no
+function, so the bench cannot catch it; the power goal counts it.
+
+The bench on revision B's sources was run in the event simulator and by the
+sign-off command; ``make bench`` in the second simulator was not run on it.
