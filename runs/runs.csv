@@ -73,3 +73,17 @@ r34_top_1200_signoff,2026-12-21,dbd9a01,opn_top_1200,signoff,36.0,,3.9,0,0,2439.
 r34_eco_1200_signoff,2026-12-21,dbd9a01,opn_top_1200_eco,signoff,38.0,,3.9,0,0,2439.3,15602
 r34_flat_timing_1200,2026-12-21,dbd9a01,both,final,40.6,0.0,3.9,0,0,,
 r34_flat_timing_1120,2026-12-21,dbd9a01,both,final,50.5,0.0,3.7,0,0,,
+r36_pair_1200_lp_grt_reserve10,2026-12-21,b329601,opn_pair_1200_lp,grt,,,,1,,,
+r36_pair_1200_lp_signoff_320,2026-12-21,05a1323,opn_pair_1200_lp,signoff,15.8,,6.4,0,0,2980.2,22046
+r36_top_1200_lp_signoff_320,2026-12-21,05a1323,opn_top_1200_lp,signoff,42.7,,7.0,0,0,2314.0,14966
+r36_pair_1200_lp_lane_gates,2026-12-21,05a1323,opn_pair_1200_lp,final,-3.4,-3.4,3.6,0,0,3006.8,22168
+r37_pair_signoff,2026-12-21,895da78,opn_pair,signoff,19.1,,4.5,0,0,2869.7,20989
+r37_eco_signoff,2026-12-21,895da78,opn_top_eco,signoff,50.5,,7.1,0,0,2291.4,14646
+r37_pair_1200_signoff,2026-12-21,895da78,opn_pair_1200,signoff,20.6,,4.8,0,0,2949.2,21912
+r37_top_1200_signoff,2026-12-21,895da78,opn_top_1200,signoff,36.0,,3.9,0,0,2439.3,15602
+r37_eco_1200_signoff,2026-12-21,895da78,opn_top_1200_eco,signoff,38.0,,3.9,0,0,2439.3,15602
+r37_pair_1200_lp_signoff,2026-12-21,895da78,opn_pair_1200_lp,signoff,4.5,,6.8,0,0,2999.0,22191
+r37_top_1200_lp_signoff,2026-12-21,895da78,opn_top_1200_lp,signoff,33.9,,6.0,0,0,2476.7,15670
+r37_flat_timing_1200_lp,2026-12-21,895da78,both,final,37.4,0.0,5.4,0,0,,
+r37_flat_timing_1200,2026-12-21,895da78,both,final,40.6,0.0,3.9,0,0,,
+r37_flat_timing_1120,2026-12-21,895da78,both,final,50.5,0.0,3.7,0,0,,

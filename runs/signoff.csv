@@ -29,6 +29,21 @@ opn_pair_1200,setup_slack_ns,0.020585
 opn_pair_1200,synth_cells,15966
 opn_pair_1200,timed_endpoints,14810
 opn_pair_1200,wire_length_um,165811
+opn_pair_1200_lp,bench_cycles,2537
+opn_pair_1200_lp,bench_latency_cycles,13
+opn_pair_1200_lp,bench_widen_group_cycles,8
+opn_pair_1200_lp,cell_area_um2,2998.99
+opn_pair_1200_lp,core_area_um2,5895.45
+opn_pair_1200_lp,die_area_um2,6107.27
+opn_pair_1200_lp,excepted_endpoints,0
+opn_pair_1200_lp,exceptions,4
+opn_pair_1200_lp,hold_slack_ns,0.006843
+opn_pair_1200_lp,period_ns,0.833
+opn_pair_1200_lp,power_mw,31.9567
+opn_pair_1200_lp,setup_slack_ns,0.004465
+opn_pair_1200_lp,synth_cells,16177
+opn_pair_1200_lp,timed_endpoints,14828
+opn_pair_1200_lp,wire_length_um,172938
 opn_top,bench_cycles,2529
 opn_top,bench_latency_cycles,13
 opn_top,bench_widen_group_cycles,8
@@ -77,6 +92,22 @@ opn_top_1200_eco,setup_slack_ns,0.038021
 opn_top_1200_eco,synth_cells,9268
 opn_top_1200_eco,timed_endpoints,19360
 opn_top_1200_eco,wire_length_um,254477
+opn_top_1200_lp,bench_cycles,2537
+opn_top_1200_lp,bench_latency_cycles,13
+opn_top_1200_lp,bench_widen_group_cycles,8
+opn_top_1200_lp,cell_area_um2,2476.75
+opn_top_1200_lp,core_area_um2,21080.3
+opn_top_1200_lp,die_area_um2,34891.2
+opn_top_1200_lp,excepted_endpoints,1280
+opn_top_1200_lp,exceptions,32
+opn_top_1200_lp,hold_slack_ns,0.005974
+opn_top_1200_lp,max_delays_ns,10.833
+opn_top_1200_lp,period_ns,0.833
+opn_top_1200_lp,power_mw,137.792
+opn_top_1200_lp,setup_slack_ns,0.033887
+opn_top_1200_lp,synth_cells,9267
+opn_top_1200_lp,timed_endpoints,19362
+opn_top_1200_lp,wire_length_um,269835
 opn_top_eco,bench_cycles,2529
 opn_top_eco,bench_latency_cycles,13
 opn_top_eco,bench_widen_group_cycles,8
