@@ -1220,10 +1220,10 @@ clock pins, and are fixed from global placement on.
 The tree builder places the SRAM clocks too early (section 9.2), so the
 gates' clock inputs leave the clock net while the tree is built. Each SRAM
 then gets one clock buffer for its two gates, driven from a net one to
-three levels above the leaf buffer nearest the gates, whichever net and
-buffer size bring the later SRAM clock pin nearest its planned lead of
-20 ps before the registers' mean arrival at the slow corner, with the
-gate's delay counted. The choice is made on placement estimates and made
+three levels above the leaf buffer nearest the gates, directly or through a
+second clock buffer, whichever net and buffer sizes bring the later SRAM
+clock pin nearest its planned lead of 20 ps before the registers' mean
+arrival at the slow corner, with the gate's delay counted. The choice is made on placement estimates and made
 again on global routes, because a trunk net's placement estimate was up to
 10 ps off once routed. The SRAM pins so stay within the partition's 300 ps
 insertion and 50 ps skew shares, and the 50 ps SRAM hold is closed by the
