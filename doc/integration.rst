@@ -1355,9 +1355,11 @@ pins and a check of the project's stands in.
                                                there needs logic that does not exist nearby.
    No logic measure in revision B              Gating the lane converters raised the partition's power (r36), so
                                                the logic's power is that of the grade.
-   Release bars of release 1.3                 Run in r34 for the three 1.20 GHz configurations: the partition
-                                               passes (29 passed), both tops fail on the tool rows alone. The
-                                               1.12 GHz bars were not run again; their figures repeat r32's.
+   Release bars of release 1.4                 Run in r37 for revision B's two configurations: the partition
+                                               passes (29 passed), the top fails on the tool rows alone (28
+                                               passed). The other five were not run again, since their layouts
+                                               are byte-equal to r34's, whose bars (r32, r34) gave the same
+                                               verdicts.
    Release 1.1's RTL checks arm on the first   Its gate-level runs passed with the seeds that the sign-off command
    sample of reset                             drew, but another random power-up state can stop them, as it
                                                stopped the 1.20 GHz grade's before ``grade/assertion_arming.patch``.
