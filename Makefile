@@ -93,6 +93,11 @@ ifeq ($(GRADE),1200_lp)
 include lp/lp.mk
 endif
 
+# Derivative W (release 1.5) reads revision B's and then its own.
+ifeq ($(GRADE),wide)
+include wide/wide.mk
+endif
+
 # --------------------------------------------------------------------------
 # Stage checksums
 # --------------------------------------------------------------------------
@@ -245,22 +250,25 @@ $(eval $(call top_stage,place,$(TOP)/scan_swap.odb,flow/scan_stitch.tcl $(SPARE_
 #             on both tops
 #   revision B of the 1.20 GHz grade (release 1.4): both levels and the
 #             own checks on its top
+#   derivative W (release 1.5): both levels and the own checks on its top
 # make top-signoff signs off release 1.0's top alone.
 GRADE_1120    := GRADE=
 GRADE_1200    := GRADE=1200
 GRADE_1200_LP := GRADE=1200_lp
+GRADE_WIDE    := GRADE=wide
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-layouts signoff-1120 grade-signoff revision-signoff
+.PHONY: signoff signoff-layouts signoff-1120 grade-signoff revision-signoff wide-signoff
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j 3 signoff-layouts || status=1; \
-	$(MAKE) --no-print-directory -j 3 signoff-1120 grade-signoff revision-signoff || status=1; \
+	$(MAKE) --no-print-directory -j 4 signoff-layouts || status=1; \
+	$(MAKE) --no-print-directory -j 4 signoff-1120 grade-signoff revision-signoff wide-signoff || status=1; \
 	exit $$status
 
-# Final layouts and views of the grades and the revision, side by side
-signoff-layouts: layouts-1120 layouts-1200 layouts-1200-lp
-.PHONY: layouts-1120 layouts-1200 layouts-1200-lp
+# Final layouts and views of the grades, the revision and the derivative,
+# side by side
+signoff-layouts: layouts-1120 layouts-1200 layouts-1200-lp layouts-wide
+.PHONY: layouts-1120 layouts-1200 layouts-1200-lp layouts-wide
 layouts-1120:
 	@$(MAKE) --no-print-directory -j1 $(GRADE_1120) eco-final
 	@$(MAKE) --no-print-directory -j1 $(GRADE_1120) eco-synth
@@ -270,6 +278,8 @@ layouts-1200:
 	@$(MAKE) --no-print-directory -j1 $(GRADE_1200) eco13-synth
 layouts-1200-lp:
 	@$(MAKE) --no-print-directory -j1 $(GRADE_1200_LP) top-final
+layouts-wide:
+	@$(MAKE) --no-print-directory -j1 $(GRADE_WIDE) top-final
 
 signoff-1120:
 	@status=0; \
@@ -287,6 +297,7 @@ checks-faults:
 	$(MAKE) --no-print-directory $(GRADE_1200) grade-checks-faults || status=1; \
 	$(MAKE) --no-print-directory $(GRADE_1200) eco13-checks-faults || status=1; \
 	$(MAKE) --no-print-directory $(GRADE_1200_LP) grade-checks-faults || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_WIDE) grade-checks-faults || status=1; \
 	exit $$status
 
 # The 1.20 GHz grade alone: the sign-off runs of the base and of the
@@ -308,6 +319,16 @@ revision-signoff:
 	$(MAKE) --no-print-directory $(GRADE_1200_LP) SIGNOFF_JOBS=6 top-signoff || status=1; \
 	$(MAKE) --no-print-directory $(GRADE_1200_LP) grade-checks || status=1; \
 	$(MAKE) --no-print-directory $(GRADE_1200_LP) revision-checks || status=1; \
+	exit $$status
+
+# Derivative W: the sign-off runs of both levels and the own checks on its
+# top. Its sources and bench are revision B's, whose revision checks run in
+# the lane above.
+wide-signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory $(GRADE_WIDE) SIGNOFF_JOBS=6 pair-signoff || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_WIDE) SIGNOFF_JOBS=6 top-signoff || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_WIDE) grade-checks || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------
@@ -404,6 +425,7 @@ handoff:
 	$(MAKE) --no-print-directory $(GRADE_1120) handoff-grade || status=1; \
 	$(MAKE) --no-print-directory $(GRADE_1200) handoff-grade || status=1; \
 	$(MAKE) --no-print-directory $(GRADE_1200_LP) handoff-grade || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_WIDE) handoff-grade || status=1; \
 	exit $$status
 
 # The release bars of every level, after make signoff and make handoff:
@@ -411,7 +433,7 @@ handoff:
 .PHONY: release
 release:
 	@status=0; \
-	for config in opn_pair opn_top_eco opn_pair_1200 opn_top_1200 opn_top_1200_eco opn_pair_1200_lp opn_top_1200_lp; do \
+	for config in opn_pair opn_top_eco opn_pair_1200 opn_top_1200 opn_top_1200_eco opn_pair_1200_lp opn_top_1200_lp opn_pair_wide opn_top_wide; do \
 	  signoff run signoff/$$config.toml -j 8 --release --out $(BUILD)/signoff/$$config.release || status=1; \
 	done; \
 	exit $$status

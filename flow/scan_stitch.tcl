@@ -120,11 +120,17 @@ proc stitch_chain {index flops} {
 # Each chain takes a strip of its domain's flip-flops by x, goes up its
 # west half and comes back down its east half, so that both ends lie at the
 # south end near the scan ports. Strips run west to east in chain order.
-proc chain_order {flops} {
+# A chain whose ports stand on the north edge (scan_north_chains) runs the
+# other way round, so that both its ends lie at the north end.
+proc chain_order {flops {from_north 0}} {
   set middle [expr {[llength $flops] / 2}]
   set by_x [lsort -real -index 0 $flops]
   set up [lsort -real -index 1 [lrange $by_x 0 [expr {$middle - 1}]]]
   set down [lsort -real -decreasing -index 1 [lrange $by_x $middle end]]
+  if {$from_north} {
+    set up [lreverse $up]
+    set down [lreverse $down]
+  }
   set order {}
   foreach entry [concat $up $down] {
     lappend order [lindex $entry 2]
@@ -168,7 +174,9 @@ foreach {root first count} $scan_domains {
     set length [expr {$total / $count + ($chain < $total % $count)}]
     set strip [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
-    stitch_chain [expr {$first + $chain}] [chain_order $strip]
+    set index [expr {$first + $chain}]
+    set from_north [expr {[info exists ::scan_north_chains] && $index in $::scan_north_chains}]
+    stitch_chain $index [chain_order $strip $from_north]
   }
   puts "scan_stitch: $total flip-flops of $root in chains $first to [expr {$first + $count - 1}]"
 }

@@ -87,6 +87,59 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 
+# Where the level asks for it (spare_grid_snap: clock port, reach in um),
+# the spare flip-flop of a grid cluster with no register on that port's
+# net within the reach stands beside the nearest such register that no
+# other spare flip-flop has taken, so that a leaf of the ungated tree is
+# close by. The cluster's gates stay at the grid point.
+set flop_points [dict create]
+if {[info exists spare_grid_snap]} {
+  lassign $spare_grid_snap snap_port snap_reach
+  set snap_net [[$block findBTerm $snap_port] getNet]
+  set registers {}
+  foreach iterm [$snap_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers [$inst getLocation]
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "spares: no register on $snap_port to place the spare flip-flops by"
+  }
+  set reach [expr {$snap_reach * $dbu}]
+  set taken {}
+  for {set index 0} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points $index] x y clock origin
+    set spans {}
+    foreach register $registers {
+      lassign $register register_x register_y
+      lappend spans [list [expr {abs($register_x - $x) + abs($register_y - $y)}] $register_x $register_y]
+    }
+    set spans [lsort -integer -index 0 $spans]
+    if {[lindex $spans 0 0] <= $reach} {
+      continue
+    }
+    foreach candidate $spans {
+      lassign $candidate span register_x register_y
+      set free 1
+      foreach other $taken {
+        if {abs([lindex $other 0] - $register_x) + abs([lindex $other 1] - $register_y) < $reach / 2} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend taken [list $register_x $register_y]
+        dict set flop_points $index [list $register_x $register_y]
+        puts [format "spares: flip-flop of grid point (%.1f, %.1f) beside the %s register at (%.1f, %.1f)" \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $snap_port \
+          [expr {double($register_x) / $dbu}] [expr {double($register_y) / $dbu}]]
+        break
+      }
+    }
+  }
+}
+
 foreach {patterns count clock} $spare_focus {
   set matched {}
   foreach entry $named_points {
@@ -174,7 +227,9 @@ foreach point $points {
           $iterm connect $low
         }
       }
-      if {$offset >= $row_width} {
+      if {[$master isSequential] && [dict exists $flop_points $cluster]} {
+        $inst setLocation {*}[dict get $flop_points $cluster]
+      } elseif {$offset >= $row_width} {
         $inst setLocation [expr {$left + $offset - $row_width}] [expr {$y + $row_height}]
       } else {
         $inst setLocation [expr {$left + $offset}] $y
