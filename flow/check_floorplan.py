@@ -33,6 +33,13 @@ RING_REACH = 20.0                  # um, cell centre to cell centre
 RING_STATIONS = r"u_ring\.u_station[01]\..*"
 SRAM_GATE_REACH = 3.0              # um, SRAM clock pin to its gate's cell
 
+# Derivative W (release 1.5), in place of the aspect and the single column
+WIDE_DIE = (324.0, 108.0)          # um, the die of the neighbouring rows
+WIDE_SPINE_WIDTH = 40.1            # um, or a channel would pass CHANNEL_LIMIT
+SRAM_END_GAP = 2.7                 # um, core edge to an end row's SRAMs (plan 2.2)
+WIDE_BANKS = {0: ("outer", "north"), 1: ("inner", "north"),
+              2: ("outer", "south"), 3: ("inner", "south")}
+
 
 class Design:
     """The parts of a DEF and its LEF files that the checks read."""
@@ -366,6 +373,17 @@ def region_density(design, region, blocked):
     free = (region[2] - region[0]) * (region[3] - region[1])
     for box in blocked:
         free -= overlap(box, region)
+    return cells / free if free > 0 else 0.0
+
+
+def area_density(design, regions, blocked):
+    """Cells over the free area of several boxes taken as one region."""
+    cells = 0.0
+    for name, master in std_cells(design):
+        cell = box_of(design, name)
+        cells += sum(overlap(cell, region) for region in regions)
+    free = sum((region[2] - region[0]) * (region[3] - region[1])
+               - sum(overlap(box, region) for box in blocked) for region in regions)
     return cells / free if free > 0 else 0.0
 
 
@@ -709,7 +727,130 @@ def check_sram_gates(report, design, netlist, settings, srams):
                  + (f", {len(faults)} faults, first {faults[0]}" if faults else ""))
 
 
-def check_pair(report, design, settings, limits, summary):
+def check_sram_arrangement(report, design, settings, srams):
+    """Two columns of two SRAMs from the west core edge, one row at each
+    end of the core, and each bank in its slot of WIDE_BANKS."""
+    core = design.core
+    boxes = {name: box_of(design, name) for name in srams}
+    orientations = sorted({design.components[name][3] for name in srams})
+    faults = []
+    if len(srams) != 4:
+        faults.append(f"{len(srams)} macros")
+    if orientations != ["FN"]:
+        faults.append(f"orientation {orientations}")
+
+    # Columns by west edge, rows by south edge
+    columns = sorted({round(box[0], 3) for box in boxes.values()})
+    rows = sorted({round(box[1], 3) for box in boxes.values()})
+    sram_band = float(settings["sram_band"])
+    detail = f"{len(srams)} macros, columns at x {columns}, rows at y {rows} um"
+    if len(columns) == 2:
+        outer_east = max(box[2] for box in boxes.values() if round(box[0], 3) == columns[0])
+        band = columns[1] - outer_east
+        detail += f", band {band:.3f} um (at least {sram_band:.3f})"
+        if abs(columns[0] - core[0]) > 1e-6:
+            faults.append(f"outer column at {columns[0]:.3f} um, core edge {core[0]:.3f}")
+        if band < sram_band - 1e-6:
+            faults.append(f"band {band:.3f} um")
+    else:
+        faults.append("not two columns")
+    if len(rows) == 2:
+        south_gap = rows[0] - core[1]
+        north_gap = core[3] - max(box[3] for box in boxes.values() if round(box[1], 3) == rows[1])
+        detail += f", {south_gap:.3f} and {north_gap:.3f} um from the core ends (at most {SRAM_END_GAP})"
+        if max(south_gap, north_gap) > SRAM_END_GAP:
+            faults.append("rows off the core ends")
+    else:
+        faults.append("not two rows")
+
+    if len(columns) == 2 and len(rows) == 2:
+        banks = []
+        misplaced = []
+        for name, box in sorted(boxes.items()):
+            bank = re.search(r"g_bank\[(\d+)\]", name)
+            slot = (["outer", "inner"][columns.index(round(box[0], 3))],
+                    ["south", "north"][rows.index(round(box[1], 3))])
+            banks.append(int(bank.group(1)) if bank else None)
+            if bank is None or WIDE_BANKS.get(int(bank.group(1))) != slot:
+                misplaced.append(f"{name} {' '.join(slot)}")
+        if sorted(banks, key=str) != sorted(WIDE_BANKS, key=str):
+            misplaced.append(f"banks {banks}")
+        faults += misplaced
+        if not misplaced:
+            detail += ", banks 0 to 3 in their slots"
+    report.check(not faults, "SRAM arrangement",
+                 detail + f", orientation {orientations} (MY is FN)"
+                 + (f"; {faults[:3]}" if faults else ""))
+
+
+def check_spine_edge(report, design, settings):
+    """No cell but the taps within spine_edge_keepout west of the end caps
+    at the east core edge, where the port wires turn onto M2 and M4."""
+    core = design.core
+    width = float(settings["spine_edge_keepout"])
+
+    def is_tap(master):
+        kind = design.macros[master][2]
+        return "WELLTAP" in kind or "ENDCAP" in kind
+
+    caps = [box_of(design, name) for name, master in std_cells(design)
+            if is_tap(master) and abs(box_of(design, name)[2] - core[2]) < 1e-6]
+    if not caps:
+        report.check(False, "spine edge keep-out", f"no end caps at the east core edge {core[2]:.3f} um")
+        return
+    cap = max(box[2] - box[0] for box in caps)
+    strip = (core[2] - cap - width, core[1], core[2], core[3])
+    hits = [name for name, master in std_cells(design)
+            if not is_tap(master) and overlap(box_of(design, name), strip) > 1e-6]
+    report.check(not hits, "spine edge keep-out",
+                 f"{len(hits)} cells within {width:.3f} um of the {len(caps)} east end caps"
+                 + (f", such as {hits[0]}" if hits else ""))
+
+
+def check_staging_bands(report, design, owners, halo_x, band):
+    """Registers on an SRAM's pins stand beside that SRAM, in the band
+    east of its halo."""
+    outside = []
+    for flop, srams in sorted(owners.items()):
+        cell = box_of(design, flop)
+        for sram in sorted(srams):
+            box = box_of(design, sram)
+            east = box[2] + halo_x
+            if cell[0] < east - 1e-6 or cell[2] > east + band + 1e-6 \
+                    or cell[1] < box[1] - 1e-6 or cell[3] > box[3] + 1e-6:
+                outside.append(f"{flop} of {sram}")
+                break
+    report.check(owners and not outside, "staging registers",
+                 f"{len(owners) - len(outside)} of {len(owners)} within {band} um east of "
+                 f"their own SRAM" + (f", not {outside[0]}" if outside else ""))
+
+
+def wide_regions(design, boxes, halo_x, band):
+    """Regions of the split arrangement, each a list of boxes: the staging
+    band of a column lies beside its SRAMs alone."""
+    core = design.core
+    middle = (core[1] + core[3]) / 2
+    south_top = max((box[3] for box in boxes if box[1] + box[3] < 2 * middle), default=core[1])
+    north_low = min((box[1] for box in boxes if box[1] + box[3] >= 2 * middle), default=core[3])
+    columns = defaultdict(list)
+    for box in boxes:
+        columns[round(box[0], 3)].append(box)
+
+    regions = {
+        "north band": [(core[0], core[3] - band, core[2], core[3])],
+        "south band": [(core[0], core[1], core[2], core[1] + band)],
+    }
+    lows = sorted(columns)
+    for index, label in enumerate(("outer", "inner")):
+        beside = columns[lows[index]] if index < len(lows) else []
+        regions[f"{label} staging band"] = [(box[2] + halo_x, box[1], box[2] + halo_x + band, box[3])
+                                            for box in beside]
+    regions["spine band"] = [(core[2] - band, core[1], core[2], core[3])]
+    regions["between the rows"] = [(core[0], south_top, core[2], north_low)]
+    return regions
+
+
+def check_pair(report, design, settings, limits, summary, wide=False):
     core = design.core
     check_outline(report, design, settings, summary)
     check_utilization(report, design, core)
@@ -717,40 +858,56 @@ def check_pair(report, design, settings, limits, summary):
     srams = sorted(name for name, (master, *_rest) in design.components.items()
                    if master == settings["sram_master"])
     boxes = [box_of(design, name) for name in srams]
-    column = len({box[0] for box in boxes}) == 1 and boxes and \
-        abs(boxes[0][0] - core[0]) < 1e-6
-    orientations = {design.components[name][3] for name in srams}
-    report.check(len(srams) == 4 and column and orientations == {"FN"},
-                 "SRAM column", f"{len(srams)} macros, west edge {column}, "
-                 f"orientation {sorted(orientations)} (MY is FN)")
+    if wide:
+        check_sram_arrangement(report, design, settings, srams)
+    else:
+        column = len({box[0] for box in boxes}) == 1 and boxes and \
+            abs(boxes[0][0] - core[0]) < 1e-6
+        orientations = {design.components[name][3] for name in srams}
+        report.check(len(srams) == 4 and column and orientations == {"FN"},
+                     "SRAM column", f"{len(srams)} macros, west edge {column}, "
+                     f"orientation {sorted(orientations)} (MY is FN)")
 
     halo_x = float(settings["macro_halo_x"])
     halo_y = float(settings["macro_halo_y"])
     blocked = [(b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y) for b in boxes]
     check_keepouts(report, design, blocked, "the SRAMs and their halos")
+    if wide:
+        check_spine_edge(report, design, settings)
 
     # Regions of the plan, each held to about 60%
     column_east = max(box[2] for box in boxes) + halo_x
     band = 8.0
-    regions = {
-        "north band": (core[0], core[3] - band, core[2], core[3]),
-        "south band": (core[0], core[1], core[2], core[1] + band),
-        "staging band": (column_east, core[1], column_east + band, core[3]),
-        "spine band": (core[2] - band, core[1], core[2], core[3]),
-        "southern two thirds": (core[0], core[1], core[2],
-                                core[1] + 2 * (core[3] - core[1]) / 3),
-        "northern third": (core[0], core[1] + 2 * (core[3] - core[1]) / 3,
-                           core[2], core[3]),
-    }
-    for label, region in regions.items():
-        density = region_density(design, region, blocked)
-        report.check(density <= REGION_DENSITY, f"density {label}",
-                     f"{100 * density:.1f}% (at most {100 * REGION_DENSITY:.0f}%)")
+    if wide:
+        regions = wide_regions(design, boxes, halo_x, band)
+        for label, region in regions.items():
+            if not region:
+                report.check(False, f"density {label}", "no such column of SRAMs")
+                continue
+            density = area_density(design, region, blocked)
+            report.check(density <= REGION_DENSITY, f"density {label}",
+                         f"{100 * density:.1f}% (at most {100 * REGION_DENSITY:.0f}%)")
+    else:
+        regions = {
+            "north band": (core[0], core[3] - band, core[2], core[3]),
+            "south band": (core[0], core[1], core[2], core[1] + band),
+            "staging band": (column_east, core[1], column_east + band, core[3]),
+            "spine band": (core[2] - band, core[1], core[2], core[3]),
+            "southern two thirds": (core[0], core[1], core[2],
+                                    core[1] + 2 * (core[3] - core[1]) / 3),
+            "northern third": (core[0], core[1] + 2 * (core[3] - core[1]) / 3,
+                               core[2], core[3]),
+        }
+        for label, region in regions.items():
+            density = region_density(design, region, blocked)
+            report.check(density <= REGION_DENSITY, f"density {label}",
+                         f"{100 * density:.1f}% (at most {100 * REGION_DENSITY:.0f}%)")
 
     # Registers on the SRAM pins, directly or behind one repeater, stand in
     # the band along the pins.
     netlist = Netlist(design)
     staging = set()
+    owners = defaultdict(set)
     for sram in srams:
         for (instance, pin), net in netlist.net_of.items():
             if instance != sram or pin in ("wclk", "rclk") or len(design.nets[net]) > 4:
@@ -760,14 +917,19 @@ def check_pair(report, design, settings, limits, summary):
                     continue
                 if netlist.master(other).startswith("SDF"):
                     staging.add(other)
+                    owners[other].add(sram)
                 elif netlist.is_repeater(other):
                     source = netlist.driver.get(netlist.net_of.get((other, "A")))
                     if source and netlist.master(source[0]).startswith("SDF"):
                         staging.add(source[0])
-    outside = [flop for flop in staging if box_of(design, flop)[2] > column_east + band]
-    report.check(staging and not outside, "staging registers",
-                 f"{len(staging) - len(outside)} of {len(staging)} within {band} um of the "
-                 f"SRAM column" + (f", not {outside[0]}" if outside else ""))
+                        owners[source[0]].add(sram)
+    if wide:
+        check_staging_bands(report, design, owners, halo_x, band)
+    else:
+        outside = [flop for flop in staging if box_of(design, flop)[2] > column_east + band]
+        report.check(staging and not outside, "staging registers",
+                     f"{len(staging) - len(outside)} of {len(staging)} within {band} um of the "
+                     f"SRAM column" + (f", not {outside[0]}" if outside else ""))
 
     middle = (design.die[0] + design.die[2]) / 2
     height = design.die[3] - design.die[1]
@@ -784,6 +946,21 @@ def check_pair(report, design, settings, limits, summary):
         (r"src_valid", "north", settings["edge_layer"], lambda n, x, y: x > middle),
         (r"fma_(a|b)_data\[\d+\]", "south", settings["edge_layer"], lane_half),
         (r"fma_valid", "south", settings["edge_layer"], lambda n, x, y: x > middle),
+    ]
+
+    # Scan and test pins at the spine corner, half the chains on each edge
+    if wide:
+        quarter = design.die[2] - (design.die[2] - design.die[0]) / 4
+
+        def east_quarter(name, x, y):
+            return x >= quarter
+
+        rules += [
+            (r"scan_en|scan_(in|out)\[([0-9]|1[01])\]", "north", settings["edge_layer"], east_quarter),
+            (r"test_mode|scan_(in|out)\[(1[2-9]|2[0-3])\]", "south", settings["edge_layer"],
+             east_quarter),
+        ]
+    rules += [
         (r"clk|rst_n", "east", settings["spine_layer"], middle_third),
         (r".*", "east", settings["spine_layer"], None),
     ]
@@ -797,13 +974,18 @@ def check_pair(report, design, settings, limits, summary):
     check_layers(report, settings, limits, design)
 
 
-def check_top(report, design, settings, limits, summary):
+def check_top(report, design, settings, limits, summary, wide=False):
     core = design.core
     width = design.die[2] - design.die[0]
     height = design.die[3] - design.die[1]
     aspect = width / height
-    report.check(DIE_ASPECT[0] <= aspect <= DIE_ASPECT[1], "die aspect",
-                 f"{width:.3f} x {height:.3f} um, {aspect:.2f} to 1")
+    if wide:
+        report.check(abs(width - WIDE_DIE[0]) < 1e-6 and abs(height - WIDE_DIE[1]) < 1e-6,
+                     "die size", f"{width:.3f} x {height:.3f} um, {aspect:.2f} to 1 "
+                     f"(plan {WIDE_DIE[0]:.3f} x {WIDE_DIE[1]:.3f})")
+    else:
+        report.check(DIE_ASPECT[0] <= aspect <= DIE_ASPECT[1], "die aspect",
+                     f"{width:.3f} x {height:.3f} um, {aspect:.2f} to 1")
     check_utilization(report, design, core, macros_count=False)
 
     pairs = sorted((box_of(design, name), name) for name, (master, *_rest)
@@ -823,7 +1005,15 @@ def check_top(report, design, settings, limits, summary):
     spine = boxes[2][0] - boxes[1][2]
     report.check(all(0 <= gap <= CHANNEL_LIMIT for gap in gaps), "channels",
                  f"{gaps[0]:.3f} and {gaps[1]:.3f} um (at most {CHANNEL_LIMIT})")
-    report.check(spine >= SPINE_WIDTH, "spine span", f"{spine:.3f} um between B and B'")
+    if wide:
+        # The spine itself, less a channel on each side, as wide as the outer
+        # channels
+        own = spine - gaps[0] - gaps[1]
+        report.check(own >= WIDE_SPINE_WIDTH, "spine span",
+                     f"{spine:.3f} um between B and B', {own:.3f} um less two channels "
+                     f"(at least {WIDE_SPINE_WIDTH})")
+    else:
+        report.check(spine >= SPINE_WIDTH, "spine span", f"{spine:.3f} um between B and B'")
 
     covered = {component for component, _ in design.blockages}
     report.check(covered == set(names), "blockages over partitions",
@@ -857,8 +1047,26 @@ def check_top(report, design, settings, limits, summary):
         (r"fma_(a|b)_data\[\d+\]", "south", layer, over_lane),
         (r"fma_valid\[\d+\]", "south", layer, over_pair),
         (r"src_valid|op_.*|ring_.*|clk|rst_n", "north", layer, in_spine),
-        (r"fma_credit|scan_.*|test_mode", "south", layer, in_spine),
     ]
+
+    # A partition chain's ports stand over its pin at the partition's spine
+    # corner, the first half of its chains on the north edge.
+    if wide:
+        def over_corner(name, x, y):
+            pair = int(re.search(r"\[(\d+)\]", name).group(1)) // PAIR_CHAINS
+            box = boxes[pair]
+            quarter = (box[2] - box[0]) / 4
+            if orientations[pair] == "N":
+                return box[2] - quarter <= x <= box[2]
+            return box[0] <= x <= box[0] + quarter
+
+        north = [index for index in range(4 * PAIR_CHAINS) if index % PAIR_CHAINS < PAIR_CHAINS // 2]
+        south = [index for index in range(4 * PAIR_CHAINS) if index % PAIR_CHAINS >= PAIR_CHAINS // 2]
+        rules += [
+            (rf"scan_(in|out)\[({'|'.join(map(str, north))})\]", "north", layer, over_corner),
+            (rf"scan_(in|out)\[({'|'.join(map(str, south))})\]", "south", layer, over_corner),
+        ]
+    rules.append((r"fma_credit|scan_.*|test_mode", "south", layer, in_spine))
     check_pin_rules(report, design, rules)
 
     netlist = Netlist(design)
@@ -908,6 +1116,9 @@ def main():
     folder = os.path.basename(os.path.normpath(arguments.build))
     if folder.startswith(arguments.level + "_"):
         settings.update(read_settings(f"flow/{folder}.tcl"))
+
+    # Derivative W takes its own outline, SRAM, pin and spine edge rules
+    wide = folder == arguments.level + "_wide"
     with open(f"signoff/{arguments.level}.limits.toml", "rb") as limits_file:
         limits = tomllib.load(limits_file)
     summary = {}
@@ -924,9 +1135,9 @@ def main():
     report = Report()
     print(f"floorplan check of {arguments.level}")
     if arguments.level == "opn_pair":
-        check_pair(report, design, settings, limits, summary)
+        check_pair(report, design, settings, limits, summary, wide)
     else:
-        check_top(report, design, settings, limits, summary)
+        check_top(report, design, settings, limits, summary, wide)
     if "spare_cluster" in settings:
         stage = os.path.basename(def_file).removesuffix(".def")
         check_spares(report, design, Netlist(design), settings, arguments.level,

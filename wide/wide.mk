@@ -9,3 +9,6 @@ include lp/lp.mk
 
 LAYOUT_SCRIPTS = flow/common.tcl flow/$(1).tcl flow/picture.tcl flow/$(1)_1200.tcl flow/$(1)_1200_lp.tcl \
   flow/spare_clocks.tcl flow/spare_leaves.tcl flow/$(1)_wide.tcl
+
+# Fault runs of W's own floorplan rules
+include wide/checks.mk
