@@ -3,7 +3,8 @@
 # ==========================================================================
 
 # Jobs of the first step, side by side
-CI_JOBS := pair-bench eco-bench grade-bench grade-early eco13-bench revision-bench revision-early
+CI_JOBS := pair-bench eco-bench grade-bench grade-early eco13-bench revision-bench revision-early \
+  wide-early
 
 CI_STEPS := benches-grade eco-mutants-coverage pair-place pair-check \
   pair-eqcheck pair-early top-synth top-early
@@ -41,6 +42,7 @@ ci-benches-grade:
 	@$(MAKE) --no-print-directory GRADE=1200 grade-sources
 	@$(MAKE) --no-print-directory GRADE=1200 eco13-sources
 	@$(MAKE) --no-print-directory GRADE=1200_lp grade-sources
+	@$(MAKE) --no-print-directory GRADE=wide grade-sources
 	@mkdir -p $(BUILD)/ci
 	@for job in $(CI_JOBS); do \
 	  $(MAKE) --no-print-directory ci-$$job > $(BUILD)/ci/$$job.log 2>&1 & \
@@ -95,6 +97,20 @@ ci-revision-early:
 	$(MAKE) --no-print-directory GRADE=1200_lp pair-place
 	$(MAKE) --no-print-directory GRADE=1200_lp pair-check
 	signoff run signoff/opn_pair_1200_lp.toml --early $(BUILD)/opn_pair_1200_lp/place.def
+
+# Derivative W: lock and design at both levels, and the partition through
+# placement with its own floorplan rules and its early run. Its sources and
+# bench are revision B's, whose bench job runs above, so W's bench is left
+# to make signoff.
+ci-wide-early:
+	$(MAKE) --no-print-directory GRADE=wide grade-sources
+	@status=0; \
+	signoff run signoff/opn_pair_wide.toml --only lock,design --out $(BUILD)/signoff/opn_pair_wide.design || status=1; \
+	signoff run signoff/opn_top_wide.toml --only lock,design --out $(BUILD)/signoff/opn_top_wide.design || status=1; \
+	$(MAKE) --no-print-directory GRADE=wide pair-place || status=1; \
+	$(MAKE) --no-print-directory GRADE=wide pair-check || status=1; \
+	signoff run signoff/opn_pair_wide.toml --early $(BUILD)/opn_pair_wide/place.def || status=1; \
+	exit $$status
 
 # Mutants drawn over every module of the patched design, the partition's
 # modules among them, tested where they stand; coverage of all runs
