@@ -579,3 +579,130 @@ The top's files (``constraints/opn_top_1200_lp.func.sdc`` and
 in place of the spare flip-flop of the change in metal. The sign-off
 configuration ``opn_top_1200_lp`` lists that register as a qualified
 crossing.
+
+11 Derivative W
+===============
+
+11.1 Files
+----------
+
+Derivative W, revision B in the 3.0 to 1 outline (*eupheme-opn
+specification*, section 14), has constraint files of its own,
+``constraints/opn_pair_wide.func.sdc`` and ``.shift.sdc`` and
+``constraints/opn_top_wide.func.sdc`` and ``.shift.sdc``. They are revision
+B's files (section 10) with their own title lines, so the clocks,
+uncertainties, derates, modes, crossings, drivers and loads of sections 2 to
+7 and 9 hold for W unchanged. The sign-off configurations ``opn_pair_wide``
+and ``opn_top_wide`` read them, and the partition's configuration holds its
+constraints to the budgets of section 11.2.
+
+11.2 Budgets of the partition
+-----------------------------
+
+W's partition budgets are revision B's, as given in the table below in both
+modes unless a mode is named.
+
+.. table:: Partition port budgets of derivative W
+
+   ========================================  =====  ======  ======  ==================================
+   Ports                                     Dir    Min     Max     Reason
+   ========================================  =====  ======  ======  ==================================
+   ``src_a_data``, ``src_b_data``            in     -25     400     Section 5.3, unchanged
+   ``src_valid``                             in     -5      505     Section 5.3, unchanged
+   ``fma_valid``, ``fma_a_data``,            out    -25     390     Section 5.3, unchanged
+   ``fma_b_data``
+   ``exchange_in_data``, ``seq_valid``,      in     -20     552     251 ps inside (section 9.2)
+   ``seq_command``, ``config_bank_map``,
+   ``rst_n``
+   ``exchange_out_data``,                    out    -70     522     281 ps inside, with the hold
+   ``status_conflict``                                              padding for B (section 9.2)
+   ``scan_in`` (``func``)                    in     -25     552     Spine inputs' maximum
+   ``scan_out`` (``func``)                   out    -15     552     Spine inputs' maximum
+   ``scan_in`` (``shift``)                   in     -25     4500    Top's 4000 and route
+   ``scan_out`` (``shift``)                  out    -15     4500    Top's 4000 and route
+   ========================================  =====  ======  ======  ==================================
+
+A partition budget counts from the mean clock arrival at the partition's own
+registers and stands for everything outside its pins. Inside, W has
+revision B's netlist and layout settings, so the time that each port needs
+inside the partition (section 9.4) is unchanged. Outside, the outline
+changes the top's wires in three ways, and none of them needs another
+budget:
+
+- A's and A''s spine-edge wires are longer. They set the spine-edge maxima,
+  and the extra delay falls in the top's wire share (section 11.3).
+- B's and B''s spine-edge wires cross a channel of 10.656 um against
+  9.696 um. Hold binds in these two instances, and a longer wire makes no
+  arrival earlier, so the minima of section 5.3 stand.
+- The scan ports of the partition chains stand straight above or below
+  their partition pins, as the lane ports do, in place of at the spine's
+  south end. Their top wires are a few microns long, and the top's ECO
+  stage keeps a ``BUFx6f_ASAP7_75t_R`` beside each port, so the scan
+  outputs' minimum holds as in section 5.3.
+
+The north and south ports still stand straight above and below their
+lanes' top-level pins, and the 20 ps allowed for the top's buffer and wire
+there (section 5.1) stands. ``src_valid`` leaves the spine's north end and
+reaches A's pin through about 76 um of top wire against about 62 um in
+revision B (layouts of runs r38 and r28). The top's ECO stage still drives
+its branch to each outer partition through one ``BUFx12f_ASAP7_75t_R``
+(section 5.3). In the grade's flat timing it kept 38.5 ps of its 505 ps
+budget (run r32), and W's flat timing must show that the longer branch
+keeps some of it.
+
+The top's tree reaches the four partition clock pins within 10 ps of each
+other in W as well (138.7 ps at the slow corner, 3.9 ps apart, run r38), so
+one set of budgets still serves all four instances. Flat timing of both
+levels with all four instances checks every budget at SS and FF
+(*eupheme-opn project checks*, section 4).
+
+11.3 Top wire share
+-------------------
+
+A path between a partition pin and a spine register at 833 ps keeps the
+split of section 9.2, as given in the table below. The period, the
+uncertainty, the skew limit and the on-chip variation are unchanged, and so
+is each share.
+
+.. table:: Register-to-register path across the spine edge in derivative W (ps)
+
+   ==============================================  ==========  ===========
+   Item                                            833, in     833, out
+   ==============================================  ==========  ===========
+   Period                                          833         833
+   Setup uncertainty                               -30         -30
+   Skew across both levels                         -100        -100
+   OCV on the data path                            -33         -33
+   OCV on the unshared clock paths (2 x 317.6)     -32         -32
+   Left for logic and wire                         638         638
+   Inside the partition                            251         281
+   Top-level wire                                  215         215
+   Inside the spine                                172         142
+   ==============================================  ==========  ===========
+
+The top-level wire is the share that the outline changes. Nothing is
+placed over a partition, so A's exchange wires cross B on M6 without a
+repeater. The lengths that they span are given in the table below.
+
+.. table:: Span of A's exchange wires, from A's spine edge to the spine (um)
+
+   ===================  ==========  ============
+   Span                 Revision B  Derivative W
+   ===================  ==========  ============
+   Channel A to B       9.696       10.656
+   Partition B          51.408      59.184
+   Channel B to spine   9.696       10.656
+   Total                70.8        80.5
+   ===================  ==========  ============
+
+The delay of an unrepeated wire grows with the square of its length, so the
+wire that is 14% longer takes about 30% more, about 7 ps at the slow corner.
+The figure is an estimate, and its on-chip variation adds less than 0.5 ps.
+The share of 215 ps stays. On release 1.2's layouts of the grade, with the
+same budgets, flat timing found the latest spine input and output of any
+instance 169.5 ps and 205.3 ps inside their maxima (run r32), so the longer
+wire takes a small part of that margin. The estimate assumes that the wires
+run straight, and they can: the crossing takes 432 of the 1,117 M6 tracks
+that the via stacks leave free over B (39%), and 413 over B', and the top's
+global route had no overflow with no reserve on M6 and M7 (run r38). The
+spine keeps its shares of 172 ps and 142 ps.

@@ -422,3 +422,83 @@ named, are given in the table below.
    44   Specification 4.3, 9.2 and 13 state the gated SRAM clocks, their gates
         and their tap.
    ===  ==========================================================================
+
+9 Review of derivative W
+========================
+
+The plan of derivative W, revision B of the 1.20 GHz grade in a 3.0 to 1
+outline (specification 14), was reviewed before its floorplan was fixed.
+The review's own report numbers its findings 33 to 37; here they follow on
+from section 8 as 45 to 49. The findings are given in the table below with
+their fixes and covers.
+
+.. table:: Review of derivative W
+
+   ===  ==========================================  ==========  ==============================================  ==================================
+   No.  Failing case                                Severity    Fix                                             Cover
+   ===  ==========================================  ==========  ==============================================  ==================================
+   45   Four SRAMs in one column need 112.3 um      serious     Two columns of two, with a band sized for       The partition's global-route
+        against a core 101.5 um high, and in two                the escape, the outer banks' read registers     trials and their run record (run
+        columns the nets between them can leave                 outside the band, or staggered columns, to      r38); the sign-off route, timing
+        only through the band's ends: every SRAM                be chosen by global-route trials, which         and drop checks of
+        pin is on M4 along one long edge, the                   chose the rows at the core's ends; an M5        ``opn_pair_wide`` in the release
+        macro blocks M1 to M4 and cannot be                     strap pair over each column (specification      run r39
+        turned, and the partition has no                        14.2, 14.4)
+        horizontal layer above it. About 208
+        nets of each outer bank must escape
+   46   The spine edge was counted at 560 pins;     serious     Scan and test pins to the north and south       Global-route overflow of both
+        it has 597, 15% denser on the shorter                   edges beside the spine corner; cells kept out   levels in the trials (run r38);
+        edge, where revision B's global route                   of the edge gcells; the feed pattern over B     the sign-off routing of both
+        already overflowed one gcell at a 10%                   designed with the crossing's track count; a     levels and flat timing in all
+        reserve                                                 global-route trial of both levels before the    four instances in the release run
+                                                                floorplan is fixed (specification 14.3, 14.4)   r39
+   47   The outer band needs four SRAM port gates,  minor       The band holds the four gates of the outer      The floorplan check's ``SRAM port
+        not two                                                 column and their clock buffers (specification   gates`` item on ``opn_pair_wide``
+                                                                14.2)
+   48   Channel and staggered-column arithmetic:    minor       Specification 14.1 derives the margins and      The floorplan check's outline and
+        the side margins are 0.432 um, not 0.48;                the channels on the grid: 11.088 um for a       channel items on ``opn_top_wide``
+        on the 0.048 um grid a channel is                       58.752 um partition and 10.656 um for W's
+        11.088 um for a 58.752 um partition;                    59.184 um
+        staggered columns overlap by at least
+        12.8 um with their halos
+   49   The released floorplan check would fail     minor       W is a configuration of its own with its own    The floorplan check on
+        the derivative (aspect 2.2 to 2.4, one                  floorplan rules, and the documents present it   ``opn_pair_wide`` and
+        SRAM column), and the outline differs                   as a derivative with its own outline            ``opn_top_wide`` with a fault run
+        from the requirements' 2.3 to 1                         requirement (specification 14.1)                of each new rule; byte-equal
+                                                                                                                rebuilds of releases 1.0 to 1.4
+                                                                                                                in the release run r39
+   ===  ==========================================  ==========  ==============================================  ==================================
+
+The results of the covers in the development runs (run r38) are given in
+the table below. The sign-off runs of ``opn_pair_wide`` and ``opn_top_wide``
+and the rebuilds of the earlier releases belong to the release run r39 and
+are given in its run record.
+
+.. table:: Covers of the review of derivative W (run r38)
+
+   ===  ==========================================================================
+   No.  Result
+   ===  ==========================================================================
+   45   Global route at a 5% reserve, on one netlist: the rows in the middle of
+        each column overflowed 13 gcell edges, and 9 with the band left to the
+        wires; staggered columns 82; the split rows 1, and none with the band
+        left to the wires. The split partition routed with no violation, setup
+        +3.6 ps and hold +1.2 ps in the flow, 7.6% hold buffers. Each column
+        has its own strap pair (x = 4.320 and 24.672 um for ``VSS``).
+   46   The partition's spine edge keeps 547 pins (0.186 um a pin), and its
+        global route had no overflow. The top's global route had no overflow
+        with no reserve on M6 and M7; A's exchange wires take 432 of the 1,117
+        free M6 tracks over B (39%) and 413 over B'. A top with the partition
+        scan ports at the spine's south end missed setup by 48.1 ps and
+        overflowed one gcell; with them over their pins the top's flow met
+        setup by +50.4 ps and hold by +3.8 ps.
+   47   The outer column's four SRAM port gates and their clock buffers stand
+        in the band between the columns.
+   48   The top's channels are 10.656 um (10.680 um between the spine and B',
+        for the mirrored copies' half-pitch shift), with side margins of
+        0.432 um and 0.552 um.
+   49   ``opn_pair_wide`` and ``opn_top_wide`` have their own floorplan rules
+        for the die, the SRAM arrangement, the spine edge's keep-out, the spine
+        span and the scan pins, and the main design keeps the rules of its
+        2.3 to 1 outline.
+   ===  ==========================================================================

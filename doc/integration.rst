@@ -1133,6 +1133,181 @@ of r37: the port check finds the same 2,052 ports, and the drop check reads
 at ``u_pair_b_mirror``. ``make port-buffers`` (11 passed, 0 failed) and
 ``make top-grid-share`` (22 passed, 0 failed) stand in.
 
+11.11 Derivative W: 3 to 1 outline
+----------------------------------
+
+Derivative W (release 1.5) is revision B laid out again in a die of
+324.000 um by 108.000 um (3.0 to 1), for a row between a register file row
+and an FMA row of a wider lane pitch and a lower row height
+(*eupheme-opn specification*, section 14). Its function, ports, lane order,
+periods, port budgets, resets, bring-up and FMA interface, and the counts
+and domains of its scan chains, are revision B's. Its outline, floorplan,
+pins, power grid and clock tree are its own. The main design keeps its
+2.3 to 1 outline (section 2). W's sign-off configurations are
+``opn_pair_wide`` and ``opn_top_wide``, and ``make GRADE=wide`` builds them
+into ``build/opn_pair_wide`` and ``build/opn_top_wide``.
+
+W reads revision B's sources and patches: ``wide/wide.mk`` includes
+``lp/lp.mk`` and makes the sources in ``build/src_wide``. Its layout
+settings, ``flow/opn_pair_wide.tcl`` and ``flow/opn_top_wide.tcl``, source
+revision B's and then set W's outline, SRAM arrangement, pins, grid and
+clock steps, with ``flow/spare_leaves.tcl`` for the spare flip-flops'
+leaves. Its constraints, ``constraints/opn_*_wide.*.sdc``, are revision B's
+files with their own title lines. The scan stitch, the spare stage and the
+floorplan check take W's new steps and rules only where W's settings or
+build folder ask for them. The figures of this section come from the
+layouts of the development runs (run r38).
+
+The die's core spans y = 2.160 um to 105.840 um. The partitions are placed
+as given in the table below, with origins in the die's coordinates.
+
+.. table:: Partition placement of derivative W (run r38)
+
+   ===================  ====  ===========  ==================
+   Instance             Slot  Orientation  Origin (um)
+   ===================  ====  ===========  ==================
+   ``u_pair_a``         A     R0           (0.432, 2.160)
+   ``u_pair_b``         B     R0           (70.272, 2.160)
+   ``u_pair_b_mirror``  B'    MY           (194.424, 2.160)
+   ``u_pair_a_mirror``  A'    MY           (264.264, 2.160)
+   ===================  ====  ===========  ==================
+
+Each partition is 59.184 um by 103.680 um. As in the main design, the
+mirrored copies sit half an M5 pitch (0.024 um) off the grid of the others,
+so that their pins stay on the top's tracks. The spans of the row are given
+in the table below. The 0.144 um that rounding the channels to the
+0.048 um grid leaves over goes to that shift and to the east margin, which
+is 0.552 um against 0.432 um in the west.
+
+.. table:: Spans of the row of derivative W (run r38)
+
+   =================================  ==================  ==========
+   Span                               x (um)              Width (um)
+   =================================  ==================  ==========
+   Channel A to B                     59.616 to 70.272    10.656
+   Channel B to spine                 129.456 to 140.112  10.656
+   Spine                              140.112 to 183.744  43.632
+   Channel spine to B'                183.744 to 194.424  10.680
+   Channel B' to A'                   253.608 to 264.264  10.656
+   =================================  ==================  ==========
+
+As in revision B, nothing is placed over a partition, A's and A''s exchange
+wires cross B and B' on M6 without repeaters, and the top routes signals on
+M2 to M7 with its power mesh on M8 and M9.
+
+The pins that moved are the partition's scan and test pins and the top's
+scan ports of the partition chains. In the partition, ``scan_en``,
+``test_mode``, ``scan_in`` and ``scan_out`` leave the spine edge (M4) for
+the north and south edges (M5), beside the spine corner, and the spine edge
+keeps 547 pins. At the top, each of the 192 scan ports of the partition
+chains stands straight above or below its partition pin, as the lane ports
+do, in place of at the spine's south end. The top's ECO stage still puts a
+``BUFx6f_ASAP7_75t_R`` beside each of them, which stands in the channel at
+the partition's spine corner. Every other pin keeps its edge, layer and
+order, at the positions of the new outline. The partition's pins are given
+in the table below as drawn (R0), where the spine edge is the east edge.
+
+.. table:: ``opn_pair`` pin map of derivative W (R0, run r38)
+
+   ======  =====  =======================  ===================================================
+   Edge    Layer  Position (um)            Ports, in order
+   ======  =====  =======================  ===================================================
+   North   M5     x 0.540 to 29.484        ``src_a_data``, ``src_b_data`` [63:0], alternating
+   North   M5     x 29.676 to 53.628       ``src_a_data``, ``src_b_data`` [127:64], alternating
+   North   M5     x 53.772, 53.964         ``src_valid``, ``scan_en``
+   North   M5     x 54.348 to 58.668       ``scan_in`` and ``scan_out`` [11:0], alternating
+   South   M5     x 0.540 to 53.628        ``fma_a_data``, ``fma_b_data``, as on the north edge
+   South   M5     x 53.772, 53.964         ``fma_valid``, ``test_mode``
+   South   M5     x 54.348 to 58.668       ``scan_in`` and ``scan_out`` [23:12], alternating
+   Spine   M4     y 1.164 to 48.492        ``exchange_out_data``, ``exchange_in_data`` [127:0],
+                                           alternating
+   Spine   M4     y 48.684, 48.876         ``clk``, ``rst_n``
+   Spine   M4     y 49.068 to 96.396       ``exchange_out_data``, ``exchange_in_data``
+                                           [255:128], alternating
+   Spine   M4     y 96.588 to 102.540      ``seq_valid``, ``config_bank_map[7:0]``,
+                                           ``seq_command[22:0]``, ``status_conflict``
+   ======  =====  =======================  ===================================================
+
+Positions along the spine edge count from the partition's south edge. In B'
+and A' the partition is mirrored about its vertical axis, so the scan and
+test pins stand at the west end of their edges, next to the spine. The pin
+groups of ``opn_top`` are given in the table below, west to east. Every
+signal pin is on M5 and 0.024 um by 0.192 um, as in revision B.
+
+.. table:: ``opn_top`` pin map of derivative W (run r38)
+
+   =====  ====================  ==============================================  ==============================================
+   Edge   x (um)                Ports                                           Order
+   =====  ====================  ==============================================  ==============================================
+   North  0.972 to 54.060,      ``src_a_data``, ``src_b_data``, lanes 0, 1      As in revision B, a and b alternating, bit 0
+          70.812 to 123.900     and 2, 3                                        of each lane at its west end
+   North  54.780 to 59.100,     ``scan_in``, ``scan_out`` [11:0] and [35:24]    ``scan_in[n]`` alternating with
+          124.620 to 128.940                                                    ``scan_out[n]``, above the partition pins
+   North  130.188 to 193.692    ``src_valid``, ``op_valid``, ``op_ready``,      As in revision B
+                                ``op_data``, ``clk``, ``rst_n``,
+                                ``ring_clk``, ``ring_rst_n``, ``ring_in``,
+                                ``ring_out``
+   North  194.940 to 199.260,   ``scan_in``, ``scan_out`` [59:48] and [83:72]   Mirrored, above the partition pins
+          264.780 to 269.100
+   North  199.980 to 253.068,   ``src_a_data``, ``src_b_data``, lanes 4, 5      Mirrored, bit 0 of each lane at its east end
+          269.820 to 322.908    and 6, 7
+   South  0.972 to 322.908      ``fma_a_data``, ``fma_b_data``                  As the source operands above them
+   South  54.204, 124.044,      ``fma_valid[0]`` to ``fma_valid[3]``            At the spine end of partition 0 to 3
+          199.836, 269.676
+   South  54.780 to 59.100,     ``scan_in``, ``scan_out`` [23:12], [47:36],     Below the partition pins, as on the north
+          124.620 to 128.940,   [71:60] and [95:84]                             edge
+          194.940 to 199.260,
+          264.780 to 269.100
+   South  130.716 to 193.164    ``fma_credit``, ``scan_en``, ``test_mode``,     In the order named, ``scan_in[n]``
+                                ``scan_in``, ``scan_out`` [113:96]              alternating with ``scan_out[n]``
+   =====  ====================  ==============================================  ==============================================
+
+The clock port ``clk`` is at x = 183.420 um and ``ring_clk`` at
+x = 184.620 um on the north edge.
+
+The supply pins of both levels are given in the table below. The
+partition's straps run over its core height, as in revision B, and the two
+pairs over the SRAM columns are the partition's own (*eupheme-opn
+specification*, section 14.4).
+
+.. table:: Supply pins of derivative W (run r38)
+
+   ========  =====  ==============================================================
+   Level     Layer  Shapes
+   ========  =====  ==============================================================
+   opn_top   M9     16 vertical straps for each rail, 1.6 um wide at a 21.0 um
+                    pitch, from y = 2.151 um to 105.849 um (``VSS``) and
+                    106.160 um (``VDD``). The first ``VSS`` strap is at
+                    x = 1.100 um, and each ``VDD`` strap 3.6 um east of a
+                    ``VSS`` strap.
+   opn_pair  M5     16 vertical straps for each rail, 0.12 um wide: 14 at a
+                    4.32 um pitch, with ``VSS`` from x = 1.656 um and ``VDD``
+                    0.576 um east of each, and one pair over the middle of
+                    each SRAM column, ``VSS`` and ``VDD`` at x = 4.320 and
+                    4.896 um (outer column) and 24.672 and 25.248 um (inner
+                    column)
+   ========  =====  ==============================================================
+
+The top's M8 straps, 0.8 um wide at a 3.6 um pitch, feed every M5 strap
+below them through a via stack once every 3.6 um, as in revision B. The
+drop limits of section 6.2 hold for W unchanged.
+
+The partition budgets are those of revision B at 1.20 GHz (section 11.2),
+derived again for W's longer exchange wires in *eupheme-opn timing
+constraints*, section 11. The top's tree reaches the four partition clock
+pins 138.7 ps after the ``clk`` port at the slow corner, 3.9 ps apart
+(run r38). The other development figures are given in *eupheme-opn
+specification*, section 14.7.
+
+``make GRADE=wide handoff-grade`` writes W's views into
+``build/handoff_wide/``, and ``make handoff`` writes them beside those of
+the other grades. The views are those of revision B, the files of section
+11.6, made from the final layouts of ``build/opn_pair_wide`` and
+``build/opn_top_wide`` with copies of ``constraints/opn_*_wide.*.sdc`` and
+the check results of ``build/checks_wide``. The cells keep the names
+``opn_pair`` and ``opn_top``, so a design takes the views of W or of
+revision B, not both.
+
 12 Releases
 ===========
 
@@ -1291,6 +1466,41 @@ Release 1.4 adds the following to release 1.3:
   gated SRAM items, each with a fault run.
 - ``make signoff`` runs three lanes side by side; ``make checks-faults``,
   ``make handoff`` and ``make release`` cover the revision.
+
+12.7 Release 1.5
+----------------
+
+Release 1.5 is the commit that lands run r39, the release run of derivative
+W. Figures named r38 come from the development runs that preceded it.
+
+Release 1.5 adds the following to release 1.4:
+
+- Derivative W (section 11.11): revision B in a die of 324.000 um by
+  108.000 um (3.0 to 1), with its own sign-off configurations
+  ``opn_pair_wide`` and ``opn_top_wide``, revision B's limits with die-area
+  goals of 6,085 to 6,140 um2 and 34,990 to 34,995 um2, and ``make
+  GRADE=wide``. The main design keeps its 2.3 to 1 outline.
+- The SRAMs of W's partition in two columns of two, with the rows at the
+  north and south ends of the core and an M5 strap pair over each column,
+  chosen over two other arrangements by global-route trials (run r38).
+- The partition's scan and test pins on the north and south edges at the
+  spine corner, and the top's scan ports of the partition chains straight
+  above and below them.
+- W's clock steps: the first cell of each SRAM clock path at the tapped
+  net's driver, each spare flip-flop on the least used leaf within 10 um of
+  its nearest, and the spine's grid spare flip-flops beside a register of
+  the ungated tree where none stands within 15 um.
+- Floorplan rules of W's own in ``flow/check_floorplan.py``, each with a
+  fault run, and ``runs/crossing_tracks.py``, which counts the M6 tracks
+  that the exchange wires take over B and B'.
+- ``make signoff`` runs four lanes side by side, ``make checks-faults``,
+  ``make handoff`` and ``make release`` cover W, and CI places W's partition
+  and runs its floorplan check and early run.
+
+Releases 1.0 to 1.4 build as before. The files that they read and that W
+changed (the Makefile, the make includes, the scan stitch, the spare stage
+and the floorplan check) take W's steps only under W's settings, and the
+release run rebuilds their layouts to compare them byte for byte.
 
 13 Weak points
 ==============

@@ -1258,7 +1258,334 @@ more clock buffers and the closure more logic, and the partition rose from
 31.74 mW to 32.06 mW with 14.5 ps less setup slack in the flow. Revision B
 therefore adds no logic measure. The SLVT share is not spent on power.
 
-14 Verification
+14 Derivative W
+===============
+
+14.1 Reason and outline
+-----------------------
+
+Derivative W is revision B of the 1.20 GHz grade (section 13) laid out
+again for a row of 324.000 um by 108.000 um, 3.0 to 1, which stands between
+a register file row and an FMA row of a wider lane pitch and a lower row
+height than the main design's. Its RTL, synthesized netlist, periods,
+ports, lane order, spares, SRAM port gates and power goals are revision B's,
+and so is every limit but the die area. The floorplan, the pins, the power
+grid, the clock tree, the budgets across the boundary and the closure are
+new, and this section gives them. The partition keeps the pin sides and
+layers of revision B for every pin but the scan and test pins (section
+14.3).
+
+The main design keeps the 2.3 to 1 outline of section 8.1, and releases 1.0
+to 1.4 build as before. W is a derivative, and its 3.0 to 1 outline is a
+requirement of its own. Its sign-off configurations are ``opn_pair_wide``
+and ``opn_top_wide``, whose locked limits are revision B's with die-area
+goals of 6,085 to 6,140 um2 for the partition and 34,990 to 34,995 um2 for
+the top. ``make GRADE=wide`` builds them into ``build/opn_pair_wide`` and
+``build/opn_top_wide``.
+
+The outline follows from the die. The partitions span the core height,
+which is the die less 2.16 um above and below, so each partition is
+103.680 um high and its core 101.520 um. Revision B's cells and SRAMs take
+about 3,189 um2 at synthesis, 54.1% of its 50.544 um by 116.640 um core. At
+a core height of 101.52 um the same share needs a core about 58.1 um wide,
+which on the 0.432 um step gives a partition of 58.752 um (54.3%) or
+59.184 um (53.9%). W takes 59.184 um, which leaves room for the two SRAM
+columns and the band between them (section 14.2). The spine keeps its area
+at the lower height and is 43.632 um wide. With side margins of 0.432 um,
+each channel is (324.000 - 0.864 - 4 x 59.184 - 43.632) / 4 = 10.692 um,
+10.656 um on the 0.048 um M5 grid, within the limit of 12 um. With
+58.752 um partitions it would be 11.088 um, and a spine narrower than about
+40.1 um would then push a channel past 12 um. The 0.144 um that the grid
+leaves over goes to the half-pitch shift of the mirrored copies (0.024 um)
+and to the east margin, which is 0.552 um. The figures are given in the
+table below, W's from run r38.
+
+.. table:: Outline of derivative W (run r38)
+
+   ===============================  ==========================  ==========================
+   Item                             Revision B                  Derivative W
+   ===============================  ==========================  ==========================
+   Die                              283.392 um by 123.120 um    324.000 um by 108.000 um
+                                    (34,891 um2, 2.30 to 1)     (34,992 um2, 3.00 to 1)
+   Partition                        51.408 um by 118.800 um     59.184 um by 103.680 um
+                                                                (6,136.2 um2)
+   Partition core                   50.544 um by 116.640 um     58.320 um by 101.520 um
+                                                                (5,920.6 um2)
+   Cells and SRAMs at synthesis     54.1% of the core           53.9% of the core (54.6%
+                                                                with taps and end caps)
+   Spine                            38.016 um                   43.632 um
+   Channel between neighbours       9.696 um                    10.656 um
+   ===============================  ==========================  ==========================
+
+At synthesis the partition's cells take 2,254.9 um2 and its SRAMs 936.3 um2,
+and the taps and end caps add 42.9 um2 (run r38).
+
+The floorplan check holds W to rules of its own where the released ones
+would fail it. The die must be 324.000 um by 108.000 um in place of an
+aspect of 2.2 to 2.4, the SRAMs must stand as section 14.2 gives in place of
+one column, the spine must be at least 40.1 um wide, the staging registers
+must stand beside their own SRAM, no cell may stand in the spine edge's
+keep-out, and the scan and test pins must stand at the spine corner. Each
+new rule must be seen to fail once on a bad copy of the placed layout.
+
+14.2 SRAM arrangement
+---------------------
+
+The column of four SRAMs of the main design (4 x 28.08 = 112.3 um) does not
+fit a core 101.52 um high. Every SRAM pin is on M4 along one long edge of
+the macro, and the macro blocks M1 to M4, so a macro cannot be turned by
+90 degrees. The partition has no horizontal layer above the SRAMs, because
+M6 is the top's, so a net in a band between two columns can leave it only
+at the band's north or south end. About 208 nets of each outer bank must
+leave that way: 64 write data, about 16 address, enable and gate nets, and
+128 outputs of the read data registers. A band of about 10.8 um between the
+SRAM edges, halos included, carries them.
+
+Three arrangements were tried at global route on the same netlist, with a
+5% reserve (run r38). Each puts the SRAMs in two columns at the outer edge
+with their pins facing the spine. In the second trial of each, the part of
+the band between the columns that the staging cells do not take is left
+to the wires. The results are given in the table below, in gcell edges over
+their capacity and in the flow's setup and hold after the clock tree of
+the second trial.
+
+.. table:: Trials of the SRAM arrangement (run r38)
+
+   =======================================  =============  =============  ================
+   Arrangement                              Overflow,      Overflow,      Setup and hold
+                                            first trial    band left to   after the clock
+                                                           the wires      tree
+   =======================================  =============  =============  ================
+   Rows in the middle of each column, band  13             9              +9.0 ps, +4.8 ps 
+   between the columns
+   Rows at the north and south ends of the  1              0              +23.6 ps, +7.0 ps
+   core (split)
+   Staggered columns, outer north, inner    82             82             +9.1 ps, +6.3 ps
+   south, 6.48 um apart
+   =======================================  =============  =============  ================
+
+With the rows in the middle, the wires crowded the band itself (x 10.8 to
+15.4 um, y 67 to 74 um) and its north mouth, and with the band left to them
+they still overflowed at the mouths of the inner column (y 23 and 82 um) and
+twice on the spine edge. With the staggered columns, 21% of the die asked
+more than detailed routing can fill, up to 139% of it where the columns
+overlap. The split rows overflowed one gcell edge at the mouth of the south
+band, and none with the band left to the wires. The split arrangement is
+chosen, and its partition then routed with no violation (section 14.7).
+
+In the split arrangement the rows stand at the north and south ends of the
+core, and the middle between them (about 32.3 um to 71.3 um with the halos)
+is free over the whole width. Conversion lies there, and both bands open
+onto it. The banks stand as given in the table below (x and y of the
+SRAM's lower left corner, as drawn).
+
+.. table:: SRAM banks of derivative W (run r38)
+
+   ====  =============  =====  =========================
+   Bank  Column         Row    Position (um)
+   ====  =============  =====  =========================
+   0     outer (west)   north  (0.432, 72.384)
+   1     inner          north  (19.656, 72.384)
+   2     outer (west)   south  (0.432, 3.264)
+   3     inner          south  (19.656, 3.264)
+   ====  =============  =====  =========================
+
+Each SRAM (8.36 um by 28.0 um) is flipped (MY) so that its pins face the
+spine. The band between the SRAM edges is 10.864 um, the planned 10.8 um
+rounded up to 0.216 um. Each SRAM's staging registers, the write data,
+address, enable and read data registers and the inverters between them (282
+cells), stand in a region 4.65 um wide beside that SRAM, sized for 60%
+density. The rest of the band between the columns is a soft placement
+blockage and is left to the outer column's escape wires. The outer column's
+four SRAM port gates (section 13.2) and their clock buffers stand in the
+band, on the rows of their SRAMs' clock pins.
+
+14.3 Pins
+---------
+
+The lane pins stand on the north and south edges on M5, bits [63:0] over
+the outer lane's west half and bits [127:64] over the inner lane's half, as
+in revision B. Revision B had 597 pins on its spine edge: 512 exchange pins,
+33 command, configuration and status pins, ``clk``, ``rst_n``, ``scan_en``,
+``test_mode`` and 48 scan pins, 0.195 um a pin over 116.64 um. Its global
+route overflowed one gcell there at a 10% reserve and routed at 5%. On W's
+101.52 um edge those pins would be 15% denser. The scan and test pins
+therefore move to the north and south edges on M5, at the east end beside
+the spine corner: ``scan_en`` and the ports of chains 0 to 11 on the north
+edge, ``test_mode`` and those of chains 12 to 23 on the south edge. The
+spine edge keeps 547 pins on M4, 0.186 um a pin, in revision B's order with
+the clock and reset in its middle third. The north and south pins keep
+clear of the M5 straps, the column pairs of section 14.4 included.
+
+A hard placement blockage 1.08 um wide, about two gcells of 0.57 um, runs
+along the east core edge west of the end caps. It keeps the port buffers
+and every other cell out of the gcells where the port wires turn onto M2
+and M4. Chains 0 to 11 run down the west half of their strip and back up,
+so that both their ends lie at the north edge beside their ports. Chains 12
+to 23 run as in revision B, with both ends at the south edge.
+
+At the top, each scan port of a partition chain stands straight above or
+below its partition pin, as the lane ports do, and the top's ECO stage puts
+its buffer beside it as in revision B. A first top with these ports at the
+spine's south end, as in revision B, missed setup by 48.1 ps after the
+clock tree, on scan output paths through 100 um of top wire (118 ps), and
+overflowed one gcell at the north-west corner of B' (run r38). The spine's
+south group keeps ``fma_credit``, ``scan_en``, ``test_mode`` and the ports
+of the spine's chains.
+
+Both levels were tried at global route before the floorplan was fixed. The
+partition routed without overflow in the split arrangement (section 14.2),
+and the top without overflow with no reserve on M6 and M7, the grade's
+setting (run r38).
+
+14.4 Power grid
+---------------
+
+The partition keeps revision B's grid: M1 and M2 rails under M5 strap
+pairs, 0.12 um wide at a 4.32 um pitch, which also strap the SRAMs' M4
+supply stripes. A column's supply stripes are 8.17 um long, against the
+4.32 um pitch of the straps, so a stripe can meet a single strap of each
+rail. Each SRAM column therefore gets a strap pair of its own over its
+middle, in the gap between the regular pairs nearest the column's middle.
+The two column pairs stand at x = 4.320 and 4.896 um (outer column) and
+24.672 and 25.248 um (inner column), as drawn. With the 14 regular pairs,
+the partition has 16 M5 straps a rail, and its supply pins are these
+straps, as in revision B.
+
+The top keeps revision B's feed pattern: M8 straps 0.8 um wide at a 3.6 um
+pitch feed every M5 strap below them through via stacks of six cut rows,
+and 16 pairs of M9 straps, 1.6 um wide at the 21.0 um pitch of revision B,
+are the supply pins. The via stacks take M6 tracks over each partition, and
+A's exchange wires cross B on M6. The pattern was therefore checked against
+the crossing's track count on the routed top (``runs/crossing_tracks.py``),
+as given in the table below.
+
+.. table:: M6 tracks over the inner partitions (run r38)
+
+   ====================================  ============  ===================
+   Figure                                ``u_pair_b``  ``u_pair_b_mirror``
+   ====================================  ============  ===================
+   M6 tracks over the partition          1,620         1,620
+   Under the 57 rows of via stacks       503           503
+   Free                                  1,117         1,117
+   Exchange wires crossing on M6         432 (39%)     413 (37%)
+   ====================================  ============  ===================
+
+The remaining exchange wires of A and A' pass above and below B and B' on
+M2 and M4, and the top routed globally without overflow (section 14.3).
+The drop of the feed pattern is checked by the sign-off drop check of each
+level, and at the top by ``make top-grid-share``, which draws each
+partition's current at its own M5 straps. The limits are those of section
+9.2, 0.5% in the partition and 1.5% for the top.
+
+14.5 Clock tree
+---------------
+
+Revision B's partition registers spread by 26.4 ps in the flow's extraction
+(run r37), and its worst setup (+4.5 ps) ran from ``seq_command`` and
+``config_bank_map``. The cause was found on r37's layout, by replaying the
+flow's clock steps. Revision B's SRAM clock step (section 13.3) placed the
+first buffer of each SRAM's clock path beside the SRAM's gates. Three of
+the four level-2 trunks of the tree (``clknet_2_1_0``, ``clknet_2_2_0``
+and ``clknet_2_3_0``) each then drove a long wire out to the SRAMs and
+reached all their registers 4.5 to 9.8 ps later. The fourth trunk, which
+clocks the output register and the outer lane's second conversion stage,
+stayed early (174.1 ps against a mean of 186.5 ps). The spread was 10.9 ps
+after the tree was built, 10.8 ps after the spare flip-flops joined it and
+20.4 ps after the SRAM taps.
+
+The spare flip-flop step added to it. Five spare flip-flops joined one
+``BUFx6f`` leaf (``clknet_leaf_56_clk``) that also clocks the exchange
+registers of the worst path, which made those registers 3 to 5 ps later.
+These registers (``u_exchange.command[0..2]`` and ``bank_map[0..4]``)
+receive their clock at 195.4 to 195.9 ps, 9 ps after the mean. The port's
+hold budget of -20 ps counts from the mean register, so a late capturing
+register needs more hold padding. The ``seq_command[0]`` path carried
+207.7 ps of it, against 186 ps in release 1.3, and that cost the setup. The
+sign-off report shows the capture at 161.8 ps and the launch reference at
+184.3 ps, a difference that comes mostly from the 0.95 and 1.05 derates,
+not from an early register.
+
+W's flow fixes both steps. The first cell of each SRAM's clock path stands
+at the driver of the tapped net, so the trunk carries one more input pin
+and no wire. A spare flip-flop joins the least used leaf within 10 um of
+its nearest leaf. Tried on a copy of revision B's database, which was not
+released, the fix brought the routed spread from 26.4 ps to 20.5 ps,
+the exchange registers to 2.6 ps after the mean, and the ``seq_command[0]``
+path's setup from +0.6 ps to +35.0 ps in the flow's single-corner timing
+(run r38). Revision B's flow is left as released.
+
+The top's tree reaches the four partition clock pins within 10 ps of each
+other, so that one latency and one set of budgets serve all four instances
+(section 14.7). The grid points in the spine's south half have no register
+of the ungated ``clk`` tree nearby, so in revision B the spare flip-flops of
+the grid clusters there hung on far leaves. In W the spare flip-flop of a
+grid cluster with no such register within 15 um stands beside the nearest
+one that no other spare flip-flop has taken, and the cluster's gates stay
+at its grid point. The spare flip-flops stay members of their domain's
+chains and ungated leaves (section 11.4).
+
+14.6 Budgets across the boundary
+--------------------------------
+
+The budgets across the boundary are derived again at 833 ps. A path between
+a partition pin and a spine register has 833 - 30 - 100 = 703 ps after
+uncertainty and skew, and about 638 ps after on-chip variation, as in
+section 10.3. One set of partition budgets serves all four instances, and
+flat timing checks it in all four.
+
+Every partition budget of revision B is kept, the split of the spine edge
+by direction included: 251 ps inside the partition on the receive side
+(552 ps in), 281 ps on the send side (522 ps out), 215 ps for the top's wire
+and the rest in the spine. A partition budget counts from the mean clock
+arrival at the partition's own registers and stands for what lies outside
+its pins. Inside, W has revision B's netlist and repair settings, so the
+time that the partition needs behind each port is unchanged.
+
+Outside, the top's wires change. Each of A's spine-edge wires crosses a
+channel, B and a second channel on M6 to reach the spine, about 81 um
+against about 71 um in revision B, with no repeater over B. An unrepeated
+wire's delay grows with the square of its length, so the longer wire adds
+about 7 ps at the slow corner, an estimate. That falls within the top's
+share of 215 ps, and the grade's flat timing kept the spine-edge arrivals
+far inside their maxima (*eupheme-opn timing constraints*, section 11.3).
+Hold binds in B and
+B', whose wires to the spine cross one channel of 10.656 um against
+9.696 um, so their earliest arrivals come no sooner and the minima stand.
+The north and south ports stand straight above and below their lanes'
+top-level pins, as before. The partition's scan ports now do so too, which
+shortens their top wires (section 14.3).
+
+14.7 Closure
+------------
+
+W is closed by the grade's flow with revision B's settings and W's own
+steps, in this order: the global-route trials of both levels (sections 14.2
+and 14.3), the floorplan, the clock trees with the fixes of section 14.5,
+and routing. The figures of the development runs are given in the table
+below. The partition's figures are those of the split arrangement's trial,
+and the top's those of its flow's final stage.
+
+.. table:: Development figures of derivative W (run r38)
+
+   ===========================================  =============================
+   Figure                                       Value
+   ===========================================  =============================
+   Partition setup and hold after routing       +3.6 ps, +1.2 ps
+   Partition hold buffers                       7.6% of the cell area
+   Top setup and hold (SS, FF)                  +50.4 ps, +3.8 ps
+   Top hold cells                               2.1% of the cell area
+   Partition clock pins after ``clk`` (SS)      138.7 ps, 3.9 ps apart
+   Spine skew (SS)                              18.3 ps
+   ===========================================  =============================
+
+The partition's hold margin is thin, and the sign-off runs judge it at all
+three corners. Both levels are signed off as ``opn_pair_wide`` and
+``opn_top_wide``, and flat timing, the clock check, the cell shares, the
+top's grid share, the port buffers and the floorplan and scan rules of
+section 14.1 run on them as on revision B.
+
+15 Verification
 ===============
 
 The reference model (``model/``) gives the expected destination beats and
@@ -1281,3 +1608,8 @@ snapshot with clear of section 12, with core resets of one to eight core
 cycles in traffic and core and ring resets at each point of a clearing
 snapshot's handshake. The spare flip-flops of section 11 lie on the chains,
 so the scan shift simulation and the clock check cover them.
+
+Derivative W (section 14) has revision B's RTL and bench. Its sign-off runs
+repeat the bench on it, and the project's checks run on its layouts with
+the floorplan rules of section 14.1 in place of the outline and SRAM column
+rules of the main design.
