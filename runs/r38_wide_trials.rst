@@ -189,7 +189,7 @@ the release run signs off the same layout.
 The flow's setup at the route stage moved by several ps between runs that
 differ only in the spare clusters or the hold margin, while the sign-off
 figures stayed above +10 ps. The layouts at 11 ps were rebuilt from the
-committed scripts (commit a7938f6) in a fresh folder, and every DEF,
+committed scripts (commit 3497665) in a fresh folder, and every DEF,
 netlist and SPEF came out byte-equal to the trial's.
 
 6 What was not run
