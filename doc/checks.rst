@@ -930,3 +930,62 @@ The floorplan check's spare count reads the revision's own logic cells
 (``spare_logic_cells``), and it failed once on the revision's first
 partition with 320 spares (``spare count 320 ... at least 324``, run r36)
 before the revision's settings added a cluster.
+
+15 Derivative W
+===============
+
+15.1 Floorplan rules of the 3 to 1 outline
+------------------------------------------
+
+For the build folders ``opn_pair_wide`` and ``opn_top_wide`` the floorplan
+check replaces the main design's aspect and single-column rules with
+derivative W's own (specification 14). The items that change or are added
+are given in the table below. Every other item stands as for revision B,
+the spare count among them with W's 16,151 logic cells.
+
+.. table:: Floorplan items of derivative W
+
+   ============================  ==============================================================
+   Item                          Rule
+   ============================  ==============================================================
+   ``SRAM arrangement``          Four SRAMs, all FN, in two columns, the outer one at the
+                                 core's west edge and the inner one at least the settings'
+                                 band east of it; one row at each end of the core, at most
+                                 2.7 um from its edge; bank 0 outer north, 1 inner north,
+                                 2 outer south, 3 inner south
+   ``spine edge keep-out``       No cell other than taps and end caps in the strip of
+                                 ``spine_edge_keepout`` west of the east end caps
+   ``staging registers``         Each register on an SRAM's pins within 8 um east of its own
+                                 SRAM's halo and within that SRAM's height
+   ``density ...``               At most 65% in the north and south bands, each column's
+                                 staging band, the spine band and the middle between the rows
+   ``pin sides and layers``      ``scan_en`` and chains 0 to 11 on the north edge,
+                                 ``test_mode`` and chains 12 to 23 on the south edge, on M5 in
+                                 the east quarter; the rest as before
+   ``die size`` (top)            Exactly 324.000 um by 108.000 um, in place of the aspect
+   ``spine span`` (top)          At least 40.1 um between B and B' less the two channels
+   ``pin sides and layers``      The scan ports of the partition chains over their own
+   (top)                         partition's spine-side quarter, chains 0 to 11 of each
+                                 partition on the north edge and 12 to 23 on the south edge
+   ============================  ==============================================================
+
+The fault run ``make GRADE=wide check-fault-floorplan-wide`` writes bad
+copies of both placed levels with ``tests/cases/floorplan_wide_faults.py``
+and requires each new or changed item to fail on its copy: the SRAMs in
+one column, the inner column nearer than the band, both rows in the middle,
+banks 0 and 1 swapped, a staging register of bank 2 beside bank 0, three
+scan pins moved, a cell in the spine edge's strip, crowded staging bands
+and middle, and at the top a 2.3 to 1 die, a narrow spine and two chain
+ports away from their partitions. It is part of ``make checks-faults``.
+
+15.2 Other checks
+-----------------
+
+The other own checks run on W's levels as on revision B's (section 14),
+with W's constraints: scan shift, reset, flat timing with W's partition
+budgets in all four instances, the clock check with the gated SRAM items,
+cell shares, the top grid share and the port buffers. W's sources and bench
+are revision B's, so the revision checks (section 14.2) are not run again
+for W. The flat-timing fault runs use W's own budget patches
+(``tests/cases/flat_budget_fault_wide.patch`` and
+``flat_budget_unset_wide.patch``).

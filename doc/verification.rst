@@ -811,3 +811,24 @@ function, so the bench cannot catch it; the power goal counts it.
 
 The bench on revision B's sources was run in the event simulator and by the
 sign-off command; ``make bench`` in the second simulator was not run on it.
+
+12 Derivative W
+===============
+
+Derivative W is revision B laid out again, from the same sources, patches
+and netlist (specification 14), so it is judged by revision B's bench: the
+locked bench with release 1.1's and release 1.3's bench patches, whose
+twelve runs are those of ``opn_pair_1200_lp`` and ``opn_top_1200_lp``
+(section 11.1). The sign-off runs of ``opn_pair_wide`` and
+``opn_top_wide`` in ``make signoff`` run that bench, the gate-level runs on
+W's own netlists, coverage and mutants, and equivalence of W's netlists
+with the RTL.
+
+CI runs the lock and design checks of both of W's configurations and W's
+partition through placement with its floorplan rules and early run, but
+not W's bench, mutants or coverage. W's bench would repeat revision B's on
+the same sources, which CI runs in its revision job, and CI's mutants and
+coverage run on release 1.1's top as before. The sign-off runs of ``make
+signoff`` run all three on W's sources and netlists. The revision checks of section
+11 (``clear_sweep`` and the SRAM gate mutants) are not run again for W for
+the same reason.
