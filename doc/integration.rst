@@ -19,7 +19,11 @@ station, the sequencer and the control ring, with four placed copies of the
 hardened partition ``opn_pair``. Each partition serves one lane pair and holds
 four 64 x 64 SRAM banks (``fakeregfile_64x64``).
 
-The current release is 1.2, which offers the block in two speed grades.
+The current release is 1.5. It offers the block at 1.12 GHz, in the
+1.20 GHz grade with revision B's power recovery (section 11.10), and as
+derivative W, revision B in a 324 um by 108 um outline for a row of a wider
+lane pitch and a lower row height (section 11.11). The rest of this section
+gives the base of the two speed grades as release 1.2 built it.
 At 1.12 GHz it is release 1.1: release 1.0 with the credit guard of section
 7.3 added to the top as an ECO (*eupheme-opn release 1.1: credit guard*).
 Release 1.1's run r30 built both levels and the ECO from a clean checkout of
@@ -41,8 +45,8 @@ partition is signed off (``SIGNOFF PASS opn_pair_1200``), and its top is OPEN
 on the same two items as the 1.12 GHz top (section 11.8). Sections 2 to 10
 describe the 1.12 GHz grade. They hold for the 1.20 GHz grade wherever
 section 11 gives nothing of its own.
-The releases up to 1.2 are described in section 12, and the weak points of
-release 1.2 are listed in section 13.
+The releases are described in section 12, and the weak points of the
+current release are listed in section 13.
 
 2 Outline
 =========
@@ -1270,16 +1274,17 @@ partition's straps run over its core height, as in revision B, and the two
 pairs over the SRAM columns are the partition's own (*eupheme-opn
 specification*, section 14.4).
 
-.. table:: Supply pins of derivative W (run r38)
+.. table:: Supply pins of derivative W (run r39)
 
    ========  =====  ==============================================================
    Level     Layer  Shapes
    ========  =====  ==============================================================
    opn_top   M9     16 vertical straps for each rail, 1.6 um wide at a 21.0 um
                     pitch, from y = 2.151 um to 105.849 um (``VSS``) and
-                    106.160 um (``VDD``). The first ``VSS`` strap is at
-                    x = 1.100 um, and each ``VDD`` strap 3.6 um east of a
-                    ``VSS`` strap.
+                    106.160 um (``VDD``). The first ``VSS`` strap spans
+                    x = 1.900 to 3.500 um, each ``VDD`` strap stands 3.6 um
+                    east of a ``VSS`` strap, and the last ``VDD`` strap ends
+                    1.9 um from the die's east edge.
    opn_pair  M5     16 vertical straps for each rail, 0.12 um wide: 14 at a
                     4.32 um pitch, with ``VSS`` from x = 1.656 um and ``VDD``
                     0.576 um east of each, and one pair over the middle of
@@ -1500,12 +1505,15 @@ Release 1.5 adds the following to release 1.4:
 Releases 1.0 to 1.4 build as before. The files that they read and that W
 changed (the Makefile, the make includes, the scan stitch, the spare stage
 and the floorplan check) take W's steps only under W's settings, and the
-release run rebuilds their layouts to compare them byte for byte.
+release run r39 rebuilt their layouts byte-equal to r37's (49 of 49 files,
+GDS but for time stamps). In r39 W's partition passed sign-off
+(``SIGNOFF PASS opn_pair_wide``) and its top was open on the two tool rows
+alone, with every own check passing on it.
 
 13 Weak points
 ==============
 
-The open rows and the weak points of releases 1.2 to 1.4 are given in the
+The open rows and the weak points of releases 1.2 to 1.5 are given in the
 table below, each with the run that measured it. The open rows are those of
 sections 9.2 and 11.8, where the sign-off command stops at a partition's
 pins and a check of the project's stands in.
@@ -1562,7 +1570,10 @@ pins and a check of the project's stands in.
                                                flow's extraction (17.7 ps in r34).
    Six spare flip-flops of the spine stand     They hang on a leaf net up to 72.6 um away, since no register
    far from any clocked logic                  clocked by ``clk`` stands within 34 um of them (r36); a change
-                                               there needs logic that does not exist nearby.
+                                               there needs logic that does not exist nearby. Revision B keeps
+                                               them. In W the flip-flops of the grid clusters without such a
+                                               register within 15 um stand beside the nearest one, and the
+                                               clusters' gates stay on the grid.
    No logic measure in revision B              Gating the lane converters raised the partition's power (r36), so
                                                the logic's power is that of the grade.
    Release bars of release 1.4                 Run in r37 for revision B's two configurations: the partition
@@ -1570,6 +1581,24 @@ pins and a check of the project's stands in.
                                                passed). The other five were not run again, since their layouts
                                                are byte-equal to r34's, whose bars (r32, r34) gave the same
                                                verdicts.
+   W's partition hold buffers near their       Repairing hold to 11 ps takes 9.2% of the partition's functional
+   limit                                       cell area against the 10% share (8.8% in revision B), for
+                                               +5.0 ps of sign-off hold and +5.0 ps flat (r39); at 8 ps the share
+                                               was 8.4% and the hold +3.5 ps (r38).
+   W's inner staging band near its density     The staging band beside the inner SRAM column holds 64.2% against
+   limit                                       the floorplan check's 65% (r39), and the outer band 40.1%.
+   W's top share of the drop above revision    The M8 feeds keep revision B's pattern over partitions 15 um lower
+   B's                                         and 8 um wider: the top's share reads 0.950% on ``VDD`` against
+                                               0.716% (r39), within 1.5%. The tool row reads 2.71% at
+                                               ``u_pair_b``'s centre node.
+   W's floorplan rules are coarse in places    The scan pins must stand in the east quarter of their edge, not at
+                                               a given track, and the top's chain ports over their partition's
+                                               spine-side quarter, not exactly over their pins. The crowding
+                                               fault runs move cells without legalizing them.
+   W's bench runs only in ``make signoff``     CI runs W's lock and design checks, its placement, floorplan rules
+                                               and early run, but not its bench, mutants or coverage, which
+                                               repeat revision B's on the same sources (*eupheme-opn
+                                               verification*, section 12).
    Release 1.1's RTL checks arm on the first   Its gate-level runs passed with the seeds that the sign-off command
    sample of reset                             drew, but another random power-up state can stop them, as it
                                                stopped the 1.20 GHz grade's before ``grade/assertion_arming.patch``.

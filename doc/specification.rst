@@ -1460,7 +1460,7 @@ A's exchange wires cross B on M6. The pattern was therefore checked against
 the crossing's track count on the routed top (``runs/crossing_tracks.py``),
 as given in the table below.
 
-.. table:: M6 tracks over the inner partitions (run r38)
+.. table:: M6 tracks over the inner partitions (run r39)
 
    ====================================  ============  ===================
    Figure                                ``u_pair_b``  ``u_pair_b_mirror``
@@ -1468,7 +1468,7 @@ as given in the table below.
    M6 tracks over the partition          1,620         1,620
    Under the 57 rows of via stacks       503           503
    Free                                  1,117         1,117
-   Exchange wires crossing on M6         432 (39%)     413 (37%)
+   Exchange wires crossing on M6         425 (38%)     415 (37%)
    ====================================  ============  ===================
 
 The remaining exchange wires of A and A' pass above and below B and B' on
@@ -1476,7 +1476,12 @@ M2 and M4, and the top routed globally without overflow (section 14.3).
 The drop of the feed pattern is checked by the sign-off drop check of each
 level, and at the top by ``make top-grid-share``, which draws each
 partition's current at its own M5 straps. The limits are those of section
-9.2, 0.5% in the partition and 1.5% for the top.
+9.2, 0.5% in the partition and 1.5% for the top. In run r39 the
+partition read 0.284% and the top's share 0.950% on ``VDD`` and 0.754% on
+``VSS`` at the worst instance, 1.214% and 1.038% with the partition's own
+drop, against 0.716% and 0.675% for revision B's top. Revision B's count
+on its own top (r37) gives 1,282 free tracks and 666 and 740 crossing
+wires, so W's feed pattern needs no gap over B.
 
 14.5 Clock tree
 ---------------
@@ -1562,28 +1567,32 @@ shortens their top wires (section 14.3).
 W is closed by the grade's flow with revision B's settings and W's own
 steps, in this order: the global-route trials of both levels (sections 14.2
 and 14.3), the floorplan, the clock trees with the fixes of section 14.5,
-and routing. The figures of the development runs are given in the table
-below. The partition's figures are those of the split arrangement's trial,
-and the top's those of its flow's final stage.
+routing, and the sign-off runs. The partition repairs hold to 11 ps in the
+flow, against the grade's 8 ps, since at 8 ps its sign-off run kept
++3.5 ps of hold (run r38). The figures of the release run are given in the
+table below.
 
-.. table:: Development figures of derivative W (run r38)
+.. table:: Closure of derivative W (run r39)
 
    ===========================================  =============================
    Figure                                       Value
    ===========================================  =============================
-   Partition setup and hold after routing       +3.6 ps, +1.2 ps
-   Partition hold buffers                       7.6% of the cell area
-   Top setup and hold (SS, FF)                  +50.4 ps, +3.8 ps
-   Top hold cells                               2.1% of the cell area
-   Partition clock pins after ``clk`` (SS)      138.7 ps, 3.9 ps apart
-   Spine skew (SS)                              18.3 ps
+   Partition setup and hold (SS, FF)            +10.7 ps, +5.0 ps
+   Top setup and hold (SS, FF)                  +41.5 ps, +6.6 ps
+   Flat setup and hold, all four instances      +39.6 ps, +5.0 ps
+   Partition registers' spread (SS)             18.0 ps (revision B 26.4 ps)
+   Skew over both levels (SS, FF)               37.8 ps, 28.2 ps
+   Partition clock pins apart (SS, FF)          2.8 ps, 5.3 ps
+   Hold buffers, partition and top              9.2%, 1.7% of the cell area
+   SLVT, partition and top                      11.8%, 0.1% of the cells
+   Power, partition and top                     32.23 mW, 138.80 mW
    ===========================================  =============================
 
-The partition's hold margin is thin, and the sign-off runs judge it at all
-three corners. Both levels are signed off as ``opn_pair_wide`` and
-``opn_top_wide``, and flat timing, the clock check, the cell shares, the
-top's grid share, the port buffers and the floorplan and scan rules of
-section 14.1 run on them as on revision B.
+Both levels are signed off as ``opn_pair_wide`` and ``opn_top_wide``: the
+partition passes, and the top is open on the two tool rows of revision B's
+top alone. Flat timing, the clock check, the cell shares, the top's grid
+share, the port buffers and the floorplan and scan rules of section 14.1
+pass on them.
 
 15 Verification
 ===============
