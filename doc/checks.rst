@@ -989,3 +989,17 @@ are revision B's, so the revision checks (section 14.2) are not run again
 for W. The flat-timing fault runs use W's own budget patches
 (``tests/cases/flat_budget_fault_wide.patch`` and
 ``flat_budget_unset_wide.patch``).
+
+15.3 Results of the release 1.5 run
+-----------------------------------
+
+In r39 every own check passed on the five tops. On W's top: scan shift 28
+and 118 passed, reset 11, flat timing 400 (setup +39.6 ps at SS, hold
++5.0 ps at FF), clocks 48 (with the gated SRAM items), cell shares 4, top
+grid share 22, port buffers 11, and the floorplan and scan rules 29 and 25
+with W's own items. ``make checks-faults`` passed 13 of 13 fault runs on W,
+with ``check-fault-floorplan-wide`` among them.
+
+W's floorplan check failed once on its first partition, with two grid
+points of the spare clusters on the inner SRAMs (``spare count 310 in 31
+clusters, at least 324``, run r38), before W's settings added two clusters.

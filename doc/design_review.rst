@@ -470,9 +470,12 @@ their fixes and covers.
    ===  ==========================================  ==========  ==============================================  ==================================
 
 The results of the covers in the development runs (run r38) are given in
-the table below. The sign-off runs of ``opn_pair_wide`` and ``opn_top_wide``
-and the rebuilds of the earlier releases belong to the release run r39 and
-are given in its run record.
+the table below. In the release run r39 ``opn_pair_wide`` passed sign-off,
+its routing, timing and drop checks among them, and ``opn_top_wide`` was
+open on the two tool rows alone; flat timing met every partition budget in
+all four instances at SS and FF; the floorplan check passed on both levels
+with W's own rules, each of which failed on its bad copy in ``make
+checks-faults``; and releases 1.0 to 1.4 were rebuilt byte-equal.
 
 .. table:: Covers of the review of derivative W (run r38)
 

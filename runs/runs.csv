@@ -87,3 +87,20 @@ r37_top_1200_lp_signoff,2026-12-21,895da78,opn_top_1200_lp,signoff,33.9,,6.0,0,0
 r37_flat_timing_1200_lp,2026-12-21,895da78,both,final,37.4,0.0,5.4,0,0,,
 r37_flat_timing_1200,2026-12-21,895da78,both,final,40.6,0.0,3.9,0,0,,
 r37_flat_timing_1120,2026-12-21,895da78,both,final,50.5,0.0,3.7,0,0,,
+r38_pair_wide_band_grt,2026-12-22,1550a61,opn_pair_wide,grt,,,,9,,,
+r38_pair_wide_staggered_grt,2026-12-22,1550a61,opn_pair_wide,grt,,,,82,,,
+r38_pair_wide_split_route,2026-12-22,1550a61,opn_pair_wide,route,3.6,0.0,1.2,0,0,2981.3,21926
+r38_top_wide_scan_south_cts,2026-12-22,1550a61,opn_top_wide,cts,-48.1,-1028.5,-0.5,1,,2299.5,14702
+r38_pair_wide_hold8_signoff,2026-12-22,1550a61,opn_pair_wide,signoff,20.5,,3.5,0,0,2997.5,22382
+r38_top_wide_hold8_signoff,2026-12-22,1550a61,opn_top_wide,signoff,47.0,,6.3,0,0,2445.1,15144
+r38_flat_timing_wide_hold8,2026-12-22,1550a61,both,final,35.3,0.0,4.2,0,0,,
+r39_pair_signoff,2026-12-22,ccd06dd,opn_pair,signoff,19.1,,4.5,0,0,2869.7,20989
+r39_eco_signoff,2026-12-22,ccd06dd,opn_top_eco,signoff,50.5,,7.1,0,0,2291.4,14646
+r39_pair_1200_signoff,2026-12-22,ccd06dd,opn_pair_1200,signoff,20.6,,4.8,0,0,2949.2,21912
+r39_top_1200_signoff,2026-12-22,ccd06dd,opn_top_1200,signoff,36.0,,3.9,0,0,2439.3,15602
+r39_eco_1200_signoff,2026-12-22,ccd06dd,opn_top_1200_eco,signoff,38.0,,3.9,0,0,2439.3,15602
+r39_pair_1200_lp_signoff,2026-12-22,ccd06dd,opn_pair_1200_lp,signoff,4.5,,6.8,0,0,2999.0,22191
+r39_top_1200_lp_signoff,2026-12-22,ccd06dd,opn_top_1200_lp,signoff,33.9,,6.0,0,0,2476.7,15670
+r39_pair_wide_signoff,2026-12-22,ccd06dd,opn_pair_wide,signoff,10.7,,5.0,0,0,3016.1,22617
+r39_top_wide_signoff,2026-12-22,ccd06dd,opn_top_wide,signoff,41.5,,6.6,0,0,2432.6,15037
+r39_flat_timing_wide,2026-12-22,ccd06dd,both,final,39.6,0.0,5.0,0,0,,

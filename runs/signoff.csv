@@ -44,6 +44,21 @@ opn_pair_1200_lp,setup_slack_ns,0.004465
 opn_pair_1200_lp,synth_cells,16177
 opn_pair_1200_lp,timed_endpoints,14828
 opn_pair_1200_lp,wire_length_um,172938
+opn_pair_wide,bench_cycles,2537
+opn_pair_wide,bench_latency_cycles,13
+opn_pair_wide,bench_widen_group_cycles,8
+opn_pair_wide,cell_area_um2,3016.12
+opn_pair_wide,core_area_um2,5920.65
+opn_pair_wide,die_area_um2,6136.2
+opn_pair_wide,excepted_endpoints,0
+opn_pair_wide,exceptions,4
+opn_pair_wide,hold_slack_ns,0.005012
+opn_pair_wide,period_ns,0.833
+opn_pair_wide,power_mw,32.2273
+opn_pair_wide,setup_slack_ns,0.010745
+opn_pair_wide,synth_cells,16177
+opn_pair_wide,timed_endpoints,14828
+opn_pair_wide,wire_length_um,166427
 opn_top,bench_cycles,2529
 opn_top,bench_latency_cycles,13
 opn_top,bench_widen_group_cycles,8
@@ -124,3 +139,19 @@ opn_top_eco,setup_slack_ns,0.050497
 opn_top_eco,synth_cells,9240
 opn_top_eco,timed_endpoints,19310
 opn_top_eco,wire_length_um,238111
+opn_top_wide,bench_cycles,2537
+opn_top_wide,bench_latency_cycles,13
+opn_top_wide,bench_widen_group_cycles,8
+opn_top_wide,cell_area_um2,2432.59
+opn_top_wide,core_area_um2,20989.6
+opn_top_wide,die_area_um2,34992
+opn_top_wide,excepted_endpoints,1280
+opn_top_wide,exceptions,32
+opn_top_wide,hold_slack_ns,0.006608
+opn_top_wide,max_delays_ns,10.833
+opn_top_wide,period_ns,0.833
+opn_top_wide,power_mw,138.798
+opn_top_wide,setup_slack_ns,0.041483
+opn_top_wide,synth_cells,9271
+opn_top_wide,timed_endpoints,19362
+opn_top_wide,wire_length_um,268034
