@@ -1573,7 +1573,8 @@ pins and a check of the project's stands in.
                                                there needs logic that does not exist nearby. Revision B keeps
                                                them. In W the flip-flops of the grid clusters without such a
                                                register within 15 um stand beside the nearest one, and the
-                                               clusters' gates stay on the grid.
+                                               clusters' gates stay on the grid; W's spare flip-flops hang at
+                                               most 35.6 um from their leaf buffer, against 59.1 um (r39).
    No logic measure in revision B              Gating the lane converters raised the partition's power (r36), so
                                                the logic's power is that of the grade.
    Release bars of release 1.4                 Run in r37 for revision B's two configurations: the partition
@@ -1595,6 +1596,8 @@ pins and a check of the project's stands in.
                                                a given track, and the top's chain ports over their partition's
                                                spine-side quarter, not exactly over their pins. The crowding
                                                fault runs move cells without legalizing them.
+   CI over its 20-minute aim                   With W's job in its first step CI took 1,259 s on a quiet machine,
+                                               59 s over the aim (r39); release 1.4's took 1,200 s.
    W's bench runs only in ``make signoff``     CI runs W's lock and design checks, its placement, floorplan rules
                                                and early run, but not its bench, mutants or coverage, which
                                                repeat revision B's on the same sources (*eupheme-opn
