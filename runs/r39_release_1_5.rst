@@ -172,14 +172,14 @@ ccd06dd) with an empty HOME, on the quiet machine after the bars:
    == eco-mutants-coverage passed in 507 s
    == pair-place passed in 51 s
    == pair-check passed in 2 s
-   == pair-eqcheck passed in 10 s
    == pair-early passed in 84 s
    == top-synth passed in 17 s
    == top-early passed in 49 s
    8 passed, 0 failed
    ci exit 0 after 1259 s
 
-That is 59 s over the 20-minute aim. The first step's longest job is still
+The equivalence step, left out above, passed in 10 s. That is 59 s over
+the 20-minute aim. The first step's longest job is still
 revision B's bench, which ended 536 s after the step began; W's job ended
 after about 240 s, and its placement and early run took cores from the
 benches beside it (469 s for the step in release 1.4). The mutant and
