@@ -1125,6 +1125,29 @@ module opn_tb;
     reset_case_end(1'b0);
   endtask
 
+  // STATUS read in back-to-back frames while rst_n falls, the fall moved
+  // over the ring period in core cycles. A read that shows CORE_READY clear
+  // must show CONFIG_BUSY set.
+  task automatic status_at_reset_case(input int delay);
+    logic [7:0] values [STATUS_BURST];
+
+    fork
+      u_ring.read_burst(RING_STATUS, 0, values);
+      begin
+        u_ring.wait_ring_cycles(3);
+        u_core.wait_cycles(delay);
+        u_core.core_reset(30);
+      end
+    join
+    foreach (values[index]) begin
+      if (values[index][STATUS_CORE_READY] !== 1'b1 && values[index][STATUS_CONFIG_BUSY] !== 1'b1) begin
+        fail($sformatf("STATUS %h with rst_n falling %0d core cycles into a burst: CORE_READY and CONFIG_BUSY clear",
+                       values[index], delay));
+      end
+    end
+    reset_case_end(1'b0);
+  endtask
+
   task automatic run_core_reset();
     u_core.edge_values = 1'b1;
     u_core.fill_registers();
@@ -1148,6 +1171,9 @@ module opn_tb;
     end
     for (int delay = 0; delay < 6; delay++) begin
       reset_across_write_case(delay);
+    end
+    for (int delay = 0; delay < 12; delay++) begin
+      status_at_reset_case(delay);
     end
   endtask
 

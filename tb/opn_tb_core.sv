@@ -861,7 +861,7 @@ module opn_tb_core (
     end
     beat_valid = fma_valid === 4'hF;
     busy_history[cycle % HISTORY] = beat_valid;
-    if (!beat_valid && (settled || cycle - reset_low_cycle > RESET_SETTLE)
+    if (!beat_valid
         && (fma_a_data !== '0 || fma_b_data !== '0)) begin
       fail("FMA data not zero without fma_valid");
     end
