@@ -66,9 +66,44 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 # Sources
 # --------------------------------------------------------------------------
 
-# Every level reads all of rtl/, the package first. A change to the spine
-# resynthesizes the partition, but its netlist and so its layout stay.
-RTL := rtl/opn_pkg.sv $(filter-out rtl/opn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# rtl/, tb/, model/ and sim/ hold release 1.0. Every configuration reads a
+# copy of them with the patches of its releases applied: at 1.12 GHz the
+# core reset fix of release 1.7 (reset_fix/rtl.patch), and the grade's
+# own list in grade/grade.mk. Every level reads all of the RTL, the
+# package first. A change to the spine resynthesizes the partition, but its
+# netlist and so its layout stay.
+GRADE_SRC     := $(BUILD)/src$(GRADE_SUFFIX)
+GRADE_PATCHES := reset_fix/rtl.patch
+GRADE_COPIED  := rtl tb model sim
+
+RTL := $(GRADE_SRC)/rtl/opn_pkg.sv \
+  $(addprefix $(GRADE_SRC)/,$(filter-out rtl/opn_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+RTL_READY := $(GRADE_SRC)/applied
+
+# Own checks and the bench on the patched copy
+XCHECK_RTL_DIR = $(GRADE_SRC)/rtl
+
+.PHONY: sources
+sources: $(RTL_READY)
+
+GRADE_SOURCE_FILES = $(GRADE_PATCHES) $(sort $(shell find $(GRADE_COPIED) -type f))
+
+$(GRADE_SRC).sum: FORCE
+	$(call update_sum,$@,$(GRADE_SOURCE_FILES))
+
+$(RTL_READY): $(GRADE_SRC).sum
+	@rm -rf $(GRADE_SRC)
+	@mkdir -p $(GRADE_SRC)
+	@cp -r $(GRADE_COPIED) $(GRADE_SRC)/
+	@for patch in $(GRADE_PATCHES); do \
+	  echo "patch: $$patch"; \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch \
+	    > $(GRADE_SRC).patch.log 2>&1 || { cat $(GRADE_SRC).patch.log; exit 1; }; \
+	done
+	@if find $(GRADE_SRC) -name '*.rej' | grep -q .; then echo "rejected hunks in $(GRADE_SRC)"; exit 1; fi
+	@touch $@
+
+$(RTL): $(RTL_READY) ;
 
 PAIR_SDC ?= constraints/$(PAIR_NAME).func.sdc
 TOP_SDC  ?= constraints/$(TOP_NAME).func.sdc

@@ -1,26 +1,26 @@
 {
   "top": "opn_pair",
   "files": [
-    "rtl/opn_pkg.sv",
-    "rtl/opn_clock_gate.sv",
-    "rtl/opn_sram_bank.sv",
-    "rtl/opn_intake.sv",
-    "rtl/opn_exchange.sv",
-    "rtl/opn_staging.sv",
-    "rtl/opn_read_queue.sv",
-    "rtl/opn_bank_sched.sv",
-    "rtl/opn_read_select.sv",
-    "rtl/opn_conv_lzc.sv",
-    "rtl/opn_conv_fp_align.sv",
-    "rtl/opn_conv_fp_round.sv",
-    "rtl/opn_conv_fp_result.sv",
-    "rtl/opn_int_widen.sv",
-    "rtl/opn_fp_widen.sv",
-    "rtl/opn_int_narrow.sv",
-    "rtl/opn_fp_narrow.sv",
-    "rtl/opn_lane_convert.sv",
-    "rtl/opn_output.sv",
-    "rtl/opn_pair.sv"
+    "build/src/rtl/opn_pkg.sv",
+    "build/src/rtl/opn_clock_gate.sv",
+    "build/src/rtl/opn_sram_bank.sv",
+    "build/src/rtl/opn_intake.sv",
+    "build/src/rtl/opn_exchange.sv",
+    "build/src/rtl/opn_staging.sv",
+    "build/src/rtl/opn_read_queue.sv",
+    "build/src/rtl/opn_bank_sched.sv",
+    "build/src/rtl/opn_read_select.sv",
+    "build/src/rtl/opn_conv_lzc.sv",
+    "build/src/rtl/opn_conv_fp_align.sv",
+    "build/src/rtl/opn_conv_fp_round.sv",
+    "build/src/rtl/opn_conv_fp_result.sv",
+    "build/src/rtl/opn_int_widen.sv",
+    "build/src/rtl/opn_fp_widen.sv",
+    "build/src/rtl/opn_int_narrow.sv",
+    "build/src/rtl/opn_fp_narrow.sv",
+    "build/src/rtl/opn_lane_convert.sv",
+    "build/src/rtl/opn_output.sv",
+    "build/src/rtl/opn_pair.sv"
   ],
   "inc": [],
   "clocks": [
@@ -39,28 +39,28 @@
     "top": "opn_tb",
     "instance": "dut.u_pair_a",
     "files": [
-      "rtl/opn_sync2.sv",
-      "rtl/opn_reset_bypass.sv",
-      "rtl/opn_reset_ctrl.sv",
-      "rtl/opn_ring_station.sv",
-      "rtl/opn_ring_config.sv",
-      "rtl/opn_ring_snapshot.sv",
-      "rtl/opn_conflict_counters.sv",
-      "rtl/opn_ring.sv",
-      "rtl/opn_seq_decode.sv",
-      "rtl/opn_seq_classify.sv",
-      "rtl/opn_seq_accept.sv",
-      "rtl/opn_seq_beats.sv",
-      "rtl/opn_seq_credits.sv",
-      "rtl/opn_seq_scoreboard.sv",
-      "rtl/opn_seq_balance.sv",
-      "rtl/opn_sequencer.sv",
-      "rtl/opn_shuffle.sv",
-      "rtl/opn_top.sv",
-      "model/opn_model_pkg.sv",
-      "tb/opn_tb_core.sv",
-      "tb/opn_tb_ring.sv",
-      "tb/opn_tb.sv"
+      "build/src/rtl/opn_sync2.sv",
+      "build/src/rtl/opn_reset_bypass.sv",
+      "build/src/rtl/opn_reset_ctrl.sv",
+      "build/src/rtl/opn_ring_station.sv",
+      "build/src/rtl/opn_ring_config.sv",
+      "build/src/rtl/opn_ring_snapshot.sv",
+      "build/src/rtl/opn_conflict_counters.sv",
+      "build/src/rtl/opn_ring.sv",
+      "build/src/rtl/opn_seq_decode.sv",
+      "build/src/rtl/opn_seq_classify.sv",
+      "build/src/rtl/opn_seq_accept.sv",
+      "build/src/rtl/opn_seq_beats.sv",
+      "build/src/rtl/opn_seq_credits.sv",
+      "build/src/rtl/opn_seq_scoreboard.sv",
+      "build/src/rtl/opn_seq_balance.sv",
+      "build/src/rtl/opn_sequencer.sv",
+      "build/src/rtl/opn_shuffle.sv",
+      "build/src/rtl/opn_top.sv",
+      "build/src/model/opn_model_pkg.sv",
+      "build/src/tb/opn_tb_core.sv",
+      "build/src/tb/opn_tb_ring.sv",
+      "build/src/tb/opn_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -79,7 +79,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/opn_model_pkg.sv",
+  "model": "build/src/model/opn_model_pkg.sv",
   "macros": [
     "fakeregfile_64x64"
   ],

@@ -5,8 +5,10 @@
 ECO     := $(BUILD)/opn_top_eco
 ECO_SRC := $(ECO)/src
 
-# The frozen sources stay as they are: the patches apply to a copy.
-ECO_PATCHES := eco/rtl.patch eco/constraints.patch eco/bench.patch
+# The frozen sources stay as they are: the patches apply to a copy, the
+# core reset fix of release 1.7 first, as on the top that the ECO starts
+# from.
+ECO_PATCHES := reset_fix/rtl.patch eco/rtl.patch eco/constraints.patch eco/bench.patch
 ECO_COPIED  := rtl tb model sim constraints
 
 ECO_RTL := $(ECO_SRC)/rtl/opn_pkg.sv \

@@ -2,44 +2,16 @@
 # grade.mk: sources and settings of the 1.20 GHz speed grade
 # ==========================================================================
 
-# The grade is release 1.1's function: the sources are a copy of rtl/, tb/,
-# model/ and sim/ with the credit guard and its bench run patched in, and
-# with the grade's own RTL patches after them.
-GRADE_SRC     := $(BUILD)/src$(GRADE_SUFFIX)
+# The grade is release 1.1's function: its copy of rtl/, tb/, model/ and
+# sim/ (Makefile) takes the credit guard and its bench run, and the
+# grade's own RTL patches after them. It has no core reset fix.
 GRADE_PATCHES := eco/rtl.patch eco/bench.patch $(sort $(wildcard grade/*.patch))
-GRADE_COPIED  := rtl tb model sim
-
-RTL := $(GRADE_SRC)/rtl/opn_pkg.sv \
-  $(addprefix $(GRADE_SRC)/,$(filter-out rtl/opn_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-RTL_READY := $(GRADE_SRC)/applied
 
 # Layout scripts read flow/LEVEL_GRADE.tcl after the level's own settings.
 GRADE_ENV := FLOW_GRADE=$(GRADE)
 
-# Own checks on the grade's sources
-XCHECK_RTL_DIR = $(GRADE_SRC)/rtl
-
 .PHONY: grade-sources
 grade-sources: $(RTL_READY)
-
-GRADE_SOURCE_FILES = $(GRADE_PATCHES) $(sort $(shell find $(GRADE_COPIED) -type f))
-
-$(GRADE_SRC).sum: FORCE
-	$(call update_sum,$@,$(GRADE_SOURCE_FILES))
-
-$(RTL_READY): $(GRADE_SRC).sum
-	@rm -rf $(GRADE_SRC)
-	@mkdir -p $(GRADE_SRC)
-	@cp -r $(GRADE_COPIED) $(GRADE_SRC)/
-	@for patch in $(GRADE_PATCHES); do \
-	  echo "patch: $$patch"; \
-	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch \
-	    > $(GRADE_SRC).patch.log 2>&1 || { cat $(GRADE_SRC).patch.log; exit 1; }; \
-	done
-	@if find $(GRADE_SRC) -name '*.rej' | grep -q .; then echo "rejected hunks in $(GRADE_SRC)"; exit 1; fi
-	@touch $@
-
-$(RTL): $(RTL_READY) ;
 
 # --------------------------------------------------------------------------
 # Own checks
