@@ -23,9 +23,16 @@ PYTHON        ?= python3
 POPPY_FLAGS     := --timescale 1ns/1ps --threads 1
 VERILATOR_FLAGS := --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_THREADS)
 
-.PHONY: bench bench-sim bench-verilator model-vectors model-check
+.PHONY: bench bench-copy bench-sim bench-verilator model-vectors model-check
 
-bench: model-check bench-sim bench-verilator
+# From the project's root, the whole bench runs on the configuration's
+# patched copy of the sources, in its own folder.
+bench: $(RTL_READY)
+	@$(MAKE) --no-print-directory -f $(CURDIR)/tools/bench.mk -C $(GRADE_SRC) bench-copy \
+	  BENCH_BUILD=$(abspath $(BUILD))/bench$(GRADE_SUFFIX) BENCH_PERIOD=$(BENCH_PERIOD) \
+	  MODEL_VECTORS=$(CURDIR)/$(MODEL_VECTORS)
+
+bench-copy: model-check bench-sim bench-verilator
 
 # --------------------------------------------------------------------------
 # Model check

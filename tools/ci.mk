@@ -4,7 +4,7 @@
 
 # Jobs of the first step, side by side
 CI_JOBS := pair-bench eco-bench grade-bench grade-early eco13-bench revision-bench revision-early \
-  wide-early rf128-early
+  wide-early rf128-bench rf128-early
 
 CI_STEPS := benches-grade eco-mutants-coverage pair-place pair-check \
   pair-eqcheck pair-early top-synth top-early
@@ -38,6 +38,7 @@ ci:
 # the 1.20 GHz grade's checks and release 1.3's change. The jobs run side
 # by side, and each keeps its own log.
 ci-benches-grade:
+	@$(MAKE) --no-print-directory sources
 	@$(MAKE) --no-print-directory eco-sources
 	@$(MAKE) --no-print-directory GRADE=1200 grade-sources
 	@$(MAKE) --no-print-directory GRADE=1200 eco13-sources
@@ -114,15 +115,21 @@ ci-wide-early:
 	exit $$status
 
 # Derivative R: lock and design at both levels and the bench on R's own
-# sources, whose SRAM wrapper differs from revision B's; the partition
-# through placement with its floorplan rules, the tie cells on the SRAMs'
-# unused address bit and its early run. R's mutants and coverage run in
-# its sign-off run under make signoff.
-ci-rf128-early:
+# sources, whose SRAM wrapper and core reset fix differ from revision B's,
+# in one job; the partition through placement with its floorplan rules,
+# the tie cells on the SRAMs' unused address bit and its early run in
+# another. R's mutants and coverage run in its sign-off run under make
+# signoff.
+ci-rf128-bench:
 	$(MAKE) --no-print-directory GRADE=rf128 grade-sources
 	@status=0; \
 	signoff run signoff/opn_pair_rf128.toml --only lock,design --out $(BUILD)/signoff/opn_pair_rf128.design || status=1; \
 	signoff run signoff/opn_top_rf128.toml --only lock,design,bench --out $(BUILD)/signoff/opn_top_rf128.bench || status=1; \
+	exit $$status
+
+ci-rf128-early:
+	$(MAKE) --no-print-directory GRADE=rf128 grade-sources
+	@status=0; \
 	$(MAKE) --no-print-directory GRADE=rf128 pair-place || status=1; \
 	$(MAKE) --no-print-directory GRADE=rf128 pair-check || status=1; \
 	$(MAKE) --no-print-directory GRADE=rf128 check-tie-cells || status=1; \
