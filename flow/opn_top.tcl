@@ -754,11 +754,12 @@ set hold_delay_cells {HB*xp67_ASAP7_75t_*}
 
 set route_adjustment   0.25
 
-# The wires to A and A' cross B and B' on M6 and M7 alone, and the via
-# stacks from the M8 mesh to the M5 straps take tracks from both under
-# every M8 strap, so these two layers keep more of their capacity.
+# The wires to A and A' cross B and B' on M6 and M7 alone, with vias at
+# their ends only, so these two layers keep no global-route reserve. With
+# a tenth kept, the repeated exchange wires to A' ran a track over it at
+# the north end of B' and along the spine's east edge.
 set crossing_layers     M6-M7
-set crossing_adjustment 0.10
+set crossing_adjustment 0.0
 
 # A gap between two cells of one threshold flavour takes that flavour's
 # filler.
