@@ -505,8 +505,9 @@ accepted. The FMA rows must therefore take up to 27 outstanding beats. With
 fewer credits in circulation, down to 8, every operation completes at a lower
 rate. The 27 credits sustain back-to-back widening operations with a return
 delay R of 2 cycles (O + R + 21 credits in general). Credits returned during a
-core reset are ignored, and so are those in the two cycles after ``rst_n``
-rises, while the reset passes the core's synchronizer.
+core reset are ignored, and so are those just after ``rst_n`` rises, while the
+reset passes the core's synchronizer (*eupheme-opn specification*, section
+5.4).
 
 From release 1.1 the count never exceeds 27. A credit that finds the count at
 27 has no reservation to return to: it is dropped, releases no pending write,

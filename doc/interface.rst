@@ -97,18 +97,24 @@ always its data byte, whatever its bit 7.
    [7]    start           1 for a command byte
    [6]    write           1 for a write, 0 for a read
    [5]    done            set by the station that owns the address
-   [4]    not_ready       set with done where the access could not be carried out
+   [4]    not_ready       set with done for a ``SNAPSHOT`` or ``SNAPSHOT_CLEAR``
+                          write that is refused. A refused ``BANK_MAP`` write is
+                          answered with done and not_ready clear, and sets
+                          ``MAP_REFUSED``.
    [3:0]  address         register address
    =====  ==============  ==========================================================
 
 A station answers a frame whose done bit is clear and whose address it owns.
-For a read it replaces the data byte with the register value; for a write it
-takes the data byte and passes it on unchanged. Frames with done set, and
-frames for addresses that no station owns, pass unchanged. A write to a
-read-only register is answered with done and has no effect, and a read of
-``SNAPSHOT`` returns zero. A ``SNAPSHOT`` write while a snapshot is in flight
-is answered with not_ready and ignored; one while the core is in reset is
-answered with not_ready and sets ``SNAP_FAILED``.
+An answering station writes not_ready with its own outcome, whatever the bit
+was on arrival. For a read it replaces the data byte with the register value;
+for a write it takes the data byte and passes it on unchanged. Frames with
+done set, and frames for addresses that no station owns, pass unchanged. A
+write to a read-only register is answered with done and has no effect, and a
+read of ``SNAPSHOT`` returns zero. A ``SNAPSHOT`` write while a snapshot is in
+flight is answered with not_ready and ignored; one while the core is in reset
+is answered with not_ready and sets ``SNAP_FAILED``. A write while a snapshot
+is in flight is ignored even while the ring sees the core in reset, and
+``SNAP_FAILED`` keeps its value.
 
 From release 1.3, and in revision B of the 1.20 GHz grade (release 1.4),
 station 0 answers a frame for ``SNAPSHOT_CLEAR`` (0x8) as it
@@ -118,8 +124,8 @@ its own address 0x8, done set and not_ready as for ``SNAPSHOT``. A read of
 
 - While a snapshot is in flight (``SNAP_BUSY``), it is answered with
   not_ready and ignored.
-- While the ring sees the core in reset (``rst_n`` through the ring's
-  synchronizer), it is answered with not_ready and sets ``SNAP_FAILED``.
+- Otherwise, while the ring sees the core in reset (``rst_n`` through the
+  ring's synchronizer), it is answered with not_ready and sets ``SNAP_FAILED``.
 - Otherwise it is accepted, with done set and not_ready clear, and requests
   a snapshot that also clears the four conflict counters, ``PLAN_MISMATCH``
   and ``CREDIT_ERROR`` in the core (specification 12). ``SNAP_BUSY``,
@@ -147,7 +153,9 @@ The registers are listed in the table below.
                                                      at the last snapshot (saturating at 255)
    0x8      ``SNAPSHOT_CLEAR``  w       n/a          Any write requests a snapshot that clears
                                                      the counters and the core's error bits
-                                                     (from release 1.3)
+                                                     (from release 1.3). In releases 1.0 to 1.2
+                                                     no station owns 0x8, and its frames pass
+                                                     unchanged.
    0x9-0xF  none                                     Unowned, frames pass unchanged
    =======  ==================  ======  ===========  ===========================================
 
@@ -159,7 +167,8 @@ The registers are listed in the table below.
    0    ``CORE_READY``     The core is out of reset and holds the configuration
    1    ``CONFIG_BUSY``    A configuration transfer is pending or in flight
    2    ``SNAP_BUSY``      A snapshot is in flight
-   3    ``SNAP_DONE``      The last snapshot completed
+   3    ``SNAP_DONE``      The last snapshot completed. An accepted or a failed request
+                           clears it.
    4    ``MAP_REFUSED``    The last ``BANK_MAP`` write was refused
    5    ``PLAN_MISMATCH``  Stall reports differed from the plan (at the last snapshot)
    6    ``SNAP_FAILED``    The last snapshot request met a core in reset
@@ -214,19 +223,20 @@ accepts either outcome and checks that the result is consistent.
                                      of clearing snapshots below).
    Ring access during a core reset   Register reads and writes complete normally. A
                                      ``SNAPSHOT`` or ``SNAPSHOT_CLEAR`` write is answered with
-                                     not_ready and sets ``SNAP_FAILED``. Written values reach
-                                     the core after its reset (specification 7.2).
+                                     not_ready, and sets ``SNAP_FAILED`` unless a snapshot is
+                                     in flight (section 3.1). Written values reach the core
+                                     after its reset (specification 7.2).
    Ring access during a ring reset   The frame is lost and ``ring_out`` is zero. The core keeps
                                      its configuration and its traffic.
    ``fma_credit`` during a core      Ignored; the count restarts at ``FMA_CREDITS`` and
    reset                             ``CREDIT_ERROR`` is cleared.
    First cycle after a core reset    ``op_ready`` is low; an operation offered then is accepted
                                      once the partitions have left reset and the configuration
-                                     has arrived. ``fma_credit`` is ignored until the core
-                                     leaves reset, two cycles after ``rst_n`` rises.
-   First ring cycle after a ring     A frame entering ``ring_in`` at the first ``ring_clk`` edge
-   reset                             after the synchronized reset has released is answered
-                                     normally.
+                                     has arrived. ``fma_credit`` is ignored in the cycles
+                                     after the rise of ``rst_n`` that specification 5.4 gives.
+   Frame just after a ring reset     Lost or answered normally, by the ``ring_clk`` edge after
+                                     ``ring_rst_n`` rises at which its command byte enters
+                                     ``ring_in`` (specification 6.2).
    ================================  ==========================================================
 
 An FMA credit that no operation has reserved is extra. The count never
@@ -267,8 +277,9 @@ a+1, which is one driven on ``fma_credit`` in a. The count is
                                                                        the count are never accepted.
    Credit during a core reset     Ignored. ``CREDIT_ERROR`` is         The same, without the bit.
                                   cleared by the reset.
-   Credit in the two cycles       Ignored, as during the reset.        The same.
-   after ``rst_n`` rises
+   Credit just after ``rst_n``    Ignored, as during the reset, in     The same.
+   rises                          the cycles that specification 5.4
+                                  gives.
    First credit after the core    Judged at count 27, so dropped, and  Counted: the count becomes 28.
    leaves reset                   ``CREDIT_ERROR`` is set.
    ``CREDIT_ERROR`` set during a  In the snapshot if it was set by     Bit 7 reads as zero.
@@ -308,8 +319,9 @@ request, the core's copy, the ring's capture, and ``SNAP_DONE``.
    snapshot is in flight             and the snapshot in flight completes as it was requested.
    ``SNAPSHOT_CLEAR`` write while    Answered with not_ready and sets ``SNAP_FAILED``. Nothing
    the ring sees the core in reset   is cleared.
-   Conflict stall of pair p in the   Not in the copied count. The counter holds 1 after the
-   copy cycle                        copy, and the stall is counted in the new window.
+   Conflict stall of pair p          Not in the copied count. The counter holds 1 after the
+   counted in the copy cycle         copy, and the stall is counted in the new window
+                                     (specification 4.3).
    Plan mismatch in the copy cycle   Not in the copied bit. ``PLAN_MISMATCH`` is set again and
                                      reaches the ring with the next snapshot.
    Credit error in the copy cycle    A credit dropped in the copy cycle is not in the copied
@@ -341,10 +353,11 @@ request, the core's copy, the ring's capture, and ``SNAP_DONE``.
    Core reset after the capture      As at any core reset: the core's counters and bits are
                                      cleared, and ``CONFLICTS_0..3`` and ``STATUS`` bits 5 and 7
                                      keep the captured values until the next snapshot.
-   Core reset of one to eight core   The ring sees every such reset through the configuration
-   cycles around a clearing          request that the core raises at its reset and holds until
-   snapshot                          the ring answers it, so ``op_ready`` rises again after the
-                                     transfer. The snapshot follows the rows above.
+   Core reset of one to eight core   The ring sees every such reset that the core recognizes
+   cycles around a clearing          (specification 6.2) through the configuration request that
+   snapshot                          the core raises at its reset and holds until the ring
+                                     answers it, so ``op_ready`` rises again after the transfer.
+                                     The snapshot follows the rows above.
    Ring reset before the write is    The frame is lost and ``ring_out`` is zero. Nothing is
    accepted                          requested and nothing is cleared.
    Ring reset between the accepting  The pending request is dropped, so nothing is requested and

@@ -176,6 +176,9 @@ mode is resolved at acceptance: 6 and 7 take the default from the
 for functions 6 to 9; other functions carry ``rm`` unchanged), and the resolved mode travels with every beat of
 the operation, so a later ring write never changes an accepted operation.
 
+Values 4 and 5 of ``rm`` with functions 6 to 9, and 6 or 7 in ``ROUND_MODE``
+bits [2:0], are reserved and must not be used.
+
 3.4 Source beats and destination beats
 --------------------------------------
 
@@ -354,7 +357,9 @@ already read in the current cycle starts the next read cycle. Every extra read
 cycle forced this way is a bank conflict. It delays the destination beat and
 all later ones by one cycle. ``status_conflict`` is a register output, high
 during each extra read cycle (the cycle at whose end the SRAM samples the extra
-read address).
+read address). The pair's conflict counter counts a stall in the cycle after
+its extra read cycle, so a stall counted in the copy cycle of a clearing
+snapshot (section 12.2) belongs to the new window.
 
 .. table:: Read plan of a destination beat
 
@@ -425,14 +430,15 @@ is chosen the same way by i.
 5.2 Sequencer
 -------------
 
-The decoded-operation port follows the valid and ready rule: once
-``op_valid`` is high it stays high, with ``op_data`` unchanged, until the cycle
-in which ``op_ready`` is also high. ``op_ready`` is a register output. An
-operation on the port in cycle c is registered at the end of c, checked in
-c+1, and ``op_ready`` can be high in c+2 at the earliest. ``op_ready`` is high
-only in a cycle whose operation was also on the port in the two cycles
-before, so after each acceptance the next one is three cycles later at the
-earliest.
+An operation is accepted in a cycle in which ``op_valid`` and ``op_ready`` are
+both high. Once ``op_valid`` is high, ``op_data`` stays unchanged until the
+operation is accepted. ``op_valid`` may fall before acceptance, and the
+operation is then not accepted (*eupheme-opn interface*, section 4).
+``op_ready`` is a register output. An operation on the port in cycle c is
+registered at the end of c, checked in c+1, and ``op_ready`` can be high in
+c+2 at the earliest. ``op_ready`` is high only in a cycle whose operation was
+also on the port in the two cycles before, so after each acceptance the next
+one is three cycles later at the earliest.
 
 An operation accepted in cycle a is accepted only when all of these hold,
 with times counted in absolute cycles:
@@ -479,12 +485,13 @@ hazards need checking.
 The credit count that sustains back-to-back widening operations follows from
 the timing. An operation accepted at a has its destination beats at a+16 to
 a+23 and its credits back at a+16+R to a+23+R, where R is the FMA lanes'
-return delay, and they can be used from the next cycle. At the acceptance of
-each operation, 8 cycles after the previous one, the two previous operations
-hold all their 16 credits and the third holds 3 (R = 2), so 8 + 16 + 3 = 27
-credits sustain the rate. In general the count is O + R + 21, and the workload
-runs with R = 2 and 27 credits. With fewer credits (at least 8) every
-operation completes correctly at a lower rate.
+return delay, and they can be used from the next cycle. R may be 0, so a
+credit may be on ``fma_credit`` in the cycle of its own beat. At the
+acceptance of each operation, 8 cycles after the previous one, the two
+previous operations hold all their 16 credits and the third holds 3 (R = 2),
+so 8 + 16 + 3 = 27 credits sustain the rate. In general the count is
+O + R + 21, and the workload runs with R = 2 and 27 credits. With fewer
+credits (at least 8) every operation completes correctly at a lower rate.
 
 5.4 Credit guard
 ----------------
@@ -514,11 +521,14 @@ be long after the extra credit. The guard therefore bounds the count and
 reports every extra credit, but it cannot protect the beats between an extra
 credit and the drop that answers it.
 
-The core leaves reset two cycles after ``rst_n`` rises, through its reset
-synchronizer (section 6.2), and credits in those two cycles are ignored. The
-first credit that the core judges after a reset finds the count at
-``FMA_CREDITS``, because no operation can be accepted before the
-configuration has arrived, so it is dropped and sets ``CREDIT_ERROR``.
+The core leaves reset through its reset synchronizer (section 6.2). Credits
+driven in the cycle in which ``rst_n`` rises and in the cycle after it are
+ignored. The first credit judged is one driven in the second cycle after the
+rise or later. One driven in the second cycle may be judged or ignored, and
+every later one is judged. The first credit that the core judges after a reset
+finds the count at ``FMA_CREDITS``, because no operation can be accepted
+before the configuration has arrived, so it is dropped and sets
+``CREDIT_ERROR``.
 
 ``CREDIT_ERROR`` reaches the ring in the counter snapshot (section 7.2) and
 reads as ``STATUS`` bit 7. The outcome of each case in which an extra credit
@@ -557,24 +567,27 @@ In the speed grade of section 10 the ``func`` period of ``clk`` is 0.833 ns.
 
 Each domain has its own reset port, ``rst_n`` and ``ring_rst_n``. Both are
 asynchronous, active low, and pass through a two-stage synchronizer of their
-own clock. Every register that has a reset uses a synchronous one. The core
+own clock. A reset must be low for at least two periods of its own clock to
+act for certain. A shorter pulse may be ignored, and the domain then keeps
+its state. Every register that has a reset uses a synchronous one. The core
 reset reaches the four partitions through a pipeline of equal depth, so they
 leave reset in the same cycle. Each domain sees the other's reset through a
 two-stage synchronizer.
 
 A core reset cancels every accepted operation. The register file stops
 presenting their source beats in the cycle in which ``rst_n`` falls, and the
-FMA lanes discard their beats. A core reset clears the sequencer (the operation register, credits, plans,
-scoreboard and balances), the partitions' valid bits and queues, the conflict
-counters, and the core's copy of the configuration, which returns to the
-reset values of the ring registers. ``op_ready`` stays low
-during the reset and afterwards until the partitions have left reset and the
-configuration has arrived. The core raises a configuration request at its reset
-and holds it until the ring has answered it through the handshake after the
-reset has ended, so a core reset of any length that the core recognizes leads to a
-new transfer. While the core is in reset the ring keeps working: register
-reads and writes complete normally, and a counter snapshot request is
-answered at once with the not-ready bit.
+FMA lanes discard their beats. Beats already in the partitions can still leave
+up to four cycles after ``rst_n`` falls. A core reset clears the sequencer
+(the operation register, credits, plans, scoreboard and balances), the
+partitions' valid bits and queues, the conflict counters, and the core's copy
+of the configuration, which returns to the reset values of the ring registers.
+``op_ready`` stays low during the reset and afterwards until the partitions
+have left reset and the configuration has arrived. The core raises a
+configuration request at its reset and holds it until the ring has answered it
+through the handshake after the reset has ended, so a core reset of any length
+that the core recognizes leads to a new transfer. While the core is in reset
+the ring keeps working: register reads and writes complete normally, and a
+counter snapshot request is answered at once with the not-ready bit.
 
 A ring reset clears the ring registers to their reset values and holds
 ``ring_out`` at zero; frames that arrive during it are lost. The core keeps
@@ -586,8 +599,9 @@ has copied it.
 
 An operation presented in the first cycle after the core reset ends is not
 accepted before the configuration is in place, and is accepted normally then.
-A frame that enters ``ring_in`` in the first cycle after the ring reset ends
-is handled normally.
+A frame whose command byte enters ``ring_in`` at the third ``ring_clk`` edge
+after ``ring_rst_n`` rises, or later, is answered normally. A byte taken at
+the first edge is lost, and one taken at the second may be lost or answered.
 
 6.3 Modes
 ---------
@@ -616,8 +630,8 @@ counters live in the core domain.
 A write to ``BANK_MAP`` or ``ROUND_MODE`` updates the ring register and starts
 a transfer of both registers to the core. A ``BANK_MAP`` value that names one
 bank for three or four slots is refused: the register keeps its value and
-``MAP_REFUSED`` is set until the next legal write. A refused write starts no
-transfer.
+``MAP_REFUSED`` is set until the next legal ``BANK_MAP`` write. A refused
+write starts no transfer.
 
 The transfer is a four-phase request and acknowledge handshake with two-stage
 synchronizers. The transfer register is loaded only while no transfer is in
@@ -1098,13 +1112,13 @@ nothing. The frames, and the outcome wherever a clearing snapshot meets
 another request or a reset, are given in *eupheme-opn interface*, sections
 3 and 4.
 
-The events of the copy cycle itself belong to the new window. A conflict
-stall of pair p in the copy cycle is not in the copied count, and the
-counter holds 1 after the copy. A plan mismatch or a dropped credit in the
-copy cycle is not in the copied bit and sets the bit again. Every stall
-cycle and every error event is therefore counted in exactly one snapshot
-window, and counts are lost only where a counter reaches 255 within one
-window, as before.
+The events of the copy cycle itself belong to the new window. A conflict stall
+of pair p that its counter counts in the copy cycle (section 4.3) is not in
+the copied count, and the counter holds 1 after the copy. A plan mismatch or a
+dropped credit in the copy cycle is not in the copied bit and sets the bit
+again. Every stall cycle and every error event is therefore counted in exactly
+one snapshot window, and counts are lost only where a counter reaches 255
+within one window, as before.
 
 12.3 The clear bit across the clocks
 ------------------------------------
@@ -1135,11 +1149,11 @@ and it has no reset.
 
 A core reset leaves the core side of the snapshot handshake alone (section
 7.2), so a launched clearing snapshot completes through it. The reset holds
-the counters and both bits at zero, so a clear during it changes nothing
-that the reset has not cleared, and after it the counters count from zero.
-A core reset of any length, a single core cycle included, is seen by the
-ring through the configuration request that the core raises at its reset
-and holds until the ring answers it (section 6.2).
+the counters and both bits at zero, so a clear during it changes nothing that
+the reset has not cleared, and after it the counters count from zero. A core
+reset of any length that the core recognizes is seen by the ring through the
+configuration request that the core raises at its reset and holds until the
+ring answers it (section 6.2).
 
 A ring reset between the launch and the ring's capture clears the ring's
 captured values, and the ring does not capture this snapshot, while the

@@ -202,7 +202,8 @@ review (*Design review findings*, sections 2 and 3) that each one covers.
                                    the reset value; resets while a transfer is in flight; writes
                                    that land in a reset; resets across a write
    ``test=ring_reset``     831     Ring resets with a map and a mode write in flight; a frame in    5, 6
-                                   the reset and one in the first cycle after it
+                                   the reset and one taken at the third ``ring_clk`` edge after
+                                   ``ring_rst_n`` rises (specification 6.2)
    ``test=op_port``        1,254   Operations withdrawn after one and two cycles; back-to-back      2, 18
                                    operations; reserved codes; every size of every class
    ``test=credit_guard``   15,248  Extra FMA credits at the full count, around the check cycle of
@@ -563,9 +564,9 @@ design, as specification 5.4 gives it. The bench accepts that or a counted
 credit (section 1.2), and prints which it saw.
 
 A credit in the cycle in which ``rst_n`` rises or in the next one is ignored
-by the design, because the core is still in reset behind its synchronizer,
-and the first credit after that is dropped. The bench requires both, as the
-table of extra FMA credits gives them.
+by the design, because the core is still in reset behind its synchronizer
+(specification 5.4), and the first credit after that is dropped. The bench
+requires both, as the table of extra FMA credits gives them.
 
 Release 1.1's RTL checks arm on the first sample of reset, and a gate-level
 run from another random power-up state can stop on them falsely (section 9).
