@@ -10,17 +10,37 @@ source checks/flat_design.tcl
 
 # Every port group of the partition's constraints is read with its delays,
 # so that the check follows them: a group is a variable set from get_ports
-# and constrained through that variable.
+# and constrained through that variable. Its ports are one name or a brace
+# list, which is read to its closing brace because bus patterns hold
+# brackets. A get_ports line of another form stops the check, since its
+# group would go unread.
 set channel [open $::env(CHECK_PAIR_SDC)]
 set pair_sdc [read $channel]
 close $channel
 
 set budget {}
 set groups {}
-foreach {line name ports} [regexp -all -inline -line {^set\s+(\w+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $pair_sdc] {
-  dict set budget $name ports $ports
+set group_line {^\s*set\s+(\w+)\s+\[get_ports\s+(?:\{([^\}]*)\}|([^\s\[\]\{\}]+))\]\s*$}
+foreach line [regexp -all -inline -line {^\s*set\s+\w+\s+\[get_ports\M.*$} $pair_sdc] {
+  if {![regexp $group_line $line -> name braced word]} {
+    judge 0 "partition constraints" "unread" "port group line: [string trim $line]"
+    finish
+    exit 1
+  }
+  if {[dict exists $budget $name]} {
+    judge 0 "partition constraints" "unread" "group $name set twice"
+    finish
+    exit 1
+  }
+  dict set budget $name ports [regexp -all -inline {\S+} "$braced $word"]
   lappend groups $name
 }
+if {[llength $groups] == 0} {
+  judge 0 "partition constraints" "unread" "no port group in $::env(CHECK_PAIR_SDC)"
+  finish
+  exit 1
+}
+
 # A delay may also name a variable that the file sets to a number.
 set numbers {}
 foreach {line name value} [regexp -all -inline -line {^set\s+(\w+)\s+(-?[0-9.]+)\s*$} $pair_sdc] {
@@ -57,8 +77,6 @@ foreach {key pattern} {
   set $key $value
 }
 
-# Every port of the partition must lie in exactly one constrained group.
-set grouped {}
 foreach group $groups {
   foreach field {direction max min} {
     if {![dict exists $budget $group $field]} {
@@ -67,12 +85,70 @@ foreach group $groups {
       exit 1
     }
   }
-  lappend grouped {*}[dict get $budget $group ports]
 }
 set period [get_property [get_clocks clk] period]
 foreach group $groups {
   note "budget $group ([dict get $budget $group direction]):\
-    [dict get $budget $group min] to [dict get $budget $group max] ps"
+    [dict get $budget $group min] to [dict get $budget $group max] ps,\
+    [join [dict get $budget $group ports]]"
+}
+
+# --------------------------------------------------------------------------
+# Port groups
+# --------------------------------------------------------------------------
+
+proc group_pins {instance group} {
+  set pins {}
+  foreach pattern [dict get $::budget $group ports] {
+    lappend pins {*}[get_pins -quiet $instance/$pattern]
+  }
+  return $pins
+}
+
+# Bus names of a list of port bits, at most five
+proc bus_names {ports} {
+  set names [lsort -unique [lmap port $ports {regsub {\[[0-9]+\]} $port {[*]}}]]
+  return [join [lrange $names 0 4] {, }][expr {[llength $names] > 5 ? ", ..." : ""}]
+}
+
+# Every port of the partition lies in exactly one group, but for the clock
+# and the two test-mode inputs, which the mode sets by case analysis. The
+# ports are the pins of each instance in the flat design.
+set free_ports {clk scan_en test_mode}
+foreach instance $instances {
+  set owners {}
+  foreach pin [get_pins -quiet $instance/*] {
+    dict set owners [get_name $pin] {}
+  }
+  set count [dict size $owners]
+  judge [expr {$count > 0}] "$instance ports read" $count "pins of the instance"
+
+  foreach group $groups {
+    foreach pin [group_pins $instance $group] {
+      dict lappend owners [get_name $pin] $group
+    }
+  }
+  set loose {}
+  set doubled {}
+  dict for {port found} $owners {
+    set found [lsort -unique $found]
+    if {[llength $found] == 0 && $port ni $free_ports} {
+      lappend loose $port
+    }
+    if {[llength $found] > 1} {
+      lappend doubled "$port in [join $found { and }]"
+    }
+  }
+  set limit "0 besides [join $free_ports {, }]"
+  if {[llength $loose] > 0} {
+    append limit ": [bus_names $loose]"
+  }
+  judge [expr {$count > 0 && [llength $loose] == 0}] "$instance ports in no group" [llength $loose] $limit
+  set limit 0
+  if {[llength $doubled] > 0} {
+    append limit ": [bus_names $doubled]"
+  }
+  judge [expr {$count > 0 && [llength $doubled] == 0}] "$instance ports in two groups" [llength $doubled] $limit
 }
 
 # --------------------------------------------------------------------------
@@ -94,16 +170,8 @@ judge [expr {[sta::total_negative_slack -min] >= 0}] "design hold TNS" \
   [format %.1f [sta::total_negative_slack -min]] ">= 0 ps"
 
 # --------------------------------------------------------------------------
-# Paths through each partition's spine-side pins
+# Paths through each port group
 # --------------------------------------------------------------------------
-
-proc group_pins {instance group} {
-  set pins {}
-  foreach pattern [dict get $::budget $group ports] {
-    lappend pins {*}[get_pins -quiet $instance/$pattern]
-  }
-  return $pins
-}
 
 # Worst and total negative slack over the endpoints of paths that pass any
 # of the pins, one path an endpoint
@@ -132,8 +200,14 @@ foreach instance $instances {
     set direction [dict get $budget $group direction]
     set pins [group_pins $instance $group]
     if {[llength $pins] == 0} {
-      judge 0 "$instance $group pins" 0 "no pins match [dict get $budget $group ports]"
+      judge 0 "$instance $group pins" 0 "no pins match {[join [dict get $budget $group ports]]}"
       continue
+    }
+    set unmatched [lmap pattern [dict get $budget $group ports] {
+      expr {[llength [get_pins -quiet $instance/$pattern]] > 0 ? [continue] : $pattern}
+    }]
+    if {[llength $unmatched] > 0} {
+      judge 0 "$instance $group pins" [llength $pins] "no pins match [join $unmatched]"
     }
     foreach {delay label} {max setup min hold} {
       lassign [slack_figures $pins $delay] count worst total

@@ -157,22 +157,33 @@ libraries, minimum RC) run in sessions of their own. The ASAP7 kit has one
 set of extraction rules, so before routing both corners use the same
 estimates.
 
-Each session judges setup and hold WNS and TNS of the whole design, and of
-the paths through each port group of each instance. It then holds each
-instance to the partition's budgets, which it reads from
-``constraints/opn_pair.func.sdc``: every group of ports that the file sets
-with ``get_ports`` and constrains through that variable, with its minimum
-and maximum delay, and the uncertainties. A group without both delays, or a
-delay on a group that the file does not set, fails the check. Times count
-from the mean clock arrival at the instance's registers, midway between the
-early and late arrival. The latest and earliest arrivals at the partition's
-first cell behind each input must lie within the input delays. For the
-outputs, the outside share is what the flat required time at the
-partition's last cell leaves: the period plus the mean clock arrival, less
-the setup uncertainty and the required time, for the maximum, and the mean
-clock arrival plus the hold uncertainty less the hold required time for the
-minimum. The short wire between those cells and the pin therefore counts
-against the budget.
+Each session first reads the port groups of the partition's constraints
+(``constraints/opn_pair.func.sdc``). A group is a variable that the file
+sets with ``get_ports`` and constrains through that variable. Its ports are
+given as one name or as a brace list of names and bus patterns (``rst_n
+exchange_in_data[*] seq_valid``), and every entry of the list belongs to
+the group. The session takes each group's minimum and maximum delay and the
+two uncertainties. A ``get_ports`` assignment of any other form, a file
+without groups, a group without both delays and a delay on a group that the
+file does not set fail the check as unread.
+
+Every port of the partition must lie in exactly one group, except ``clk``,
+``scan_en`` and ``test_mode``. The ports are read as the pins of each
+instance in the flat design. An instance without pins, a port in no group,
+a port in two groups and a pattern that matches no pin each fail the check,
+and the failing line names the buses concerned.
+
+The session then judges setup and hold WNS and TNS of the whole design, and
+of the paths through each port group of each instance, and holds each
+instance to the partition's budgets. Times count from the mean clock
+arrival at the instance's registers, midway between the early and late
+arrival. The latest and earliest arrivals at the partition's first cell
+behind each input must lie within the input delays. For the outputs, the
+outside share is what the flat required time at the partition's last cell
+leaves: the period plus the mean clock arrival, less the setup uncertainty
+and the required time, for the maximum, and the mean clock arrival plus the
+hold uncertainty less the hold required time for the minimum. The short
+wire between those cells and the pin therefore counts against the budget.
 
 The results of the run on the placed databases of run r08 (commit a861a20),
 with ideal clocks and estimated parasitics, are given in the table below.
@@ -202,6 +213,13 @@ these misses stood until then. That run checked the spine-side groups alone.
 The reading of every group on the routed layouts of runs r24 and r25 (run
 r26), from which the partition's budgets were derived, is given in *eupheme-opn
 timing constraints*, section 5.3.
+
+From run r26 to run r41 the check read each group's list only up to its
+first bus. The figures of those runs for ``north_data``, ``south_data``,
+``spine_in`` and ``spine_out`` therefore leave out ``src_b_data``,
+``fma_b_data``, ``seq_valid``, ``seq_command``, ``config_bank_map`` and
+``status_conflict``, and so do the flat figures from which the budgets were
+derived.
 
 5 Clock insertion and skew
 ==========================
@@ -405,6 +423,10 @@ results of the run of run r08's databases.
                          input delays of 120 ps max and          in every instance (314.7 ps against
                          200 ps min, in a copy of the            120 ps in ``u_pair_a`` at the slow
                          partition's constraints                 corner, r24 and r25 layouts)
+   ``flat-timing``       ``flat_group_fault.patch``:             ``ports in no group`` in every instance
+                         ``config_bank_map`` taken out of        at both corners, naming the eight bits
+                         ``spine_in``, in a copy of the          of ``config_bank_map``
+                         partition's constraints
    ``clock-check``       ``clock_stock_tree.tcl``: the tree      Partition clock pins 115.9 ps apart, skew
                          builder's own tree at each level        226.4 ps, spine skew 44.4 ps at the slow
                          alone                                   corner (6 failed over both corners)
@@ -425,6 +447,12 @@ results of the run of run r08's databases.
                                                                  connection by position, an unlisted
                                                                  unread input
    ====================  ======================================  ==========================================
+
+The group fault run (``check-fault-group``) was added after run r41 and is
+not part of a recorded run. It was seen to fail the check on the placed
+levels of the 1.12 GHz design, the 1.20 GHz grade, revision B and the
+derivatives W and R. On W's placed levels the former check failed no item
+of the fault, because it never held the partition's ports to the groups.
 
 A trace that meets a loop (two scan inputs of one chain swapped) leaves flip-
 flops off every chain, which the rule of section 2 fails. That case was not
@@ -731,9 +759,12 @@ sign-off runs, into ``build/checks_1200/faults/``. At the grade the budget
 fault is made by ``tests/cases/flat_budget_fault_1200.patch``, which puts the
 spine input delays of section 9 (120 ps max, 200 ps min) into a copy of the
 grade's constraints, and the run must fail on the latest ``spine_in``
-arrival of ``u_pair_a``. The grade adds the fault run given in the table
-below. The 1.12 GHz constraints give every budget as a number, so it runs at
-the grade alone. Like every fault run, it is not part of ``make signoff``.
+arrival of ``u_pair_a``. The group fault is made by
+``tests/cases/flat_group_fault_1200.patch`` in the same way, and revision B
+and the derivatives W and R each have their own patch of every kind. The
+grade adds the fault run given in the table below. The 1.12 GHz constraints
+give every budget as a number, so it runs at the grade alone. Like every
+fault run, it is not part of ``make signoff``.
 
 .. table:: Bad input of the speed grade
 
@@ -986,9 +1017,9 @@ with W's constraints: scan shift, reset, flat timing with W's partition
 budgets in all four instances, the clock check with the gated SRAM items,
 cell shares, the top grid share and the port buffers. W's sources and bench
 are revision B's, so the revision checks (section 14.2) are not run again
-for W. The flat-timing fault runs use W's own budget patches
-(``tests/cases/flat_budget_fault_wide.patch`` and
-``flat_budget_unset_wide.patch``).
+for W. The flat-timing fault runs use W's own patches
+(``tests/cases/flat_budget_fault_wide.patch``,
+``flat_budget_unset_wide.patch`` and ``flat_group_fault_wide.patch``).
 
 15.3 Results of the release 1.5 run
 -----------------------------------
