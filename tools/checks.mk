@@ -228,7 +228,7 @@ checks:
 # item that the fault breaks. These runs pass when the check fails so.
 FAULTS := $(CHECKS)/faults
 comma  := ,
-FAULT_CHECKS := check-fault-scan check-fault-reset check-fault-budget check-fault-clock check-fault-shares
+FAULT_CHECKS := check-fault-scan check-fault-reset check-fault-budget check-fault-group check-fault-clock check-fault-shares
 
 # Levels with spare cells, which the grade alone has
 ifneq ($(GRADE),)
@@ -272,6 +272,16 @@ check-fault-budget:
 	@$(MAKE) --no-print-directory flat-timing FLAT_PAIR_SDC=$(FAULTS)/budget/constraints/$(PAIR_NAME).func.sdc \
 	  FLAT_OUT=$(FAULTS)/budget/result > $(FAULTS)/budget/make.log 2>&1 || true
 	$(call expect_failure,$(FAULTS)/budget/result/result.txt,^FAIL +u_pair_a spine_in arrival$(comma) latest)
+
+# A partition port outside every group of the partition's constraints
+check-fault-group:
+	@rm -rf $(FAULTS)/group
+	@mkdir -p $(FAULTS)/group
+	@cp -r constraints $(FAULTS)/group/constraints
+	@patch -s -d $(FAULTS)/group -p1 < tests/cases/flat_group_fault$(GRADE_SUFFIX).patch
+	@$(MAKE) --no-print-directory flat-timing FLAT_PAIR_SDC=$(FAULTS)/group/constraints/$(PAIR_NAME).func.sdc \
+	  FLAT_OUT=$(FAULTS)/group/result > $(FAULTS)/group/make.log 2>&1 || true
+	$(call expect_failure,$(FAULTS)/group/result/result.txt,^FAIL +u_pair_a ports in no group +8 .*config_bank_map)
 
 # A stock tree built at each level alone, with the placed databases
 check-fault-clock:
