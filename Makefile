@@ -242,7 +242,14 @@ $(eval $(call pair_stage,scan_swap,$(PAIR)/pdn.odb,,scan_swap))
 $(eval $(call pair_stage,place,$(PAIR)/scan_swap.odb,flow/scan_stitch.tcl $(SPARE_SCRIPT),gplace place))
 $(eval $(call pair_stage,cts,$(PAIR)/place.odb,,cts,$(TWO_CORNERS)))
 $(eval $(call pair_stage,route,$(PAIR)/cts.odb,,grt route,$(TWO_CORNERS)))
-$(eval $(call pair_stage,final,$(PAIR)/route.odb,,final,$(TWO_CORNERS)))
+
+# The 1.12 GHz partition of release 1.7 takes its last setup fixes on the
+# routed database (flow/eco.tcl) before its final stage.
+PAIR_FINAL_FROM := $(if $(GRADE),route,eco)
+ifeq ($(PAIR_FINAL_FROM),eco)
+$(eval $(call pair_stage,eco,$(PAIR)/route.odb,,eco,$(TWO_CORNERS)))
+endif
+$(eval $(call pair_stage,final,$(PAIR)/$(PAIR_FINAL_FROM).odb,,final,$(TWO_CORNERS) FLOW_FINAL_FROM=$(PAIR_FINAL_FROM)))
 
 # GDS of the final layout, with the kit's cells
 $(PAIR)/stream.sum: $(PAIR)/final.odb flow/stream.py FORCE

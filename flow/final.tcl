@@ -3,7 +3,14 @@
 # ==========================================================================
 
 source flow/common.tcl
-load_stage route
+
+# The routed database, or the one that the change stage left
+set final_from route
+if {[info exists env(FLOW_FINAL_FROM)]} {
+  set final_from $env(FLOW_FINAL_FROM)
+  lappend tree_stages $final_from
+}
+load_stage $final_from
 
 write_verilog $build_dir/final.v
 save_stage final
