@@ -397,7 +397,7 @@ the ``test_mode`` bypass of each reset synchronizer as a glitch-free OA222
 cell. Its consensus term keeps a timing arc from ``rst_n`` to the core reset
 while ``test_mode`` is held at 0, so the search finds ``rst_n`` at every core
 register. The bypass needs a structure that case analysis cuts. The miss
-stands in ``signoff/pending`` until then.
+stands in ``tb/pending`` until then.
 
 9 Speed grade 1.20 GHz
 ======================

@@ -614,7 +614,7 @@ with what was done about each.
 --------------
 
 Every item that stands open is given in the table below with its figure.
-Each is a row of ``signoff/pending``, where the sign-off command stops at a
+Each is a row of ``tb/pending``, where the sign-off command stops at a
 partition's pins and a check of the project's stands in and passes. Every
 other check of both sign-off runs and every one of the project's own checks
 passed in r30. The rows are ``opn_top_eco``'s; release 1.0's top has the same
@@ -996,7 +996,7 @@ are given in the table below.
 ---------------
 
 Every item that stands open for the grade is given in the table below with
-its figure. Each is a row of ``signoff/pending`` under ``opn_top_1200``,
+its figure. Each is a row of ``tb/pending`` under ``opn_top_1200``,
 where the sign-off command stops at a partition's pins and a check of the
 project's stands in and passes. Every other check of the grade's two
 sign-off runs and every one of its own checks passed in r32.
