@@ -55,3 +55,16 @@ proc attach_pair_clocks {detached} {
     assign_ndr -ndr pair_clock_rule -net $net
   }
 }
+
+# --------------------------------------------------------------------------
+# Change stage
+# --------------------------------------------------------------------------
+
+# Two of the five delay cells at the spine's root take the SLVT flavour on
+# the routed top, on the same footprint, so their wires stay. On the
+# extracted wires the spine register that the top's outputs count from was
+# clocked 26 ps after A's mean register at SS, and the south outputs of A
+# and A' read -25.6 and -26.6 ps against their -25 ps minimum in flat
+# timing; with the two cells swapped every partition relation keeps at
+# least 2 ps.
+set spine_delay_flavours {spine_clock_delay_3 SL spine_clock_delay_4 SL}

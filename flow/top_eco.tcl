@@ -21,6 +21,21 @@ set branch_master   BUFx12f_ASAP7_75t_R
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Cells that the level's settings put on another threshold flavour, whose
+# footprint and pins stay as they are
+if {[info exists spine_delay_flavours]} {
+  foreach {name flavour} $spine_delay_flavours {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "top_eco: no cell $name"
+    }
+    set master [[$inst getMaster] getName]
+    set swapped [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$flavour]
+    $inst swapMaster [[ord::get_db] findMaster $swapped]
+    puts "top_eco: $name from $master to $swapped"
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 
