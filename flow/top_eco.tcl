@@ -31,7 +31,10 @@ if {[info exists spine_delay_flavours]} {
     }
     set master [[$inst getMaster] getName]
     set swapped [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$flavour]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster $swapped]
+    $inst setDoNotTouch $held
     puts "top_eco: $name from $master to $swapped"
   }
 }
