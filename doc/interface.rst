@@ -165,7 +165,8 @@ The registers are listed in the table below.
    Bit  Name               Meaning
    ===  =================  ==============================================================
    0    ``CORE_READY``     The core is out of reset and holds the configuration
-   1    ``CONFIG_BUSY``    A configuration transfer is pending or in flight
+   1    ``CONFIG_BUSY``    A configuration transfer is pending or in flight, or the ring
+                           sees the core in reset
    2    ``SNAP_BUSY``      A snapshot is in flight
    3    ``SNAP_DONE``      The last snapshot completed. An accepted or a failed request
                            clears it.

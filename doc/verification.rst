@@ -13,9 +13,10 @@ The self-checking testbench ``opn_tb`` drives one instance of ``opn_top`` as
 ``dut`` and judges it at its ports alone. Each partition is tested where it
 stands, as ``dut.u_pair_a`` to ``dut.u_pair_a_mirror``. The bench is written
 from the specification and reads nothing inside ``dut``. It is built from
-``tb/opn_tb.f`` and runs from the project's root in the two-state simulator
-of the sign-off command, and ``make bench`` runs the same files in the
-team's four-state simulator as well. The bench writes no file and uses no
+``tb/opn_tb.f`` and runs in the two-state simulator of the sign-off command,
+and ``make bench`` runs the same files in the team's four-state simulator as
+well. Both run on the configuration's patched copy of the sources
+(``build/src`` at 1.12 GHz). The bench writes no file and uses no
 DPI.
 
 The bench is made of the modules and packages listed in the table below.
@@ -108,8 +109,8 @@ state (section 6).
    Check                                        Specification
    ===========================================  ==============================================
    The four ``fma_valid`` bits are equal        4.4
-   ``fma_a_data`` and ``fma_b_data`` are zero   4.4 (not in the first eight cycles of a
-   without ``fma_valid``                        core reset)
+   ``fma_a_data`` and ``fma_b_data`` are zero   4.4 (every cycle, a core reset included)
+   without ``fma_valid``
    Each destination beat leaves in the cycle    3.4, 4.3 (bank conflicts by the map in force)
    of its operation's plan
    Each destination beat's data, every lane     3.1, 3.4, 3.5 (by the reference model)
@@ -244,6 +245,9 @@ reset must be accepted, and ``STATUS`` must return to ``CORE_READY`` with
                                     data byte; 0xA4
    Reset across write  12           The reset starts 0 to 5 core cycles into the ring cycle
                                     before a write of 0xA4; 0xA4
+   Reset under reads   30           ``STATUS`` read in back-to-back frames, the fall of ``rst_n``
+                                    moved over the ring period in 12 steps of one core cycle;
+                                    every read with ``CORE_READY`` clear shows ``CONFIG_BUSY``
    ==================  ===========  ===============================================================
 
 The cases were seen to fail on three altered copies of
@@ -857,3 +861,37 @@ floorplan rules, the tie cells and its early run. R's mutants and coverage
 run only in ``make signoff``, which keeps CI near its 20-minute aim. The
 revision checks of section 11 are not run again for R: the SRAM port gates
 and the copy cycle are revision B's, unchanged by the wrapper.
+
+14 Release 1.7: core reset fix
+==============================
+
+Release 1.7 mends two faults that a core reset showed in the RTL of every
+earlier release: the FMA data buses kept a beat in the first cycle of a
+core reset whose ``fma_valid`` was already low, and a ``STATUS`` read could
+show ``CORE_READY`` and ``CONFIG_BUSY`` both clear in the ring cycle in which
+the ring first saw the reset (specification 4.4 and 7.2). The bench's
+``core_reset`` run checks both: the data buses in every cycle without
+``fma_valid`` once the first reset has acted (section 2), and ``STATUS``
+in the case "Reset under reads" of section 3.1. The results of the run on
+the sources with and without the fix (``reset_fix/rtl.patch``) are given in
+the table below, from the simulator of ``make bench`` with seed 1.
+
+.. table:: The core_reset run with and without the fix
+
+   ======================  =========  ============================================================
+   Sources                 Period     Result
+   ======================  =========  ============================================================
+   1.12 GHz, without fix   0.893 ns   BENCH FAIL: 15 times "FMA data not zero without fma_valid",
+                                      5 times "STATUS 08 ... CORE_READY and CONFIG_BUSY clear"
+   1.12 GHz, with fix      0.893 ns   BENCH PASS
+   R, without fix          0.833 ns   BENCH FAIL: 18 and 5 times, as above
+   R, with fix             0.833 ns   BENCH PASS
+   ======================  =========  ============================================================
+
+The 1.20 GHz grade, release 1.3's change, revision B and W keep their
+sources, so their ``core_reset`` run, and the ``snapshot_clear`` run of
+the last three, which resets the core in mid-traffic, fail on the RTL and
+on both netlists. The mutants check stops on the failing run before it
+draws. Each of these stands in ``tb/pending`` with its cause, and their
+sign-off runs are open on them.
+
