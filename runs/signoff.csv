@@ -2,18 +2,18 @@ name,figure,value
 opn_pair,bench_cycles,2529
 opn_pair,bench_latency_cycles,13
 opn_pair,bench_widen_group_cycles,8
-opn_pair,cell_area_um2,2869.68
+opn_pair,cell_area_um2,2894.99
 opn_pair,core_area_um2,5895.45
 opn_pair,die_area_um2,6107.27
 opn_pair,excepted_endpoints,0
 opn_pair,exceptions,4
-opn_pair,hold_slack_ns,0.00449
+opn_pair,hold_slack_ns,0.005705
 opn_pair,period_ns,0.893
-opn_pair,power_mw,42.1378
-opn_pair,setup_slack_ns,0.019092
-opn_pair,synth_cells,15965
+opn_pair,power_mw,42.2495
+opn_pair,setup_slack_ns,0.001785
+opn_pair,synth_cells,16017
 opn_pair,timed_endpoints,14746
-opn_pair,wire_length_um,164730
+opn_pair,wire_length_um,163066
 opn_pair_1200,bench_cycles,2537
 opn_pair_1200,bench_latency_cycles,13
 opn_pair_1200,bench_widen_group_cycles,8
@@ -47,18 +47,18 @@ opn_pair_1200_lp,wire_length_um,172938
 opn_pair_rf128,bench_cycles,2537
 opn_pair_rf128,bench_latency_cycles,13
 opn_pair_rf128,bench_widen_group_cycles,8
-opn_pair_rf128,cell_area_um2,3036.77
+opn_pair_rf128,cell_area_um2,3066.6
 opn_pair_rf128,core_area_um2,6261.24
 opn_pair_rf128,die_area_um2,6479.59
 opn_pair_rf128,excepted_endpoints,0
 opn_pair_rf128,exceptions,4
-opn_pair_rf128,hold_slack_ns,0.008018
+opn_pair_rf128,hold_slack_ns,0.006651
 opn_pair_rf128,period_ns,0.833
-opn_pair_rf128,power_mw,32.4249
-opn_pair_rf128,setup_slack_ns,0.002933
-opn_pair_rf128,synth_cells,16189
+opn_pair_rf128,power_mw,32.6835
+opn_pair_rf128,setup_slack_ns,0.010789
+opn_pair_rf128,synth_cells,16453
 opn_pair_rf128,timed_endpoints,14828
-opn_pair_rf128,wire_length_um,175391
+opn_pair_rf128,wire_length_um,178835
 opn_pair_wide,bench_cycles,2537
 opn_pair_wide,bench_latency_cycles,13
 opn_pair_wide,bench_widen_group_cycles,8
@@ -141,35 +141,35 @@ opn_top_1200_lp,wire_length_um,269835
 opn_top_eco,bench_cycles,2529
 opn_top_eco,bench_latency_cycles,13
 opn_top_eco,bench_widen_group_cycles,8
-opn_top_eco,cell_area_um2,2291.38
+opn_top_eco,cell_area_um2,2322.01
 opn_top_eco,core_area_um2,21080.3
 opn_top_eco,die_area_um2,34891.2
 opn_top_eco,excepted_endpoints,1144
 opn_top_eco,exceptions,28
-opn_top_eco,hold_slack_ns,0.007081
+opn_top_eco,hold_slack_ns,0.00765
 opn_top_eco,max_delays_ns,10.893
 opn_top_eco,period_ns,0.893
-opn_top_eco,power_mw,177.006
-opn_top_eco,setup_slack_ns,0.050497
-opn_top_eco,synth_cells,9240
+opn_top_eco,power_mw,177.504
+opn_top_eco,setup_slack_ns,0.02859
+opn_top_eco,synth_cells,9241
 opn_top_eco,timed_endpoints,19310
-opn_top_eco,wire_length_um,238111
+opn_top_eco,wire_length_um,234038
 opn_top_rf128,bench_cycles,2537
 opn_top_rf128,bench_latency_cycles,13
 opn_top_rf128,bench_widen_group_cycles,8
-opn_top_rf128,cell_area_um2,2420.27
+opn_top_rf128,cell_area_um2,2425.02
 opn_top_rf128,core_area_um2,21986.2
 opn_top_rf128,die_area_um2,36585.8
 opn_top_rf128,excepted_endpoints,1280
 opn_top_rf128,exceptions,32
-opn_top_rf128,hold_slack_ns,0.005975
+opn_top_rf128,hold_slack_ns,0.007247
 opn_top_rf128,max_delays_ns,10.833
 opn_top_rf128,period_ns,0.833
-opn_top_rf128,power_mw,139.29
-opn_top_rf128,setup_slack_ns,0.038489
-opn_top_rf128,synth_cells,9273
+opn_top_rf128,power_mw,140.337
+opn_top_rf128,setup_slack_ns,0.046062
+opn_top_rf128,synth_cells,9260
 opn_top_rf128,timed_endpoints,19362
-opn_top_rf128,wire_length_um,235889
+opn_top_rf128,wire_length_um,240239
 opn_top_wide,bench_cycles,2537
 opn_top_wide,bench_latency_cycles,13
 opn_top_wide,bench_widen_group_cycles,8
