@@ -19,13 +19,15 @@ station, the sequencer and the control ring, with four placed copies of the
 hardened partition ``opn_pair``. Each partition serves one lane pair and holds
 four 64 x 64 SRAM banks (``fakeregfile_64x64``).
 
-The current release is 1.5. It offers the block at 1.12 GHz, in the
-1.20 GHz grade with revision B's power recovery (section 11.10), and as
+The current release is 1.7. It offers the block at 1.12 GHz, in the
+1.20 GHz grade with revision B's power recovery (section 11.10), as
 derivative W, revision B in a 324 um by 108 um outline for a row of a wider
-lane pitch and a lower row height (section 11.11). Derivative R, revision B
-on the 128 x 64 register file (section 11.12), is in development for
-release 1.6 and is not signed off. The rest of this section
-gives the base of the two speed grades as release 1.2 built it.
+lane pitch and a lower row height (section 11.11), and as derivative R,
+revision B on the 128 x 64 register file (section 11.12). Release 1.7
+mends two faults at a core reset in the 1.12 GHz block and in R, whose
+levels were laid out again (section 12.9). The 1.20 GHz grade, revision B
+and W keep both faults (section 13). The rest of this section gives the
+base of the two speed grades as release 1.2 built it.
 At 1.12 GHz it is release 1.1: release 1.0 with the credit guard of section
 7.3 added to the top as an ECO (*eupheme-opn release 1.1: credit guard*).
 Release 1.1's run r30 built both levels and the ECO from a clean checkout of
@@ -34,17 +36,18 @@ and of the ECO's top and with the project's own checks. Figures of the
 1.12 GHz top's timing name r30. Figures named r28 come from release 1.0's
 run of commit f3423d2 and hold for release 1.1 too, because the ECO leaves
 the partition, the outline, the pins, the clock tree and the power grid as
-they were, and r30 gave the same values or values within 0.1 ps of them. The
-partition is signed off (``SIGNOFF PASS opn_pair``). The ECO's sign-off run
-is OPEN on the two items of section 9.2, where the sign-off command stops at
-a partition's pins and a check of the project's stands in, and the top fails
-the release bars on them.
+they were, and r30 gave the same values or values within 0.1 ps of them.
+Sections 2 to 10 give the figures of those layouts. Release 1.7's layouts
+at 1.12 GHz keep the outline, pins, grid, clock structure and budgets, and
+their figures are given in section 12.9.
 
 Release 1.2 adds the 1.20 GHz grade, which has the function of release 1.1
 and both levels implemented again from the RTL at 833 ps. Its release run
 r32 built both grades from a clean checkout of commit 403a6b1. The grade's
-partition is signed off (``SIGNOFF PASS opn_pair_1200``), and its top is OPEN
-on the same two items as the 1.12 GHz top (section 11.8). Sections 2 to 10
+partition passed sign-off there (``SIGNOFF PASS opn_pair_1200``), and its top
+was OPEN on the same two items as the 1.12 GHz top (section 11.8). With the
+bench of release 1.7, which holds the core reset faults, both are open on
+their ``core_reset`` rows too (section 13). Sections 2 to 10
 describe the 1.12 GHz grade. They hold for the 1.20 GHz grade wherever
 section 11 gives nothing of its own.
 The releases are described in section 12, and the weak points of the
@@ -1697,11 +1700,45 @@ stamps). In r41 R's partition passed sign-off (``SIGNOFF PASS
 opn_pair_rf128``) and its top was open on the two tool rows alone, with
 every own check passing on it.
 
+12.9 Release 1.7
+----------------
+
+Release 1.7 is the commit that lands run r42, whose layouts and sign-off
+runs were made from a clean checkout of commit 92a4321 with an empty build
+folder (``runs/r42_release_1_7.rst``). It adds the following to release
+1.6:
+
+- The core reset fix (``reset_fix/rtl.patch``) at 1.12 GHz and in R: the
+  output data registers load zero in every cycle in which the partition
+  reset clears ``fma_valid``, and ``CONFIG_BUSY`` reads 1 from the ring
+  cycle in which the ring first sees the core in reset (*eupheme-opn
+  specification*, sections 4.4 and 7.2). Both levels of both were laid out
+  again.
+- The 1.12 GHz partition's change stage (``flow/eco.tcl``), which takes
+  hold cells that setup pays for out of the spine's input paths on the
+  routed database, and the 1.12 GHz top with no global-route reserve on M6
+  and M7, as at 1.20 GHz.
+- R's top takes two of its five spine root delay cells on the SLVT flavour
+  in its change stage, so that A's and A''s south outputs meet their
+  minimum in flat timing.
+- The flat-timing check reads every port of each port group and fails on a
+  port in no group or in two, with a fault run for it.
+- The open items in ``tb/pending`` alone.
+
+In r42 ``opn_pair`` passed sign-off with +1.8 ps of setup and +5.7 ps of
+hold, the 1.12 GHz top (``opn_top_eco``) was open on the two tool rows
+alone with +28.6 ps and +7.7 ps, and added 21 cells to the base top and
+moved none. ``opn_pair_rf128`` passed with +10.8 ps and +6.7 ps, and R's
+top was open on the tool rows alone with +46.1 ps and +7.2 ps. Every own
+check passed on all six tops. The other figures of both are given in the
+README's tables. Releases 1.0, 1.1 and 1.6 as released are built by commit
+f680c78.
+
 13 Weak points
 ==============
 
-The open rows and the weak points of releases 1.2 to 1.5 and of derivative
-R, which is in development, are given in the table below, each with the run that measured it. The open rows are those of
+The open rows and the weak points of releases 1.2 to 1.7 are given in the
+table below, each with the run that measured it. The open rows are those of
 sections 9.2 and 11.8, where the sign-off command stops at a partition's
 pins and a check of the project's stands in.
 
@@ -1831,6 +1868,17 @@ pins and a check of the project's stands in.
    No via resistance in the flow's own         The kit's LEF gives none. The sign-off command sets it before its
    parasitics                                  own extraction. R's flow sets the same values before its own
                                                extractions, but no earlier release's flow does.
+   Core reset faults in releases 1.2 to 1.5    The 1.20 GHz grade, release 1.3's change, revision B and W keep
+                                               release 1.6's RTL: in the first cycle of a core reset that meets a
+                                               beat, ``fma_a_data`` and ``fma_b_data`` carry it with
+                                               ``fma_valid`` low, and a ``STATUS`` read can show ``CORE_READY``
+                                               and ``CONFIG_BUSY`` clear for one ring cycle. Their ``core_reset``
+                                               and ``snapshot_clear`` runs fail and stand in ``tb/pending``
+                                               (run r42).
+   The 1.12 GHz partition's setup is thin      +1.8 ps in sign-off after the change stage, +3.1 ps in the flow's
+                                               extraction (run r42).
+   R's hold buffers                            9.7% of the partition's functional cell area against the 10%
+   at release 1.7                              share (run r42).
    Hold margins at 1.12 GHz                    The partition's north and south minimum delays hold in all four
                                                instances, but only 3.8 and 5.3 ps below the flat figures of r28,
                                                short of the 6 ps that their derivation gave

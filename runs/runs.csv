@@ -126,3 +126,7 @@ r41_eco_signoff,2026-12-22,8b9c6dc,opn_top_eco,signoff,50.5,,7.1,0,0,2291.4,1464
 r41_pair_1200_signoff,2026-12-22,8b9c6dc,opn_pair_1200,signoff,20.6,,4.8,0,0,2949.2,21912
 r41_top_1200_signoff,2026-12-22,8b9c6dc,opn_top_1200,signoff,36.0,,3.9,0,0,2439.3,15602
 r41_eco_1200_signoff,2026-12-22,8b9c6dc,opn_top_1200_eco,signoff,38.0,,3.9,0,0,2439.3,15602
+r42_pair_signoff,2026-12-23,92a4321,opn_pair,signoff,1.8,,5.7,0,0,2895.0,21417
+r42_eco_signoff,2026-12-23,92a4321,opn_top_eco,signoff,28.6,,7.7,0,0,2322.0,15079
+r42_pair_rf128_signoff,2026-12-23,92a4321,opn_pair_rf128,signoff,10.8,,6.7,0,0,3066.6,23014
+r42_top_rf128_signoff,2026-12-23,92a4321,opn_top_rf128,signoff,46.1,,7.2,0,0,2425.0,15459
