@@ -1126,26 +1126,33 @@ module opn_tb;
   endtask
 
   // STATUS read in back-to-back frames while rst_n falls, the fall moved
-  // over the ring period in core cycles. A read that shows CORE_READY clear
-  // must show CONFIG_BUSY set.
-  task automatic status_at_reset_case(input int delay);
+  // over the ring period in core cycles. A reset of two or three cycles
+  // mostly falls between two ring edges, and the burst covers the transfer
+  // after it. A read that shows CORE_READY clear must show CONFIG_BUSY set.
+  // Short cases wait only for STATUS, to keep the run inside its watchdog.
+  task automatic status_at_reset_case(input int length, input int delay, input bit traffic_after);
     logic [7:0] values [STATUS_BURST];
+    logic [7:0] status;
 
     fork
       u_ring.read_burst(RING_STATUS, 0, values);
       begin
         u_ring.wait_ring_cycles(3);
         u_core.wait_cycles(delay);
-        u_core.core_reset(30);
+        u_core.core_reset(length);
       end
     join
     foreach (values[index]) begin
       if (values[index][STATUS_CORE_READY] !== 1'b1 && values[index][STATUS_CONFIG_BUSY] !== 1'b1) begin
-        fail($sformatf("STATUS %h with rst_n falling %0d core cycles into a burst: CORE_READY and CONFIG_BUSY clear",
-                       values[index], delay));
+        fail($sformatf("STATUS %h with a reset of %0d cycles falling %0d core cycles into a burst: CORE_READY and CONFIG_BUSY clear",
+                       values[index], length, delay));
       end
     end
-    reset_case_end(1'b0);
+    if (traffic_after) begin
+      reset_case_end(1'b0);
+    end else begin
+      wait_status(8'(1 << STATUS_CORE_READY) | 8'(1 << STATUS_CONFIG_BUSY), 8'(1 << STATUS_CORE_READY), status);
+    end
   endtask
 
   task automatic run_core_reset();
@@ -1173,8 +1180,14 @@ module opn_tb;
       reset_across_write_case(delay);
     end
     for (int delay = 0; delay < 12; delay++) begin
-      status_at_reset_case(delay);
+      status_at_reset_case(30, delay, 1'b1);
     end
+    for (int length = 2; length <= 3; length++) begin
+      for (int delay = 0; delay < 6; delay++) begin
+        status_at_reset_case(length, delay, 1'b0);
+      end
+    end
+    reset_case_end(1'b0);
   endtask
 
   // ------------------------------------------------------------------------
