@@ -46,14 +46,14 @@ model-check: $(MODEL_SOURCES) $(MODEL_VECTORS)
 	mkdir -p $(BENCH_BUILD)/model
 	$(PYTHON) model/check_conversions.py --output $(BENCH_BUILD)/model/vectors.txt
 	cmp $(BENCH_BUILD)/model/vectors.txt $(MODEL_VECTORS)
-	$(POPPY) sim $(POPPY_FLAGS) $(MODEL_SOURCES) --top opn_model_check_tb \
+	$(POPPY) sim $(POPPY_FLAGS) $(MODEL_SOURCES) --top opn_model_check_tb +vectors=$(MODEL_VECTORS) \
 	  > $(BENCH_BUILD)/model/poppy.log 2>&1 || true
-	$(POPPY) sim $(POPPY_FLAGS) $(MODEL_SOURCES) --top opn_model_check_tb +corrupt=1 \
+	$(POPPY) sim $(POPPY_FLAGS) $(MODEL_SOURCES) --top opn_model_check_tb +vectors=$(MODEL_VECTORS) +corrupt=1 \
 	  > $(BENCH_BUILD)/model/poppy_corrupt.log 2>&1 || true
 	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(BENCH_BUILD)/model/verilator --top-module opn_model_check_tb \
 	  -o opn_model_check_tb $(MODEL_SOURCES) > $(BENCH_BUILD)/model/verilator_build.log 2>&1
-	$(BENCH_BUILD)/model/verilator/opn_model_check_tb > $(BENCH_BUILD)/model/verilator.log 2>&1 || true
-	$(BENCH_BUILD)/model/verilator/opn_model_check_tb +corrupt=1 > $(BENCH_BUILD)/model/verilator_corrupt.log 2>&1 || true
+	$(BENCH_BUILD)/model/verilator/opn_model_check_tb +vectors=$(MODEL_VECTORS) > $(BENCH_BUILD)/model/verilator.log 2>&1 || true
+	$(BENCH_BUILD)/model/verilator/opn_model_check_tb +vectors=$(MODEL_VECTORS) +corrupt=1 > $(BENCH_BUILD)/model/verilator_corrupt.log 2>&1 || true
 	@status=0; \
 	for simulator in poppy verilator; do \
 	  good=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $(BENCH_BUILD)/model/$$simulator.log); \
