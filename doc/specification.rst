@@ -533,7 +533,7 @@ before the configuration has arrived, so it is dropped and sets
 ``CREDIT_ERROR`` reaches the ring in the counter snapshot (section 7.2) and
 reads as ``STATUS`` bit 7. The outcome of each case in which an extra credit
 meets another request, in this release and in release 1.0, is given in
-``doc/interface.rst`` (section 4).
+*eupheme-opn interface*, section 4.
 
 Release 1.0 counts every credit. An extra credit at a full count lifts the
 five-bit count above ``FMA_CREDITS``, and it also moves the scoreboard's read
@@ -620,7 +620,7 @@ RTL the scan outputs are tied low; the chains are inserted after placement.
 ------------------------
 
 The ring's frames, stations and registers are defined in
-``doc/interface.rst`` (section 3). The ring domain owns the configuration
+*eupheme-opn interface*, section 3. The ring domain owns the configuration
 (``BANK_MAP`` and ``ROUND_MODE``); the core holds a copy, and the conflict
 counters live in the core domain.
 
@@ -1985,9 +1985,9 @@ their cycles for every class and rounding mode. Its FP conversions are
 checked against an independent exact implementation. The self-checking
 top-level testbench (``tb/``) checks every lane and beat against the model,
 and every element's latency against the value of section 3.4. Its runs are
-listed in ``doc/verification.rst`` with what each covers. The workload run
-prints ``FIGURE latency_cycles`` and ``FIGURE widen_group_cycles`` and gives
-the activity for power.
+listed in *eupheme-opn verification*, section 3, with what each covers. The
+workload run prints ``FIGURE latency_cycles`` and ``FIGURE widen_group_cycles``
+and gives the activity for power.
 
 Each partition is tested where it stands by the top's bench. The project's
 own scripts cover a scan shift simulation through every chain, a four-state
