@@ -166,7 +166,7 @@ The registers are listed in the table below.
    ===  =================  ==============================================================
    0    ``CORE_READY``     The core is out of reset and holds the configuration
    1    ``CONFIG_BUSY``    A configuration transfer is pending or in flight, or the ring
-                           sees the core in reset
+                           sees the core in reset or does not see it ready
    2    ``SNAP_BUSY``      A snapshot is in flight
    3    ``SNAP_DONE``      The last snapshot completed. An accepted or a failed request
                            clears it.
@@ -178,7 +178,9 @@ The registers are listed in the table below.
    ===  =================  ==============================================================
 
 ``CORE_READY`` and ``CONFIG_BUSY`` show the live state; the other bits are
-stored. ``ROUND_MODE`` bits [7:5] read as zero.
+stored. No read shows ``CORE_READY`` and ``CONFIG_BUSY`` both clear: from a
+core reset, however short, until the configuration is back, ``STATUS``
+reads ``CONFIG_BUSY`` set. ``ROUND_MODE`` bits [7:5] read as zero.
 
 4 Requests that meet
 ====================

@@ -649,7 +649,11 @@ registers and sends them, and only that copy answers the core's request and
 makes the configuration valid. Dropping a request is safe because two core
 clock periods (1.8 ns) are shorter than one ring clock period (5 ns); the
 handshake requires that ratio in ``func``. ``CONFIG_BUSY`` reads 1 while the
-ring sees the core in reset.
+ring sees the core in reset or does not see it ready, so that no ``STATUS``
+read shows ``CORE_READY`` and ``CONFIG_BUSY`` both clear between a core
+reset and the return of the configuration. A core reset that holds no ring
+clock edge reaches the ring only through the core's ready bit and request,
+which cross in synchronizers of their own.
 
 The core applies a new default rounding mode at once; it affects operations
 accepted later. A changed bank map is held pending: ``op_ready`` stays low

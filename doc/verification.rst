@@ -198,10 +198,11 @@ review (*Design review findings*, sections 2 and 3) that each one covers.
                                    eight from every start, through both operands
    ``test=ring``           2,152   Register reads, snapshots and map and mode changes under         4, 10
                                    traffic; frames for no station and frames already answered
-   ``test=core_reset``     15,735  Core resets of 1 to 300 cycles under traffic; ring accesses and  5, 6, 9,
+   ``test=core_reset``     20,405  Core resets of 1 to 300 cycles under traffic; ring accesses and  5, 6, 9,
                                    a refused snapshot in reset; reset with bank maps one bit from   14
                                    the reset value; resets while a transfer is in flight; writes
-                                   that land in a reset; resets across a write
+                                   that land in a reset; resets across a write; ``STATUS`` read
+                                   back to back across resets of 2, 3 and 30 cycles
    ``test=ring_reset``     831     Ring resets with a map and a mode write in flight; a frame in    5, 6
                                    the reset and one taken at the third ``ring_clk`` edge after
                                    ``ring_rst_n`` rises (specification 6.2)
@@ -248,6 +249,9 @@ reset must be accepted, and ``STATUS`` must return to ``CORE_READY`` with
    Reset under reads   30           ``STATUS`` read in back-to-back frames, the fall of ``rst_n``
                                     moved over the ring period in 12 steps of one core cycle;
                                     every read with ``CORE_READY`` clear shows ``CONFIG_BUSY``
+   Short reset under   2 and 3      As above, the fall moved over six steps of one core cycle,
+   reads                            so that most resets hold no ring clock edge; every read with
+                                    ``CORE_READY`` clear shows ``CONFIG_BUSY``
    ==================  ===========  ===============================================================
 
 The cases were seen to fail on three altered copies of
@@ -862,19 +866,23 @@ run only in ``make signoff``, which keeps CI near its 20-minute aim. The
 revision checks of section 11 are not run again for R: the SRAM port gates
 and the copy cycle are revision B's, unchanged by the wrapper.
 
-14 Release 1.7: core reset fix
-==============================
+14 Core reset fix
+=================
 
-Release 1.7 mends two faults that a core reset showed in the RTL of every
-earlier release: the FMA data buses kept a beat in the first cycle of a
-core reset whose ``fma_valid`` was already low, and a ``STATUS`` read could
-show ``CORE_READY`` and ``CONFIG_BUSY`` both clear in the ring cycle in which
-the ring first saw the reset (specification 4.4 and 7.2). The bench's
+The core reset fix (``reset_fix/rtl.patch``, releases 1.7 and 1.8) mends
+two faults that a core reset shows in the RTL of releases 1.0 to 1.6: the
+FMA data buses keep a beat in the first cycle of a core reset whose
+``fma_valid`` is already low, and a ``STATUS`` read can show ``CORE_READY``
+and ``CONFIG_BUSY`` both clear, for one ring cycle as the ring first sees
+a long reset, and at once after a reset of two or three core cycles that
+holds no ring clock edge (specification 4.4 and 7.2). The bench's
 ``core_reset`` run checks both: the data buses in every cycle without
 ``fma_valid`` once the first reset has acted (section 2), and ``STATUS``
-in the case "Reset under reads" of section 3.1. The results of the run on
-the sources with and without the fix (``reset_fix/rtl.patch``) are given in
-the table below, from the simulator of ``make bench`` with seed 1.
+in the case "Reset under reads" of section 3.1 and in back-to-back reads
+across resets of two and three core cycles, whose fall is moved over six
+phases of the ring period. The results of the run on the sources with and
+without the fix are given in the table below, from the simulator of
+``make bench`` with seed 1 (run r43).
 
 .. table:: The core_reset run with and without the fix
 
@@ -882,9 +890,11 @@ the table below, from the simulator of ``make bench`` with seed 1.
    Sources                 Period     Result
    ======================  =========  ============================================================
    1.12 GHz, without fix   0.893 ns   BENCH FAIL: 15 times "FMA data not zero without fma_valid",
-                                      5 times "STATUS 08 ... CORE_READY and CONFIG_BUSY clear"
+                                      5 times "STATUS 08 with a reset of 30 cycles ... CORE_READY
+                                      and CONFIG_BUSY clear", 4 times the same with a reset of 2
+                                      or 3 cycles
    1.12 GHz, with fix      0.893 ns   BENCH PASS
-   R, without fix          0.833 ns   BENCH FAIL: 18 and 5 times, as above
+   R, without fix          0.833 ns   BENCH FAIL: 18, 5 and 3 times, as above
    R, with fix             0.833 ns   BENCH PASS
    ======================  =========  ============================================================
 
