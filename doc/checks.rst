@@ -210,16 +210,13 @@ The fast-corner hold misses are the SRAM write data against the 50 ps hold of
 the macro (``u_staging.g_bank[3].data_register[34]`` to ``wdata_in[34]``,
 -11.9 ps, in every instance). Hold is repaired only with the clock tree, so
 these misses stood until then. That run checked the spine-side groups alone.
-The reading of every group on the routed layouts of runs r24 and r25 (run
-r26), from which the partition's budgets were derived, is given in *eupheme-opn
-timing constraints*, section 5.3.
 
-From run r26 to run r41 the check read each group's list only up to its
-first bus. The figures of those runs for ``north_data``, ``south_data``,
-``spine_in`` and ``spine_out`` therefore leave out ``src_b_data``,
-``fma_b_data``, ``seq_valid``, ``seq_command``, ``config_bank_map`` and
-``status_conflict``, and so do the flat figures from which the budgets were
-derived.
+The figures of every port group on the layouts of the latest release run,
+with each group's margin to its budget, are given in *eupheme-opn timing
+constraints*, sections 5.3, 9.3, 10, 11.2 and 12.3. ``checks/flat_groups.py``
+makes those tables from the check's result files of a run. It stops with an
+error where a group lacks a figure of any instance at either corner, or a
+line of the files is not a result line, a note or the closing count.
 
 5 Clock insertion and skew
 ==========================
@@ -526,31 +523,8 @@ below.
    ==================  =========  =========  =====
 
 The check passed all 400 items over both corners (400 passed, 0 failed).
-The worst budget margin of each port group over the four instances and both
-corners is given in the table below. A margin is the distance from the flat
-figure to the budget's limit, and the instance and corner of the flat
-figure are given beside it.
-
-.. table:: Worst budget margins, run r28 (ps)
-
-   ==================  ===========  ===================  ======  ===================  ======
-   Group               Budget       Earliest             Margin  Latest               Margin
-   ==================  ===========  ===================  ======  ===================  ======
-   ``north_data``      -25 to 400   -21.2 (A, SS)        3.8     391.4 (A', SS)       8.6
-   ``source_valid``    -5 to 505    18.0 (B, FF)         23.0    474.9 (A', SS)       30.1
-   ``south_data``      -25 to 390   -19.7 (B, SS)        5.3     375.0 (B', SS)       15.0
-   ``spine_in``        -20 to 612   22.8 (B', FF)        42.8    335.1 (A', SS)       276.9
-   ``spine_out``       -70 to 450   -60.0 (B', SS)       10.0    173.6 (A', SS)       276.4
-   ``scan_inputs``     -25 to 612   2.2 (B, FF)          27.2    527.3 (A', SS)       84.7
-   ``scan_outputs``    -15 to 612   7.0 (B', FF)         22.0    528.6 (A', SS)       83.4
-   ==================  ===========  ===================  ======  ===================  ======
-
-The budgets were derived with each minimum at least 6 ps below the flat
-earliest figure (*eupheme-opn timing constraints*, section 5.3). On the
-layouts of r28 the north and south minima lie only 3.8 ps and 5.3 ps below
-it, at the slow corner. The check holds the figures to the budgets
-themselves, so these items pass, but less than the intended margin for hold
-inside the partition remains on those pins.
+The figures of each port group on the layouts of the latest release run
+are given in *eupheme-opn timing constraints*, section 5.3.
 
 The ECO stage's two effects show in the groups that failed in r27. The
 latest ``source_valid`` arrival is 474.9 ps against 527.6 ps in r27, and the
@@ -818,35 +792,8 @@ share from 7.2% to 7.9% (229.4 of 2,900.8 um2). The top's share of the drop
 rose with the partition's current, 64.75 mA a rail against 60.20 mA, to
 1.192% and 1.125% from 1.113% and 1.048%.
 
-The flat relation of each port group at 833 ps, worst over the four
-instances and both corners, is given in the table below with the grade's
-budgets. A margin is the distance from the flat figure to the budget's
-limit. The instance of each figure is given beside it, and the corner of
-each earliest figure.
-
-.. table:: Worst budget margins at 833 ps, run r32 (ps)
-
-   ==================  ===========  ===================  ======  ===================  ======
-   Group               Budget       Earliest             Margin  Latest               Margin
-   ==================  ===========  ===================  ======  ===================  ======
-   ``north_data``      -25 to 400   -24.5 (A, SS)        0.5     385.9 (B')           14.1
-   ``source_valid``    -5 to 505    6.3 (B, FF)          11.3    466.5 (A')           38.5
-   ``south_data``      -25 to 390   -13.7 (B', SS)       11.3    375.6 (B)            14.4
-   ``spine_in``        -20 to 552   21.8 (B', FF)        41.8    382.5 (A')           169.5
-   ``spine_out``       -70 to 522   -38.4 (B', SS)       31.6    316.7 (A')           205.3
-   ``scan_inputs``     -25 to 552   0.0 (A, FF)          25.0    526.2 (A')           25.8
-   ``scan_outputs``    -15 to 552   6.2 (B', FF)         21.2    545.9 (A')           6.1
-   ==================  ===========  ===================  ======  ===================  ======
-
-The north minimum is met by 0.5 ps at ``u_pair_a`` at the slow corner, far
-less than the 6 ps that the budgets' derivation left for hold inside the
-partition (*eupheme-opn timing constraints*, section 5.3), and less than the
-3.8 ps of release 1.0's layouts (section 10.3). The south minimum keeps
-11.3 ps against 5.3 ps there. The latest scan output in ``func`` lies 6.1 ps
-below its maximum, short of the 8 ps of the derivation. The spine-edge
-maxima keep 169.5 ps and 205.3 ps, so the split of the spine edge by
-direction leaves room on both sides. The check holds the figures to the
-budgets themselves, so every item passes.
+The figures of each port group at 833 ps on the layouts of the latest
+release run are given in *eupheme-opn timing constraints*, section 9.3.
 
 13 Release 1.3
 ==============

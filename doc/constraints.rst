@@ -196,40 +196,51 @@ partition now follows it.
 
 Flat timing (``make flat-timing``, *eupheme-opn project checks*, section 4)
 links both levels with every instance's extracted parasitics and reads, for
-each port group of the partition, the latest and earliest arrival at the
-first cell behind an input, and the outside share of each output, all
-relative to the mean clock arrival at that instance's own registers. These
-are exactly the quantities that the partition's input and output delays
-stand for. The figures over the four instances at SS and FF, read on the
-layouts of runs r24 and r25 (run r26), are given in the table below with the
-budgets that were derived from them.
+every port of each port group of the partition, the latest and earliest
+arrival at the first cell behind an input, and the outside share of each
+output, all relative to the mean clock arrival at that instance's own
+registers. These are exactly the quantities that the partition's input and
+output delays stand for. The figures over the four instances at SS and FF on
+the layouts of the release run r43 are given in the table below with each
+group's budget and the margin from each figure to its limit. The table is
+made by ``checks/flat_groups.py`` from the check's result files of the run.
 
-.. table:: Flat relation and partition budgets (ps)
+.. table:: Flat figures of the port groups at 1.12 GHz, opn_top_eco, run r43 (ps)
 
-   ======================  =====  ==============  ========  ==============  ========  =============  =============
-   Group                   Dir    Flat earliest   Min       Flat latest     Max       Min before     Max before
-   ======================  =====  ==============  ========  ==============  ========  =============  =============
-   ``north_data``          in     -18.9 (B, SS)   -25       391.0 (A', SS)  400       0              380
-   ``source_valid``        in     5.2 (B, FF)     -5        494.2 (A', SS)  505       0              450
-   ``south_data``          out    -18.7 (A', SS)  -25       371.9 (A, SS)   390       0              380
-   ``spine_in``            in     31.9 (B', FF)   -20       374.6 (A', SS)  612       -20            612
-   ``spine_out``           out    -60.0 (B', SS)  -70       181.3 (A', SS)  450       -60            612
-   ``scan_inputs``         in     -16.7 (B, SS)   -25       516.0 (A', SS)  612       0              612
-   ``scan_outputs``        out    -7.4 (B, FF)    -15       486.2 (A', SS)  612       0              612
-   ======================  =====  ==============  ========  ==============  ========  =============  =============
+   ================  ===  ==========  ==============  ======  ==============  ======
+   Group             Dir  Budget      Earliest        Margin  Latest          Margin
+   ================  ===  ==========  ==============  ======  ==============  ======
+   ``north_data``    in   -25 to 400  -20.6 (B', SS)  4.4     390.8 (A', SS)  9.2
+   ``source_valid``  in   -5 to 505   4.0 (B, FF)     9.0     474.0 (A', SS)  31.0
+   ``south_data``    out  -25 to 390  -16.2 (B, SS)   8.8     375.8 (B', SS)  14.2
+   ``spine_in``      in   -20 to 612  22.7 (B', FF)   42.7    345.9 (A', SS)  266.1
+   ``spine_out``     out  -70 to 450  -55.2 (B', SS)  14.8    195.2 (A', SS)  254.8
+   ``scan_inputs``   in   -25 to 612  -0.2 (B, FF)    24.8    528.3 (A', SS)  83.7
+   ``scan_outputs``  out  -15 to 612  6.8 (B', FF)    21.8    549.3 (A, SS)   62.7
+   ================  ===  ==========  ==============  ======  ==============  ======
 
-Each minimum lies at least 6 ps below the flat earliest figure, because hold
-inside a block reads 4 to 6 ps worse flat than alone, and that margin must
-stay in the block. Each maximum lies at least 8 ps above the flat latest
-figure. The top's port budgets count from the clock arrival at one
-register that stands at the mean, and in a hold check that arrival carries
-the 5% early derate. Measured against the partition's own mean, data
-launched there reaches the north and south edges up to 19 ps early, which
-the former minima of zero did not allow for. The spine outputs' maximum falls from 612 to
-450 ps, 269 ps above the flat figure, so that the hold padding that their
--70 ps minimum needs fits inside the partition at the slow corner. With 612
-ps it left the partition only 251 ps and global routing missed setup by
-21.5 ps.
+The budgets were first set from the flat figures of release 1.0's layouts,
+with each minimum at least 6 ps below the earliest figure, because hold
+inside a block reads 4 to 6 ps worse flat than alone and that margin must
+stay in the block, and each maximum at least 8 ps above the latest figure.
+On the layouts of r43 every maximum keeps that margin, and so does every
+minimum except that of ``north_data``, which lies 4.4 ps below the earliest
+north input, at B' at the slow corner. Flat timing holds the figures to the
+budgets themselves, so every item passes, and the whole design meets hold
+flat at the fast corner; but on the north inputs less than the intended
+margin for hold inside the partition remains. The budgets stay: a lower
+north minimum would pad every north input of the partition again, and the
+partition's layout would change with it.
+
+The top's port budgets count from the clock arrival at one register that
+stands at the mean, and in a hold check that arrival carries the 5% early
+derate. Measured against the partition's own mean, data launched there
+reaches the north and south edges up to 21 ps early, which is why the
+north and south minima lie at -25 ps and not at zero. The spine outputs'
+maximum is 450 ps rather than the spine inputs' 612 ps, so that the hold
+padding that their -70 ps minimum needs fits inside the partition at the
+slow corner. With 612 ps it left the partition only 251 ps and global
+routing missed setup by 21.5 ps.
 
 The top rebuilt with the new grid (run r27) brought ``src_valid`` to
 ``u_pair_a`` 528.5 ps after its mean clock, beyond the 505 ps budget,
@@ -237,12 +248,13 @@ because the top's own view of that path, through the partition's timing
 model, had over 100 ps to spare and its repair left three buffers in the
 branch. The budget stays, and the top is held to it by an ECO stage on its
 routed database (``flow/top_eco.tcl``), which gives each outer partition one
-``BUFx12f_ASAP7_75t_R`` on the port buffer's net. The latest arrival is then
-473.8 ps and the earliest 17.0 ps, over all four instances and both corners.
-The same stage puts a ``BUFx6f_ASAP7_75t_R`` beside each scan port that was
-wired straight to a partition pin. Before it, the scan outputs of B read
-16.0 ps before its mean clock against the -15 ps minimum. The buffer's delay
-now lies outside the partition, and they read 5.6 ps after it.
+``BUFx12f_ASAP7_75t_R`` on the port buffer's net. In r43 the latest arrival
+is 474.0 ps and the earliest 4.0 ps, over all four instances and both
+corners. The same stage puts a ``BUFx6f_ASAP7_75t_R`` beside each scan port
+that was wired straight to a partition pin. Before it, the scan outputs of
+B read 16.0 ps before its mean clock against the -15 ps minimum (run r27).
+The buffer's delay now lies outside the partition, and in r43 the earliest
+scan output reads 6.8 ps after it.
 
 The partition's clock latency is the insertion from its ``clk`` pin to the
 mean arrival at its registers. The top's tree reaches the four ``clk`` pins
@@ -520,15 +532,48 @@ period. The spine outputs' maximum rises from 450 to 522 ps, because the
 partition can no longer be given 413 ps on that side. Drivers and loads are
 those of section 5.4.
 
-On release 1.0's layouts (run r28, *eupheme-opn project checks*,
-section 10.3) the new maxima keep more than the 8 ps of section 5.3 above
-the latest flat figures. The latest spine input and output lie 216.9 ps and
-348.4 ps below them, and the latest scan input and output in ``func``
-24.7 ps and 23.4 ps below 552 ps. The grade's layouts are new, so these
-margins are an indication only. Flat timing of all four instances at 833 ps
-against these budgets is what confirms the split (*eupheme-opn project
-checks*, section 4). The flat figures of the grade's release run are given in
-*eupheme-opn project checks*, section 12.
+Flat timing of all four instances at 833 ps against these budgets is what
+confirms the split (*eupheme-opn project checks*, section 4). The figures of
+every port group on the grade's layouts in the release run r43, on the
+grade's top and on release 1.3's change in metal, are given in the tables
+below (made by ``checks/flat_groups.py``).
+
+.. table:: Flat figures of the port groups at 833 ps, opn_top_1200, run r43 (ps)
+
+   ================  ===  ==========  ==============  ======  ==============  ======
+   Group             Dir  Budget      Earliest        Margin  Latest          Margin
+   ================  ===  ==========  ==============  ======  ==============  ======
+   ``north_data``    in   -25 to 400  -20.5 (A, SS)   4.5     389.5 (A', SS)  10.5
+   ``source_valid``  in   -5 to 505   -0.2 (B, SS)    4.8     456.2 (A', SS)  48.8
+   ``south_data``    out  -25 to 390  -16.1 (B', SS)  8.9     373.9 (B, SS)   16.1
+   ``spine_in``      in   -20 to 552  25.1 (B', FF)   45.1    389.8 (A', SS)  162.2
+   ``spine_out``     out  -70 to 522  -59.7 (B', SS)  10.3    243.1 (A', SS)  278.9
+   ``scan_inputs``   in   -25 to 552  2.9 (B, SS)     27.9    525.5 (A, SS)   26.5
+   ``scan_outputs``  out  -15 to 552  5.1 (B, FF)     20.1    527.9 (A', SS)  24.1
+   ================  ===  ==========  ==============  ======  ==============  ======
+
+.. table:: Flat figures of the port groups at 833 ps, opn_top_1200_eco, run r43 (ps)
+
+   ================  ===  ==========  ==============  ======  ==============  ======
+   Group             Dir  Budget      Earliest        Margin  Latest          Margin
+   ================  ===  ==========  ==============  ======  ==============  ======
+   ``north_data``    in   -25 to 400  -21.9 (A, SS)   3.1     390.9 (A', SS)  9.1
+   ``source_valid``  in   -5 to 505   -1.5 (B, SS)    3.5     457.6 (A', SS)  47.4
+   ``south_data``    out  -25 to 390  -17.5 (B', SS)  7.5     377.3 (A, FF)   12.7
+   ``spine_in``      in   -20 to 552  25.1 (B', FF)   45.1    389.8 (A', SS)  162.2
+   ``spine_out``     out  -70 to 522  -59.7 (B', SS)  10.3    243.1 (A', SS)  278.9
+   ``scan_inputs``   in   -25 to 552  1.6 (B, SS)     26.6    526.9 (A, SS)   25.1
+   ``scan_outputs``  out  -15 to 552  0.5 (B, FF)     15.5    529.2 (A', SS)  22.8
+   ================  ===  ==========  ==============  ======  ==============  ======
+
+Every maximum keeps more than the 8 ps of section 5.3 above the latest
+figure; the spine-edge maxima keep 162.2 ps and 278.9 ps, so the split of
+the spine edge by direction leaves room on both sides. The minima of
+``north_data`` and ``source_valid`` lie only 3.1 to 4.8 ps below the
+earliest figures, at the slow corner, short of the 6 ps that section 5.3
+leaves for hold inside the partition; the other minima keep 7.5 ps or more.
+Every item passes, and the budgets stay, since changing a minimum would
+change the grade's frozen partition.
 
 9.4 Time behind the block ports
 -------------------------------
@@ -579,6 +624,31 @@ The top's files (``constraints/opn_top_1200_lp.func.sdc`` and
 in place of the spare flip-flop of the change in metal. The sign-off
 configuration ``opn_top_1200_lp`` lists that register as a qualified
 crossing.
+
+The figures of every port group of revision B's partition in its top, on
+the layouts of the release run r43, are given in the table below (made by
+``checks/flat_groups.py``).
+
+.. table:: Flat figures of the port groups, opn_top_1200_lp, run r43 (ps)
+
+   ================  ===  ==========  ==============  ======  ==============  ======
+   Group             Dir  Budget      Earliest        Margin  Latest          Margin
+   ================  ===  ==========  ==============  ======  ==============  ======
+   ``north_data``    in   -25 to 400  -22.0 (B, SS)   3.0     388.3 (A', SS)  11.7
+   ``source_valid``  in   -5 to 505   -0.8 (B, SS)    4.2     502.4 (B', SS)  2.6
+   ``south_data``    out  -25 to 390  -13.2 (B, SS)   11.8    374.9 (B', SS)  15.1
+   ``spine_in``      in   -20 to 552  23.6 (B', FF)   43.6    402.1 (A', SS)  149.9
+   ``spine_out``     out  -70 to 522  -47.1 (B', SS)  22.9    300.3 (A', SS)  221.7
+   ``scan_inputs``   in   -25 to 552  0.9 (B, SS)     25.9    529.3 (A', SS)  22.7
+   ``scan_outputs``  out  -15 to 552  8.9 (B', FF)    23.9    525.4 (A, SS)   26.6
+   ================  ===  ==========  ==============  ======  ==============  ======
+
+Two limits keep less than the margins of section 5.3. The latest
+``src_valid`` arrival, at B' at the slow corner, lies 2.6 ps inside its
+505 ps maximum against the 8 ps of that section, and the minima of
+``north_data`` and ``source_valid`` lie 3.0 ps and 4.2 ps below the
+earliest figures, against 6 ps. Every item passes, and the budgets stay
+with revision B's frozen layouts.
 
 11 Derivative W
 ===============
@@ -646,15 +716,37 @@ there (section 5.1) stands. ``src_valid`` leaves the spine's north end and
 reaches A's pin through about 76 um of top wire against about 62 um in
 revision B (layouts of runs r38 and r28). The top's ECO stage still drives
 its branch to each outer partition through one ``BUFx12f_ASAP7_75t_R``
-(section 5.3). In the grade's flat timing it kept 38.5 ps of its 505 ps
-budget (run r32), and W's flat timing must show that the longer branch
-keeps some of it.
+(section 5.3). In the grade's flat timing it keeps 48.8 ps of its 505 ps
+budget, and in W's 19.3 ps (run r43).
 
 The top's tree reaches the four partition clock pins within 10 ps of each
 other in W as well (138.7 ps at the slow corner, 3.9 ps apart, run r38), so
 one set of budgets still serves all four instances. Flat timing of both
 levels with all four instances checks every budget at SS and FF
-(*eupheme-opn project checks*, section 4).
+(*eupheme-opn project checks*, section 4). The figures of every port group
+on W's layouts in the release run r43 are given in the table below (made
+by ``checks/flat_groups.py``).
+
+.. table:: Flat figures of the port groups, opn_top_wide, run r43 (ps)
+
+   ================  ===  ==========  ==============  ======  ==============  ======
+   Group             Dir  Budget      Earliest        Margin  Latest          Margin
+   ================  ===  ==========  ==============  ======  ==============  ======
+   ``north_data``    in   -25 to 400  -22.2 (B', SS)  2.8     386.8 (A', SS)  13.2
+   ``source_valid``  in   -5 to 505   22.8 (B, FF)    27.8    485.7 (A', SS)  19.3
+   ``south_data``    out  -25 to 390  -12.6 (B, SS)   12.4    375.4 (B', SS)  14.6
+   ``spine_in``      in   -20 to 552  20.3 (B', FF)   40.3    339.9 (A, SS)   212.1
+   ``spine_out``     out  -70 to 522  -44.2 (B', SS)  25.8    256.1 (A', SS)  265.9
+   ``scan_inputs``   in   -25 to 552  -2.9 (A, FF)    22.1    515.1 (B', SS)  36.9
+   ``scan_outputs``  out  -15 to 552  5.6 (B, FF)     20.6    509.1 (B', SS)  42.9
+   ================  ===  ==========  ==============  ======  ==============  ======
+
+Every maximum keeps more than 8 ps, the latest ``src_valid`` arrival
+19.3 ps among them, so the longer branch to A keeps part of its budget.
+The ``north_data`` minimum lies 2.8 ps below the earliest north input, at
+B' at the slow corner, against the 6 ps of section 5.3; every other minimum
+keeps 12.4 ps or more. Every item passes, and the budgets stay with W's
+frozen layouts.
 
 11.3 Top wire share
 -------------------
@@ -699,8 +791,8 @@ The delay of an unrepeated wire grows with the square of its length, so the
 wire that is 14% longer takes about 30% more, about 7 ps at the slow corner.
 The figure is an estimate, and its on-chip variation adds less than 0.5 ps.
 The share of 215 ps stays. On release 1.2's layouts of the grade, with the
-same budgets, flat timing found the latest spine input and output of any
-instance 169.5 ps and 205.3 ps inside their maxima (run r32), so the longer
+same budgets, flat timing finds the latest spine input and output of any
+instance 162.2 ps and 278.9 ps inside their maxima (run r43), so the longer
 wire takes a small part of that margin. The estimate assumes that the wires
 run straight, and they can: the crossing takes 432 of the 1,117 M6 tracks
 that the via stacks leave free over B (39%), and 413 over B', and the top's
@@ -774,7 +866,29 @@ and none of the changes needs another budget:
 The top's tree reaches the four partition clock pins within 10 ps of each
 other in R too, so one set of budgets still serves all four instances.
 Flat timing of both levels with all four instances checks every budget at
-SS and FF (*eupheme-opn project checks*, section 4).
+SS and FF (*eupheme-opn project checks*, section 4). The figures of every
+port group on R's layouts in the release run r43 are given in the table
+below (made by ``checks/flat_groups.py``).
+
+.. table:: Flat figures of the port groups, opn_top_rf128, run r43 (ps)
+
+   ================  ===  ==========  ==============  ======  ==============  ======
+   Group             Dir  Budget      Earliest        Margin  Latest          Margin
+   ================  ===  ==========  ==============  ======  ==============  ======
+   ``north_data``    in   -25 to 400  -22.9 (B, SS)   2.1     388.7 (A', SS)  11.3
+   ``source_valid``  in   -5 to 505   6.3 (B', SS)    11.3    460.5 (A', SS)  44.5
+   ``south_data``    out  -25 to 390  -16.5 (A', SS)  8.5     373.2 (A, SS)   16.8
+   ``spine_in``      in   -20 to 552  21.0 (B, FF)    41.0    343.8 (A, SS)   208.2
+   ``spine_out``     out  -70 to 522  -26.8 (B', SS)  43.2    175.1 (A', SS)  346.9
+   ``scan_inputs``   in   -25 to 552  -1.3 (A, FF)    23.7    507.4 (A', SS)  44.6
+   ``scan_outputs``  out  -15 to 552  5.7 (A', FF)    20.7    498.2 (B', SS)  53.8
+   ================  ===  ==========  ==============  ======  ==============  ======
+
+Every maximum keeps more than 8 ps. The ``north_data`` minimum lies only
+2.1 ps below the earliest north input, at B at the slow corner, against
+the 6 ps of section 5.3, and every other minimum keeps 8.5 ps or more.
+Every item passes. The budgets stay: a lower north minimum would pad R's
+north inputs again and change its partition.
 
 12.4 Top wire share
 -------------------
