@@ -19,13 +19,13 @@ station, the sequencer and the control ring, with four placed copies of the
 hardened partition ``opn_pair``. Each partition serves one lane pair and holds
 four 64 x 64 SRAM banks (``fakeregfile_64x64``).
 
-The current release is 1.7. It offers the block at 1.12 GHz, in the
+The current release is 1.8. It offers the block at 1.12 GHz, in the
 1.20 GHz grade with revision B's power recovery (section 11.10), as
 derivative W, revision B in a 324 um by 108 um outline for a row of a wider
 lane pitch and a lower row height (section 11.11), and as derivative R,
-revision B on the 128 x 64 register file (section 11.12). Release 1.7
-mends two faults at a core reset in the 1.12 GHz block and in R, whose
-levels were laid out again (section 12.9). The 1.20 GHz grade, revision B
+revision B on the 128 x 64 register file (section 11.12). Releases 1.7
+and 1.8 mend two faults at a core reset in the 1.12 GHz block and in R,
+whose levels were laid out again (sections 12.9 and 12.10). The 1.20 GHz grade, revision B
 and W keep both faults (section 13). The rest of this section gives the
 base of the two speed grades as release 1.2 built it.
 At 1.12 GHz it is release 1.1: release 1.0 with the credit guard of section
@@ -37,16 +37,17 @@ and of the ECO's top and with the project's own checks. Figures of the
 run of commit f3423d2 and hold for release 1.1 too, because the ECO leaves
 the partition, the outline, the pins, the clock tree and the power grid as
 they were, and r30 gave the same values or values within 0.1 ps of them.
-Sections 2 to 10 give the figures of those layouts. Release 1.7's layouts
-at 1.12 GHz keep the outline, pins, grid, clock structure and budgets, and
-their figures are given in section 12.9.
+Sections 2 to 10 give the figures of those layouts. The layouts of
+releases 1.7 and 1.8 at 1.12 GHz keep the outline, pins, grid, clock
+structure and budgets, and their figures are given in sections 12.9 and
+12.10.
 
 Release 1.2 adds the 1.20 GHz grade, which has the function of release 1.1
 and both levels implemented again from the RTL at 833 ps. Its release run
 r32 built both grades from a clean checkout of commit 403a6b1. The grade's
 partition passed sign-off there (``SIGNOFF PASS opn_pair_1200``), and its top
 was OPEN on the same two items as the 1.12 GHz top (section 11.8). With the
-bench of release 1.7, which holds the core reset faults, both are open on
+bench of release 1.8, which holds the core reset faults, both are open on
 their ``core_reset`` rows too (section 13). Sections 2 to 10
 describe the 1.12 GHz grade. They hold for the 1.20 GHz grade wherever
 section 11 gives nothing of its own.
@@ -234,9 +235,9 @@ and +7.0 ps (r28).
 ---------------------
 
 The one set of partition budgets serves all four copies. Each minimum was
-set at least 6 ps below the earliest arrival that flat timing reads over the
-four copies, and each maximum at least 8 ps above the latest, on the layouts
-of r24 and r25 (r26). The budgets are given in the table below.
+set at least 6 ps below the earliest arrival that flat timing read over the
+four copies, and each maximum at least 8 ps above the latest, on release
+1.0's first layouts. The budgets are given in the table below.
 
 .. table:: ``opn_pair`` port budgets (ps)
 
@@ -259,13 +260,13 @@ budgets keep the specification's split of a partition-to-spine path, which
 has 718 ps after uncertainty, skew and variation, 251 ps of them inside the
 partition.
 
-On the layouts of r28 flat timing met every budget at both corners
-(*eupheme-opn project checks*, section 10.3), and so it did on the ECO's top
-in r30, with setup at +50.5 ps and hold at +3.7 ps. The margins are smallest at the
-minima of the north and south edges, 3.8 ps at the north inputs of
-``u_pair_a`` and 5.3 ps at the south outputs of ``u_pair_b``, both at the
-slow corner and less than the 6 ps of the derivation. The smallest margin at
-a maximum is 8.6 ps, on the north inputs of ``u_pair_a_mirror``.
+On the layouts of the release run r43 flat timing meets every budget of
+every port at both corners on the ECO's top, with setup at +38.4 ps and
+hold at +2.8 ps. The figures of each port group are given in *eupheme-opn
+timing constraints*, section 5.3. The smallest margin is 4.4 ps, at the
+north minimum (``u_pair_b_mirror``, slow corner), less than the 6 ps of the
+derivation; every other minimum keeps 8.8 ps or more, and the smallest
+margin at a maximum is 9.2 ps, on the north inputs of ``u_pair_a_mirror``.
 
 The top meets two of these budgets only with its ECO stage. Without it, the
 repair's buffer chain brought ``src_valid`` to the outer partitions up to
@@ -602,12 +603,13 @@ with what was done about each.
                                                the specification determines (*eupheme-opn verification*, section
                                                4). The catch rates stand above the bars: 29 of 30 and 18 of 20
                                                in the top, 28 of 30 and 16 of 20 in the partition (r30).
-   Hold margins at the north and south edges   The budgets' minima were set at least 6 ps below the earliest
-                                               flat figures (r26), because hold inside a block reads 4 to 6 ps
-                                               worse flat than alone. On the layouts of r28 the north and
-                                               south minima lie only 3.8 ps and 5.3 ps below them. Flat hold
-                                               is met with +3.7 ps at the fast corner (r30), but a changed
-                                               layout at either level can take the rest of the margin.
+   Hold margin at the north edge               The budgets' minima were set at least 6 ps below the earliest
+                                               flat figures, because hold inside a block reads 4 to 6 ps worse
+                                               flat than alone. On the layouts of r43 the north minimum lies
+                                               only 4.4 ps below them. Flat hold is met with +2.8 ps at the
+                                               fast corner, on a top scan input into the spine (r43), but a
+                                               changed layout at either level can take the rest of the
+                                               margin.
    The router's parasitics have no via         The hand-off's SPEF files leave out the vias' resistance, which
    resistance                                  the sign-off timing and the flat checks include. The difference
                                                has not been measured (section 10).
@@ -1710,10 +1712,10 @@ folder (``runs/r42_release_1_7.rst``). It adds the following to release
 
 - The core reset fix (``reset_fix/rtl.patch``) at 1.12 GHz and in R: the
   output data registers load zero in every cycle in which the partition
-  reset clears ``fma_valid``, and ``CONFIG_BUSY`` reads 1 from the ring
-  cycle in which the ring first sees the core in reset (*eupheme-opn
-  specification*, sections 4.4 and 7.2). Both levels of both were laid out
-  again.
+  reset clears ``fma_valid`` (*eupheme-opn specification*, section 4.4),
+  and ``CONFIG_BUSY`` reads 1 while the ring sees the core in reset. Its
+  ``STATUS`` part is completed in release 1.8 (section 12.10). Both levels
+  of both were laid out again.
 - The 1.12 GHz partition's change stage (``flow/eco.tcl``), which takes
   hold cells that setup pays for out of the spine's input paths on the
   routed database, and the 1.12 GHz top with no global-route reserve on M6
@@ -1734,10 +1736,35 @@ check passed on all six tops. The other figures of both are given in the
 README's tables. Releases 1.0, 1.1 and 1.6 as released are built by commit
 f680c78.
 
+12.10 Release 1.8
+-----------------
+
+Release 1.8 is the commit that lands run r43, whose layouts and sign-off
+runs were made from a clean checkout of commit 4d2be4e with an empty build
+folder (``runs/r43_release_1_8.rst``). It completes the ``STATUS`` part of
+the core reset fix at 1.12 GHz and in R: ``CONFIG_BUSY`` is set whenever
+the ring does not see the core ready, so that no ``STATUS`` read shows
+``CORE_READY`` and ``CONFIG_BUSY`` both clear between a core reset,
+however short, and the return of the configuration (*eupheme-opn
+specification*, section 7.2). The change lies in the spine: the partitions'
+netlists and layouts are release 1.7's, and both tops were laid out again.
+
+In r43 ``opn_pair`` passed sign-off with +1.8 ps of setup and +5.7 ps of
+hold, the 1.12 GHz top (``opn_top_eco``) was open on the two tool rows
+alone with +38.4 ps and +5.6 ps, and the credit guard added 21 cells to the
+base top and moved none. ``opn_pair_rf128`` passed with +10.8 ps and
++6.7 ps, and R's top was open on the tool rows alone with +52.1 ps and
++7.1 ps. Every own check passed on all six tops, and flat timing met every
+budget of every port (*eupheme-opn timing constraints*, section 5.3). The
+other figures of both are given in the README's tables. After the run,
+``make handoff-grade`` and ``make GRADE=rf128 handoff-grade`` wrote the 28
+files of each manifest from the new layouts into ``build/handoff/`` and
+``build/handoff_rf128/``. Release 1.7's tops are built by commit 97f5ff9.
+
 13 Weak points
 ==============
 
-The open rows and the weak points of releases 1.2 to 1.7 are given in the
+The open rows and the weak points of releases 1.2 to 1.8 are given in the
 table below, each with the run that measured it. The open rows are those of
 sections 9.2 and 11.8, where the sign-off command stops at a partition's
 pins and a check of the project's stands in.
@@ -1872,15 +1899,21 @@ pins and a check of the project's stands in.
                                                release 1.6's RTL: in the first cycle of a core reset that meets a
                                                beat, ``fma_a_data`` and ``fma_b_data`` carry it with
                                                ``fma_valid`` low, and a ``STATUS`` read can show ``CORE_READY``
-                                               and ``CONFIG_BUSY`` clear for one ring cycle. Their ``core_reset``
-                                               and ``snapshot_clear`` runs fail and stand in ``tb/pending``
-                                               (run r42).
+                                               and ``CONFIG_BUSY`` clear for one ring cycle, as the ring first
+                                               sees a long core reset or after a reset of two or three core
+                                               cycles that holds no ring clock edge. Their ``core_reset`` and
+                                               ``snapshot_clear`` runs fail and stand in ``tb/pending`` (run
+                                               r43).
    The 1.12 GHz partition's setup is thin      +1.8 ps in sign-off after the change stage, +3.1 ps in the flow's
-                                               extraction (run r42).
+                                               extraction (runs r42 and r43, one partition layout).
    R's hold buffers                            9.7% of the partition's functional cell area against the 10%
-   at release 1.7                              share (run r42).
-   Hold margins at 1.12 GHz                    The partition's north and south minimum delays hold in all four
-                                               instances, but only 3.8 and 5.3 ps below the flat figures of r28,
-                                               short of the 6 ps that their derivation gave
-                                               (``runs/r28_release.rst``).
+                                               share (run r43).
+   North minimum at every top                  The partition's north minimum delay holds in all four instances
+                                               of every top, but only 2.1 to 4.5 ps below the flat figures,
+                                               short of the 6 ps that its derivation gave; the 1.20 GHz grade's
+                                               and revision B's ``src_valid`` minimum keeps 3.5 to 4.8 ps, and
+                                               revision B's ``src_valid`` maximum 2.6 ps against 8 ps (run r43;
+                                               *eupheme-opn timing constraints*, sections 5.3 to 12.3).
+   Flat hold at 1.12 GHz                       +2.8 ps at the fast corner, on a top scan input into the spine
+                                               (run r43).
    ==========================================  ===================================================================

@@ -130,3 +130,7 @@ r42_pair_signoff,2026-12-23,92a4321,opn_pair,signoff,1.8,,5.7,0,0,2895.0,21417
 r42_eco_signoff,2026-12-23,92a4321,opn_top_eco,signoff,28.6,,7.7,0,0,2322.0,15079
 r42_pair_rf128_signoff,2026-12-23,92a4321,opn_pair_rf128,signoff,10.8,,6.7,0,0,3066.6,23014
 r42_top_rf128_signoff,2026-12-23,92a4321,opn_top_rf128,signoff,46.1,,7.2,0,0,2425.0,15459
+r43_pair_signoff,2026-12-23,4d2be4e,opn_pair,signoff,1.8,,5.7,0,0,2895.0,21417
+r43_eco_signoff,2026-12-23,4d2be4e,opn_top_eco,signoff,38.4,,5.6,0,0,2313.8,14890
+r43_pair_rf128_signoff,2026-12-23,4d2be4e,opn_pair_rf128,signoff,10.8,,6.7,0,0,3066.6,23014
+r43_top_rf128_signoff,2026-12-23,4d2be4e,opn_top_rf128,signoff,52.1,,7.1,0,0,2404.4,15644

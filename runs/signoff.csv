@@ -141,35 +141,35 @@ opn_top_1200_lp,wire_length_um,269835
 opn_top_eco,bench_cycles,2529
 opn_top_eco,bench_latency_cycles,13
 opn_top_eco,bench_widen_group_cycles,8
-opn_top_eco,cell_area_um2,2322.01
+opn_top_eco,cell_area_um2,2313.76
 opn_top_eco,core_area_um2,21080.3
 opn_top_eco,die_area_um2,34891.2
 opn_top_eco,excepted_endpoints,1144
 opn_top_eco,exceptions,28
-opn_top_eco,hold_slack_ns,0.00765
+opn_top_eco,hold_slack_ns,0.005581
 opn_top_eco,max_delays_ns,10.893
 opn_top_eco,period_ns,0.893
-opn_top_eco,power_mw,177.504
-opn_top_eco,setup_slack_ns,0.02859
-opn_top_eco,synth_cells,9241
+opn_top_eco,power_mw,177.443
+opn_top_eco,setup_slack_ns,0.038449
+opn_top_eco,synth_cells,9243
 opn_top_eco,timed_endpoints,19310
-opn_top_eco,wire_length_um,234038
+opn_top_eco,wire_length_um,231428
 opn_top_rf128,bench_cycles,2537
 opn_top_rf128,bench_latency_cycles,13
 opn_top_rf128,bench_widen_group_cycles,8
-opn_top_rf128,cell_area_um2,2425.02
+opn_top_rf128,cell_area_um2,2404.37
 opn_top_rf128,core_area_um2,21986.2
 opn_top_rf128,die_area_um2,36585.8
 opn_top_rf128,excepted_endpoints,1280
 opn_top_rf128,exceptions,32
-opn_top_rf128,hold_slack_ns,0.007247
+opn_top_rf128,hold_slack_ns,0.00706
 opn_top_rf128,max_delays_ns,10.833
 opn_top_rf128,period_ns,0.833
-opn_top_rf128,power_mw,140.337
-opn_top_rf128,setup_slack_ns,0.046062
+opn_top_rf128,power_mw,140.277
+opn_top_rf128,setup_slack_ns,0.052085
 opn_top_rf128,synth_cells,9260
 opn_top_rf128,timed_endpoints,19362
-opn_top_rf128,wire_length_um,240239
+opn_top_rf128,wire_length_um,240605
 opn_top_wide,bench_cycles,2537
 opn_top_wide,bench_latency_cycles,13
 opn_top_wide,bench_widen_group_cycles,8
