@@ -179,8 +179,8 @@ The registers are listed in the table below.
 
 ``CORE_READY`` and ``CONFIG_BUSY`` show the live state; the other bits are
 stored. No read shows ``CORE_READY`` and ``CONFIG_BUSY`` both clear: from a
-core reset, however short, until the configuration is back, ``STATUS``
-reads ``CONFIG_BUSY`` set. ``ROUND_MODE`` bits [7:5] read as zero.
+core reset that acts, however short, until the configuration is back,
+``STATUS`` reads ``CONFIG_BUSY`` set. ``ROUND_MODE`` bits [7:5] read as zero.
 
 4 Requests that meet
 ====================
