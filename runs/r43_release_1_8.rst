@@ -159,6 +159,19 @@ handoff-grade`` and ``make GRADE=rf128 handoff-grade`` wrote 28 files each
 into ``handoff`` and ``handoff_rf128`` from the new layouts. Their
 manifests name commit 4d2be4e "with uncommitted changes": the run's
 ``--record`` had rewritten ``runs/signoff.csv``, which is committed with
-this record. Not run for release 1.8: the fault runs of the frozen
-releases and the release bars of ``make release``, which count the open
-rows as failures.
+this record.
+
+The release bars of the four changed configurations were then run in the
+same clone, each as ``make release`` runs it (``signoff run ... -j 4
+--release``), four side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS opn_pair: 29 passed
+   SIGNOFF PASS opn_pair_rf128: 29 passed
+   SIGNOFF FAIL opn_top_eco (not signed off): 29 passed; failed: ir, electrical
+   SIGNOFF FAIL opn_top_rf128 (not signed off): 28 passed; failed: ir, electrical
+
+The release bars count the open tool rows as failures, so both tops fail
+on them alone. Not run for release 1.8: the fault runs of the frozen
+releases and their release bars.
