@@ -633,11 +633,11 @@ partition pins of r25.
 11.1 Checks on the ECO's top
 ----------------------------
 
-From release 1.1 the checks run on the ECO's top (``doc/eco.rst``).
-``make eco-checks`` runs the six checks of ``make checks`` with
-``CHECK_STAGE=final``, ``top-grid-share`` and ``port-buffers`` with the ECO's
-database, final DEF, constraints from the patched sources, patched RTL for
-the reset simulation, and the netlist and parasitics of the ECO's sign-off
+From release 1.1 the checks run on the ECO's top (*eupheme-opn release 1.1:
+credit guard*). ``make eco-checks`` runs the six checks of ``make checks``
+with ``CHECK_STAGE=final``, ``top-grid-share`` and ``port-buffers`` with the
+ECO's database, final DEF, constraints from the patched sources, patched RTL
+for the reset simulation, and the netlist and parasitics of the ECO's sign-off
 run, and writes into ``build/checks_eco/``. ``make eco-checks-faults`` runs
 the fault runs of section 9 against the ECO's sign-off run and final DEF.
 

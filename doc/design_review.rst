@@ -144,12 +144,13 @@ below.
 5 Review of the release 1.1 change
 ==================================
 
-The credit guard of release 1.1 (specification 5.4, ``doc/eco.rst``) was
-reviewed before its release by a reader who had no part in it and got the
-requirements, the changed sections and the ECO plan. The reader worked the
-cases of the change through the RTL patch, the change list and the budgets,
-with cycle-level simulation where behaviour was in question. The findings
-are given in the table below, with their fixes.
+The credit guard of release 1.1 (*eupheme-opn specification*, section 5.4, and
+*eupheme-opn release 1.1: credit guard*) was reviewed before its release by a
+reader who had no part in it and got the requirements, the changed sections
+and the ECO plan. The reader worked the cases of the change through the RTL
+patch, the change list and the budgets, with cycle-level simulation where
+behaviour was in question. The findings are given in the table below, with
+their fixes.
 
 .. table:: Review of the credit guard
 
@@ -177,10 +178,10 @@ are given in the table below, with their fixes.
         ``SNAP_DONE`` rises, and a snapshot in                snapshot started before a core reset can
         flight at a core reset can capture the                capture the cleared bit
         cleared bit; the table said otherwise
-   24   The ECO plan said the repair touched new    minor     ``doc/eco.rst`` 3.4 lists what the repair       Sign-off ``frozen`` check: 23
-        nets only, but it buffered the count                  changed: the count outputs' buffers and the 14  cells added, none moved or resized
-        outputs and moved 14 inputs of release 1.0            inputs moved behind them
-        cells behind the buffers
+   24   The ECO plan said the repair touched new    minor     *eupheme-opn release 1.1: credit guard*,        Sign-off ``frozen`` check: 23
+        nets only, but it buffered the count                  section 3.4 lists what the repair changed: the  cells added, none moved or resized
+        outputs and moved 14 inputs of release 1.0            count outputs' buffers and the 14 inputs moved
+        cells behind the buffers                              behind them
    25   Release 1.0's outcome named one assertion;  minor     Specification 5.4 names both                    ``test=credit_guard`` fails on
         ``credit_without_write`` fires as well                                                                release 1.0's RTL
    ===  ==========================================  ========  ==============================================  ==================================

@@ -14,7 +14,7 @@ Release 1.1 adds a guard to the sequencer's FMA credit count and a sticky
 is dropped, is kept from the scoreboard, and sets the bit, which only a core
 reset clears. The bit reaches the ring with the counter snapshot and reads as
 ``STATUS`` bit 7. The rule and its cases are given in the specification
-(section 5.4) and in ``doc/interface.rst`` (sections 3.2 and 4). Latency,
+(section 5.4) and in *eupheme-opn interface*, sections 3.2 and 4. Latency,
 widening group rate, ports and the rest of the register map are unchanged.
 
 The change is made as an ECO on release 1.0's routed top. The partition is

@@ -6,11 +6,12 @@
 r29: credit guard ECO on release 1.0's top
 ==============================================
 
-The release 1.1 credit guard (specification 5.4, ``doc/eco.rst``) was built
-as an ECO on the final database of release 1.0 (run r28, commit f3423d2) and
-judged by ``signoff/opn_top_eco.toml`` and the project's own checks. The
-runs below used a copy of r28's build folder, so that release 1.0's layouts
-were those of the release run.
+The release 1.1 credit guard (*eupheme-opn specification*, section 5.4, and
+*eupheme-opn release 1.1: credit guard*) was built as an ECO on the final
+database of release 1.0 (run r28, commit f3423d2) and judged by
+``signoff/opn_top_eco.toml`` and the project's own checks. The runs below used
+a copy of r28's build folder, so that release 1.0's layouts were those of the
+release run.
 
 Tool rows tried again
 =====================
